@@ -18,7 +18,6 @@ Port                     Dir   Width Description
 ======================== ===== ===== ============================================
 ``clk``                  in    1     Core clock, 850 MHz
 ``rst_n``                in    1     Core reset, synchronous, active low
-``csr_rst_n``            in    1     CSR reset, synchronous to the CSR clock, active low
 ``csr_clk_en``           in    1     CSR clock enable, high in alternate core cycles
 ``scan_en``              in    1     Scan shift enable; 0 in functional operation
 ``scan_in``              in    16    Scan chain inputs
@@ -42,6 +41,7 @@ signals):
 ================== ===== ===== ======================================
 Port               Dir   Width Description
 ================== ===== ===== ======================================
+``csr_rst_n``      in    1     CSR reset, synchronous, active low
 ``axil_awvalid``   in    1     Write address valid
 ``axil_awready``   out   1     Write address ready
 ``axil_awaddr``    in    12    Write byte address
@@ -322,7 +322,8 @@ on the same phase. The AXI4-Lite port and ``csr_rst_n`` are sampled at CSR
 clock edges.
 
 Both resets are synchronous and active low, and are sampled by registers on
-entry. A transfer on any port in a cycle in which ``rst_n`` is low is void.
+entry. A transfer on any port of the core domain in a cycle in which ``rst_n`` is
+low is void.
 From the third rising edge of ``clk`` at which ``rst_n`` is low, every valid
 and ready output of the core domain is low. After ``rst_n`` is sampled high,
 ``issue_ready`` and ``rf_rd_rsp_ready`` rise within four core cycles.

@@ -12,31 +12,31 @@ interfaces, the memories, clocks and floorplan.
 Units
 -----
 
-===================== =====================================================================
-Module                Function
-===================== =====================================================================
-``vlsu_issue_queue``  Boundary register on ``issue_*``, four-entry queue of operation words
-``vlsu_index_fetch``  Requests index beats, with credit from the index queue, and the
-                      read-after-write interlock against older operations
-``vlsu_index_queue``  Boundary register on ``rf_rd_rsp_*``, 128 x 256-bit FIFO in four
-                      128x64 macros, bypass register when empty
-``vlsu_address_unit`` Selects one index a cycle, adds the base, allocates a tag, writes
-                      the segment table and drives the ``l1_req_*`` boundary register
-``vlsu_tag_tracker``  Tag ring, operation table (8), per-tag returned and squash bits,
-                      segment table (four 32x46 macros), fault-trim loop, in-order drain
+====================== =====================================================================
+Module                 Function
+====================== =====================================================================
+``vlsu_issue_queue``   Boundary register on ``issue_*``, four-entry queue of operation words
+``vlsu_index_fetch``   Requests index beats, with credit from the index queue, and the
+                       read-after-write interlock against older operations
+``vlsu_index_queue``   Boundary register on ``rf_rd_rsp_*``, 128 x 256-bit FIFO in four
+                       128x64 macros, bypass register when empty
+``vlsu_address_unit``  Selects one index a cycle, adds the base, allocates a tag, writes
+                       the segment table and drives the ``l1_req_*`` boundary register
+``vlsu_tag_tracker``   Tag ring, operation table (8), per-tag returned and squash bits,
+                       segment table (four 32x46 macros), fault-trim loop, in-order drain
 ``vlsu_return_buffer`` Boundary register on ``l1_rsp_*``, eight 64x64 macros, one per
-                      64-bit field slot, addressed by tag
-``vlsu_transposer``   Two block buffers of TRANSPOSE_DEPTH segments; emits one field of
-                      a block per cycle
-``vlsu_write_packer`` Register, beat, byte offset and byte enables of each field chunk;
-                      ``rf_wr_*`` boundary register
-``vlsu_retire``       In-order retire reports, ``retire_*`` boundary register
-``vlsu_csr``          AXI4-Lite slave on the CSR clock, ``TAG_LIMIT``, fault counters
-                      counting on ``clk``
-``vlsu_clock_reset``  CSR clock gate, reset entry registers and reset register tree
-``vlsu_sram_2p``      Wrapper of one two-port macro, with a clock gate on each port clock
-``vlsu_clock_gate``   Wrapper of the ASAP7 integrated clock gate, test enable on ``scan_en``
-===================== =====================================================================
+                       64-bit field slot, addressed by tag
+``vlsu_transposer``    Two block buffers of TRANSPOSE_DEPTH segments; emits one field of
+                       a block per cycle
+``vlsu_write_packer``  Register, beat, byte offset and byte enables of each field chunk;
+                       ``rf_wr_*`` boundary register
+``vlsu_retire``        In-order retire reports, ``retire_*`` boundary register
+``vlsu_csr``           AXI4-Lite slave on the CSR clock, ``TAG_LIMIT``, fault counters
+                       counting on ``clk``
+``vlsu_clock_reset``   CSR clock gate, reset entry registers and reset register tree
+``vlsu_sram_2p``       Wrapper of one two-port macro, with a clock gate on each port clock
+``vlsu_clock_gate``    Wrapper of the ASAP7 integrated clock gate, test enable on ``scan_en``
+====================== =====================================================================
 
 Internal interfaces
 -------------------
@@ -102,3 +102,463 @@ Resets. ``vlsu_clock_reset`` registers ``rst_n`` on entry and gives each unit
 its own copy of the core reset from a register tree, two stages after the
 port. It registers ``csr_rst_n`` on the CSR clock, and once more on the core
 clock for the fault counters.
+
+Sizes
+-----
+
+Cells
+~~~~~
+
+Until the first synthesis counts them, the cell figures are
+estimates. That synthesis counts the block at both transposer depths, and
+TRANSPOSE_DEPTH is set to the depth whose total, after buffering and scan, lies
+nearer 48,000. The counted figures then replace this table.
+
+====================== ==================
+Module                 Estimated cells
+====================== ==================
+``vlsu_issue_queue``   2,500
+``vlsu_index_fetch``   800
+``vlsu_index_queue``   1,500
+``vlsu_address_unit``  4,000
+``vlsu_tag_tracker``   5,000
+``vlsu_return_buffer`` 2,000
+``vlsu_transposer``    22,000 at depth 8
+``vlsu_write_packer``  3,000
+``vlsu_retire``        800
+``vlsu_csr``           1,500
+``vlsu_clock_reset``   200
+Synthesized total      43,300
+With buffers and scan  about 48,000
+====================== ==================
+
+Buffering, scan flops and the clock tree add about 11% to the synthesized
+count. The transposer dominates the difference between the two depths, because
+its block buffer holds TRANSPOSE_DEPTH segments of 512 bits. The standard cells
+are estimated at about 7,400 um² with one block buffer, written by rows and by
+columns in alternate blocks. Two block buffers add about 1,500 um², for
+8,900 um².
+
+Macros
+~~~~~~
+
+==================== ================ ===== ===========
+Macro                Size (um)        Count Area (um²)
+==================== ================ ===== ===========
+fakeregfile_128x64   8.36 x 33.60     4     1,123.6
+fakeregfile_32x46    6.08 x 16.80     4     408.6
+fakeregfile_64x64    8.36 x 28.00     8     1,872.6
+Total                                 16    3,404.8
+==================== ================ ===== ===========
+
+Core outline
+~~~~~~~~~~~~
+
+The core is sized for 46% starting utilization, counted as standard cells plus
+macros over the core area. The figure is low because the block is wire-bound.
+The 512-bit data path crosses its full width, and a third of the M7 tracks
+belong to the top level. The height is 1.4 times the width.
+
+================================ ================== ==================
+Item                             One block buffer   Two block buffers
+================================ ================== ==================
+Standard cells (estimate)        7,400 um²          8,900 um²
+Macros                           3,405 um²          3,405 um²
+Core area at 46%                 23,490 um²         26,750 um²
+Width x height                   129.5 x 181.3 um   138.2 x 193.5 um
+Rows of 0.270 um                 672                717
+Macro share of the core          14.5%              12.7%
+================================ ================== ==================
+
+The outline is fixed at RTL freeze from the counted cells, rounded up to whole
+placement sites (0.054 um) and rows, and then joins the sign-off limits. Until
+then the two columns bound it.
+
+Timing budgets
+--------------
+
+All setup figures are at SS, 0.63 V, 100 °C with 5% OCV. The core clock period
+is 1,176 ps with 35 ps of setup uncertainty. Hold is checked at FF with 5 ps
+(A0) or 10 ps (B0) of uncertainty. Port budgets count from the mean clock
+arrival at the block's registers, so the SDC is read again once the clock tree
+is built.
+
+Every data port is registered at the boundary, so the inside part of a port
+path is the port buffer, the wire and the boundary register's setup or
+clock-to-output delay.
+
+============================== ======== ========== ============ =============
+Ports                          Clock    External   Left inside  With OCV
+============================== ======== ========== ============ =============
+``rf_*`` in and out            core     470 ps     671 ps       625 ps
+``l1_rsp_*`` in                core     590 ps     551 ps       510 ps
+``l1_req_*`` out               core     530 ps     611 ps       568 ps
+``issue_*``, ``retire_*``,     core     530 ps     611 ps       568 ps
+``rst_n``
+``csr_clk_en``                 core     530 ps     about 300 ps about 290 ps
+``axil_*``, ``csr_rst_n``      CSR      940 ps     1,377 ps     1,297 ps
+``scan_*`` in shift            shift    4,000 ps   5,965 ps     5,667 ps
+============================== ======== ========== ============ =============
+
+"Left inside" is the clock period less the setup uncertainty and the external
+delay. The OCV column derates the inside path by 5% and also takes 15 ps from
+it, which is 5% of an estimated 300 ps clock insertion delay. That loss arises
+because the boundary register's clock is derated while the external delay
+counts from the mean arrival. The insertion delay is an estimate until clock
+tree synthesis. ``csr_clk_en`` ends at the CSR clock gate near the root of the
+tree rather than at a register, which shortens its window (see Clocks).
+
+Input and output hold budgets are 0 ps, so at FF the port paths carry their
+whole hold margin inside the block. The ``scan_*`` figure is 40% of the shift
+period on each side. Port drivers are BUFx4_ASAP7_75t_L and port loads 10 fF.
+
+Performance
+-----------
+
+Latency
+~~~~~~~
+
+The core's replay window needs an operation's first cache request at most 7
+cycles after its first index beat is taken at ``rf_rd_rsp_*``, without
+contention. The planned pipeline takes 5:
+
+===== =============================================== ======================
+Cycle First index of the operation                    Unit
+===== =============================================== ======================
+0     On ``rf_rd_rsp_*``, taken by the unit
+1     Boundary register                               ``vlsu_index_queue``
+2     Bypass register (queue empty)                   ``vlsu_index_queue``
+3     Index selected and zero-extended                ``vlsu_address_unit``
+4     Base added, tag allocated                       ``vlsu_address_unit``
+5     ``l1_req_*`` boundary register,                 ``vlsu_address_unit``
+      ``l1_req_valid`` high
+===== =============================================== ======================
+
+The segment table is written at the edge that loads the request register. The
+two spare cycles allow one more register stage in the index select or the add,
+should timing need it. The address unit takes the next operation's fields while
+it forms the last request of the current one, so a change of operation costs
+no request cycle. The read-after-write interlock can delay an operation's
+first index read, but it does not add to this count. Every bench run prints
+the largest count over operations that start with the unit idle
+(``FIGURE idx_to_req_cycles``) and fails above 7.
+
+Throughput
+~~~~~~~~~~
+
+Each stage passes one segment a cycle, and the index queue and return buffer
+each take one write and one read a cycle. A block of segments costs nf write
+beats, so the sustained rate for full blocks is min(1, TRANSPOSE_DEPTH / nf)
+segments a cycle:
+
+========== ========= =========
+nf         Depth 4   Depth 8
+========== ========= =========
+1 to 4     1         1
+5          0.80      1
+6          0.67      1
+7          0.57      1
+8          0.50      1
+========== ========= =========
+
+A partial block, at ``vstart``, at the vector length or at a trimmed vector
+length, costs the same nf beats as a full one. At depth 8 the register file
+write port is busy in nf of every 8 cycles, so at nf = 8 any cycle with
+``rf_wr_ready`` low costs rate directly. The read port needs one beat for every
+256 / iw segments, at most one beat in 4 cycles.
+
+A tag is held from its allocation until the head of the ring passes it. This
+is the cache round trip of the oldest outstanding segment plus about nine
+cycles inside the unit, from allocation through the request register and from
+the response register through the drain. At one segment a cycle, 64 tags cover
+a round trip of about 55 cycles. A longer round trip, or a lower
+``TAG_LIMIT``, limits the rate to about (``TAG_LIMIT`` + 1) / (round trip + 9).
+The eight operation table entries keep the ring full with operations as short
+as 8 segments.
+
+The workload run measures the rate (``FIGURE segs_per_kcycle``, goal at least
+1,000 at depth 8) with an L1 model that answers within 40 cycles.
+
+Memories
+--------
+
+All 16 macros are ASAP7 fakeregfile two-port macros, each behind
+``vlsu_sram_2p``. A macro has separate read and write ports and clocks. Its
+signal pins all lie on its left edge on M4, and its supply pins are M4 stripes
+across its width.
+
+================ ==================== ===== ================================== =================================
+Use              Macro                Count Organization                       Access at full rate
+================ ==================== ===== ================================== =================================
+Index queue      fakeregfile_128x64   4     One 128 x 256 FIFO, 64 bits in     Each index beat written and
+                                            each macro                         read once
+Segment table    fakeregfile_32x46    4     64 x 92, two wide, two deep by     Written for each request (one
+                                            tag bit 5                          bank), read on a faulting response
+Return buffer    fakeregfile_64x64    8     One per 64-bit field slot,         Used slots written for each
+                                            address = tag                      response and read for each drain
+================ ==================== ===== ================================== =================================
+
+The behavioural model behind ``vlsu_sram_2p`` returns X for a read and a write
+of one address in one cycle. The design never does this, so a test that sees
+the X has found a fault.
+
+Timing. The macros have a typical view only. It gives read data 218 ps after
+``rclk`` and 50 ps of setup and hold on every input. The SDC derates the macro
+instances late by the slow-to-typical delay ratio measured on comparable
+library cells (about 1.42) and early by 10%. At the slow corner that gives an
+estimated read delay of 310 ps and setup of 71 ps. Every read output goes
+straight into a register. The 50 ps hold time is longer than a flop's
+clock-to-output at FF (26 ps at the smallest slew and load for the LVT
+DFFHQNx1), so macro inputs need hold delay, and the floorplan leaves room for
+it at the macros' pin edges. These macro figures are estimates, since they
+rest on the typical-only model.
+
+Power. The Liberty charges 1.345 pJ at every clock edge, rising and falling,
+so a port clocked every cycle draws 2.29 mW at 850 MHz. Each port clock is
+therefore gated by that port's enable. For static IR drop, sign-off adds
+1.5 mW to each return-buffer macro and 1 mW to each other macro. The estimated
+macro power is:
+
+===================================== ============= ============ ============= =========
+Case                                  Return buffer Index queue  Segment table Total
+===================================== ============= ============ ============= =========
+Both ports clocked every cycle        48.6 mW       22.3 mW      22.3 mW       93.2 mW
+Workload, nf = 8, EEW = 64, iw = 64   48.6 mW       8.6 mW       8.6 mW        65.7 mW
+===================================== ============= ============ ============= =========
+
+The power grid is sized for the first row. Both rows are estimates from the
+typical view. Sign-off's power run on the workload will give the measured
+figure, and is planned.
+
+Clocks
+------
+
+Core clock
+~~~~~~~~~~
+
+``clk`` carries the core clock, 1,176 ps (850 MHz), declared as ``core_clk``.
+One tree drives every register, the 32 macro port clock gates and the CSR
+clock gate, and the gated branches are balanced with the registers. The tree
+must meet these targets in A0, because B0 keeps it unchanged:
+
+- Registers on port paths within 30 ps of the mean clock arrival.
+- Clock-pin slew at most 60 ps at the typical corner, about 85 ps at SS.
+- Transition at most 100 ps on every clock net at every corner.
+
+CSR clock
+~~~~~~~~~
+
+The CSR clock is ``clk`` through one integrated clock gate in
+``vlsu_clock_reset``. Its enable is ``csr_clk_en``, qualified by a flop that
+blocks a pulse in the cycle after a pulse. The gate passes the high phase of
+``clk`` that follows each core cycle in which ``csr_clk_en`` was high, so the
+CSR clock is a 588 ps pulse every 2,352 ps (425 MHz). It rises at the same core
+edge as the AXI master outside. The SDC declares it as ``csr_clk``, generated on
+the gate's output with edges {1 2 5} of ``core_clk``.
+
+The gate is placed at the root of the tree, next to the ``clk`` and
+``csr_clk_en`` pins, so that the tree below it can be balanced against the
+core registers. Its clock then arrives about 300 ps before the mean register
+arrival (estimate). Since the 530 ps input delay counts from that mean, the
+enable path from the pin through the qualifying logic to the gate has about
+300 ps before OCV. The window grows to about 500 ps if the gate's clock is
+taken 200 ps into the tree. Sign-off times the path as a clock-gating setup
+check in ``func``. ``csr_clk_en`` is not registered at the boundary. A register
+would move every CSR edge one core cycle late and leave the AXI port 201 ps
+instead of 1,377 ps, which static timing would not show.
+
+The CSR edges coincide with every other core edge. Paths between the two
+domains (``TAG_LIMIT`` into the tag tracker, status and counters into the AXI
+read data) are therefore timed as synchronous paths over one core period, with
+no synchronizer and no exception.
+
+Scan shift clock
+~~~~~~~~~~~~~~~~
+
+In the ``shift`` mode ``clk`` carries ``shift_clk`` at 10 ns. ``scan_en`` is the
+test enable of every clock gate, so the CSR gate and the macro port gates pass
+``clk`` throughout shift, and every flop shifts on the one clock.
+
+Resets
+------
+
+Both resets are synchronous and active low. The design has no asynchronous
+reset, which ASAP7's scan flops could not provide.
+
+Core domain. ``vlsu_clock_reset`` registers ``rst_n`` on entry and fans it out
+through a register tree, one copy per unit, two stages after the port. The
+copies are kept apart in synthesis so that each can be placed beside its unit.
+A unit's registers take the reset at the third ``clk`` edge at which ``rst_n``
+is low, which is where the interface specification has every core-domain
+valid and ready output low.
+
+A core reset alone clears the issue queue, the index fetch state and the index
+queue pointers, the address unit, the tag ring with its returned and squash
+bits, the operation table, the transposer, the write packer, the retire unit
+and the trap hold. Macro contents are not cleared, because the cleared pointers
+and bits mark them invalid. ``TAG_LIMIT``, the fault counters and the AXI port
+belong to the CSR domain and carry on. The event pulses to the counters come
+from core-domain registers that are held in reset, so nothing is counted during
+a core reset, including a cycle with ``issue_flush`` high. The L1 and the
+register file drop this unit's outstanding requests in the same reset (see the
+integration notes), and an index beat that arrives with no read outstanding is
+discarded.
+
+CSR domain. ``csr_rst_n`` is registered on the CSR clock for the AXI slave and
+``TAG_LIMIT``, and that copy is registered once more on ``clk`` for the fault
+counters. A CSR reset alone returns ``TAG_LIMIT`` to 0x3F and holds the AXI
+ready and valid outputs low. It clears the counters within four core cycles of
+``csr_rst_n`` being sampled low and holds them at zero while the reset lasts,
+so events in those cycles are not counted. Operations continue. The restored
+``TAG_LIMIT`` applies to new tag allocations only.
+
+Modes
+-----
+
+========= ============================ ================================ =========================
+Mode      Use                          Clocks                           ``scan_en``
+========= ============================ ================================ =========================
+``func``  Functional and at-speed      ``core_clk`` on ``clk``,         0 by case analysis
+          capture                      ``csr_clk`` on the CSR gate
+``shift`` Scan shift                   ``shift_clk`` on ``clk``, 10 ns  Free, timed as ``scan_*``
+========= ============================ ================================ =========================
+
+Scan is full scan in 16 chains, stitched by placement, with ``scan_in[15:0]``
+and ``scan_out[15:0]`` on the north edge. The scan ports stand in the RTL with
+the outputs tied low until stitching. In ``shift``, ``scan_en`` is left free and
+timed with the 4.0 ns scan budget, so its change from shift into capture is
+checked. The ``scan_*`` ports take 4.0 ns on each side in ``shift``, and every
+other port keeps the 530 ps figure. A simulation that shifts through every
+chain is planned as a project script.
+
+Floorplan
+---------
+
+Regions
+~~~~~~~
+
+Cache data enters at 512 bits on the east edge and leaves as register writes at
+512 bits on the west edge, along the south half. Index beats enter on the west
+edge and requests leave on the east edge, along the north half.
+
+============== ==================================================================
+Region         Contents
+============== ==================================================================
+South-east     Return buffer macros, with the ``l1_rsp_*`` boundary register
+               between them and the east pins
+South-middle   Transposer
+South-west     Write packer and the ``rf_wr_*`` boundary register along the
+               west edge
+North-west     Index queue macros, with the ``rf_rd_*`` boundary registers
+               between them and the west pins
+North-middle   Issue queue, index fetch, address unit, tag tracker with the
+               segment-table macros, retire unit
+North-east     ``l1_req_*`` boundary register at the east edge, CSR block under
+               the ``axil_*`` pins
+At ``clk``     CSR clock gate and the reset entry registers
+============== ==================================================================
+
+Macros
+~~~~~~
+
+The macros are placed by script on the placement grid. Their LEF puts the pins
+on the left edge, so pins facing west is orientation R0 and pins facing east is
+MY.
+
+- Return buffer. Two columns of four fakeregfile_64x64, 112 um tall, near the
+  east edge, pins facing west. A channel between the columns carries the east
+  column's pins. The response register's bits cross the macros on M6.
+- Index queue. One column of four fakeregfile_128x64, 134.4 um tall, pins
+  facing east. The column is set back from the west edge by the strip that
+  holds the ``rf_rd_rsp_*`` boundary register, whose 256 bits cross the macros
+  on M6. The column takes about three quarters of the core height, which
+  leaves about 47 um of the west edge below it (59 um with two block buffers),
+  less halos, for the write packer and its 588 ``rf_wr_*`` pins.
+- Segment table. Four fakeregfile_32x46 beside the tag tracker, pins facing it.
+
+Halos and channels are set by the floorplan script and confirmed by the first
+global route. The rows next to each pin edge are kept for the hold buffers that
+the macro inputs need.
+
+Pins
+~~~~
+
+===== ==================================================== ==== ====== =================
+Edge  Ports                                                Pins Layers Mean spacing
+===== ==================================================== ==== ====== =================
+West  ``rf_rd_*`` (north part), ``rf_wr_*`` (south part)   859  M4, M6 0.42 um per layer
+East  ``l1_req_*`` (north part), ``l1_rsp_*`` (south part) 605  M4, M6 0.60 um per layer
+North ``issue_*``, ``retire_*``, ``axil_*``, ``clk``,      378  M5     0.34 um
+      ``rst_n``, ``csr_rst_n``, ``csr_clk_en``, ``scan_*``
+South None                                                 0
+===== ==================================================== ==== ====== =================
+
+Spacings are for the one-buffer outline. On the north edge, ``issue_*`` and
+``retire_*`` lie over the north-middle, ``axil_*`` and ``csr_rst_n`` over the
+north-east, and the clock, reset and scan enable pins between them. Each bus is
+spread in bit order along the edge next to the logic that uses it.
+
+Layers
+~~~~~~
+
+Signals use M1 to M7. One third of the M7 tracks belong to the top level for
+the core's overhead buses. They are reserved as M7 routing blockages in evenly
+spaced vertical bands that together cover a third of the core width. At
+129.5 um the core has 2,023 M7 tracks at the 0.064 um pitch, of which 674 lie in
+the bands and 1,349 remain for the block. M8 and M9 carry power only.
+
+Power grid
+~~~~~~~~~~
+
+========= ====================================================================
+Layer     Use
+========= ====================================================================
+M1, M2    Rails along the standard cell rows
+M5        Vertical straps where needed, and over every macro to take its M4
+          supply stripes
+M6        Horizontal straps. Under an M7 band they feed the M5 straps from
+          outside the band.
+M7        Signals. Power vias from M6 to M8 only outside the bands.
+M8, M9    Mesh, power only. The M9 straps are the block's supply pins.
+========= ====================================================================
+
+The grid generator ignores routing blockages, so the grid script itself keeps
+the via stacks out of the bands, and the floorplan check looks for M7 supply
+shapes inside a band. Static IR drop must be at most 3% of the supply on each
+rail, with each macro's Liberty power plus the figure that sign-off adds.
+
+Threshold voltage
+-----------------
+
+LVT is the base library for synthesis and repair. SLVT is used only on paths
+that LVT cannot close, and on at most 25% of the cells (about 12,000 of
+48,000). The share is counted on the final netlist of each stepping by a
+project check, which is planned. The B0 ECO may swap Vt within the same limit.
+
+Steppings
+---------
+
+A0 is the routed design at the base figures. B0 is a script on A0's routed
+database that tightens hold and transition, with setup still met at 850 MHz.
+Both are signed off and delivered.
+
+=============================== ================== =================================
+Figure                          A0                 B0
+=============================== ================== =================================
+Setup uncertainty               35 ps              35 ps
+Hold uncertainty (FF)           5 ps               10 ps
+Transition, data nets           150 ps             100 ps
+Transition, clock nets          100 ps             100 ps
+Sign-off configuration          bianca_vlsu_a0     bianca_vlsu_b0, with ``[frozen]``
+Built by                        The full flow      ECO script on A0's database
+=============================== ================== =================================
+
+The ECO keeps the clock tree, the macros, the pins and the power grid. Within
+those, it may add buffers and delay cells up to 3% of the cell area (about
+220 um² at the estimated 7,400 um²), resize cells, swap their Vt and move at
+most 1% of the placed instances (about 480 of 48,000). After the ECO, hold
+buffers must stay under 10% of the cell area (about 740 um²).
+
+A0 is built so that B0 is reachable. Its clock tree already meets the clock
+targets above, its repair leaves hold and slew margin, and the rows next to the
+macro pin edges stay free for hold buffers.
