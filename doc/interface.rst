@@ -244,9 +244,13 @@ Flush
 
 ``issue_flush`` is sampled in every core cycle. A cycle in which it is high
 drops every operation that has not retired, including an operation word taken
-in the same cycle. A transfer that the unit already presents when the flush
-arrives (on ``l1_req_*``, ``rf_rd_req_*``, ``rf_wr_*`` or ``retire_*``) is
-held until taken, and a retire report so held counts as retired. Responses
+in the same cycle. Because every output is registered, the flush takes
+effect at the outputs one cycle late. A transfer that the unit presents in the
+cycle in which ``issue_flush`` is high, or in the next cycle (on
+``l1_req_*``, ``rf_rd_req_*``, ``rf_wr_*`` or ``retire_*``), is held until
+taken, and a retire report so held counts as retired. A write beat so held
+is written to its register although its operation never retires, and it is
+written before any write of a later operation. Responses
 and index beats that arrive later for dropped operations are discarded. A
 fault that arrives in the cycle of a flush belongs to a dropped operation and
 is not reported. After a flush the unit can take a new operation in the next

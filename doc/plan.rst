@@ -562,3 +562,40 @@ buffers must stay under 10% of the cell area (about 740 um²).
 A0 is built so that B0 is reachable. Its clock tree already meets the clock
 targets above, its repair leaves hold and slew margin, and the rows next to the
 macro pin edges stay free for hold buffers.
+
+Model checking
+--------------
+
+The ordering rules of the tag ring were model-checked in Murphi before the
+tag tracker was written, with one model of the messages at the ports and one
+of the tag tracker pipeline, cycle by cycle (``make model``, outside CI). The
+models and their sizes, properties and omissions are described in
+``model/murphi/README.rst``. The pipeline model found three faults in the
+first version of this specification, and each fix is now part of it:
+
+- Comparing a new fault's age with the recorded fault's tag is wrong once the
+  head has passed that tag, because its age wraps to the youngest. A trap on
+  element vstart followed by a fault on the tag allocated in the trim cycle
+  then became a trim at element vstart + 1. The rule is now that a fault on a
+  squashed tag is ignored and any other fault replaces the record. Every tag
+  of the operation younger than a recorded fault is squashed before its
+  response can arrive, so an unsquashed faulting tag is always older.
+- Because ``issue_flush`` is registered, a retire report loaded in the flush
+  cycle appears in the next cycle. The flush rule of the interface now covers
+  transfers presented in the flush cycle and in the next one.
+- A write beat held on ``rf_wr_*`` at a flush belongs to an operation that
+  never retires. The interface now states that it is written, before any
+  write of a later operation.
+
+The models also needed these rules, which the tag tracker follows:
+
+- A flush marks every tag in flight as dropped, apart from its squash bit, so
+  that dropped entries are retired inside the tag tracker and never reach the
+  drain stream.
+- In the cycle after a flush the tag tracker allocates, drains and retires
+  nothing, and faults that arrive are discarded.
+- A trap is detected at the drain, when an operation's first entry is
+  squashed. The trap hold then stops the drain stream until the flush.
+
+The element number of a drain entry comes from a counter per operation, so
+the segment table's read port serves only faulting responses.
