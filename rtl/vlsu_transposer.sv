@@ -1,0 +1,280 @@
+// Segment transposer
+
+module vlsu_transposer #(
+  parameter int TRANSPOSE_DEPTH = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       flush,
+
+  input  logic                       seg_valid,
+  input  logic [511:0]               seg_data,
+  input  logic                       seg_write,
+  input  logic [13:0]                seg_elem,
+  input  logic                       seg_close,
+  input  logic                       seg_last,
+  input  logic [4:0]                 seg_vd,
+  input  logic [2:0]                 seg_nf_m1,
+  input  logic [1:0]                 seg_eew,
+  input  logic [2:0]                 seg_lmul,
+  output logic                       seg_ready,
+
+  output logic                       chunk_valid,
+  input  logic                       chunk_ready,
+  output logic [511:0]               chunk_data,
+  output logic [TRANSPOSE_DEPTH-1:0] chunk_rows,
+  output logic [13:0]                chunk_first_elem,
+  output logic [2:0]                 chunk_field,
+  output logic [4:0]                 chunk_vd,
+  output logic [1:0]                 chunk_eew,
+  output logic [2:0]                 chunk_lmul,
+  output logic                       chunk_done
+);
+
+  localparam int DEPTH = TRANSPOSE_DEPTH;
+  localparam int DEPTH_LOG2 = $clog2(DEPTH);
+
+  // The buffer holds one block being emitted and the next block being
+  // collected. Blocks alternate between row layout (segment in a row, field f
+  // of every row read as a column) and column layout (field k of a segment at
+  // cell row k mod DEPTH, column (k / DEPTH) * DEPTH + element row, field f
+  // read as a row), so that each emitted field frees the cells that the next
+  // block's segments need.
+  localparam logic LAYOUT_ROW = 1'b0;
+  localparam logic LAYOUT_COLUMN = 1'b1;
+
+  typedef struct packed {
+    logic                  layout;
+    logic [1:0]            eew;
+    logic [2:0]            nf_m1;
+    logic [DEPTH-1:0]      rows;
+    logic [13-DEPTH_LOG2:0] first;
+    logic [4:0]            vd;
+    logic [2:0]            lmul;
+    logic                  done;
+  } block_t;
+
+  logic [511:0] buffer_q [DEPTH];
+
+  // Emitted block
+  logic       emit_valid_q;
+  block_t     emit_q;
+  logic [2:0] emit_field_q;
+  logic       emit_take;
+  logic       emit_final;
+  logic       emit_free;
+  logic [3:0] emit_taken;
+
+  assign emit_take = emit_valid_q & chunk_ready;
+  assign emit_final = emit_take & (emit_field_q == emit_q.nf_m1);
+  assign emit_free = ~emit_valid_q | emit_final;
+  assign emit_taken = {1'b0, emit_field_q} + {3'b000, emit_take};
+
+  // Collected block
+  logic   collect_layout_q;
+  logic   collect_open_q;
+  logic   collect_closed_q;
+  block_t collect_q;
+
+  // Check that the incoming row's cells have been emitted or will be at this
+  // edge. With DEPTH below nf, each cell row also holds field row + DEPTH.
+  logic [DEPTH_LOG2-1:0] row;
+  logic [DEPTH-1:0]      row_bit;
+  logic [3:0]            row_last_field;
+  logic                  row_free;
+
+  assign row = seg_elem[DEPTH_LOG2-1:0];
+  assign row_bit = DEPTH'(1) << row;
+  assign row_last_field = {{(4 - DEPTH_LOG2){1'b0}}, row}
+                          + ((DEPTH < 8 && {1'b0, emit_q.nf_m1} >= 4'(DEPTH)) ? 4'(DEPTH) : 4'd0);
+  assign row_free = emit_free | ((emit_q.eew == seg_eew) & (emit_taken > row_last_field));
+
+  assign seg_ready = ~collect_closed_q & (~seg_write | row_free);
+
+  // Accept the segment and decide whether the block closes
+  logic       seg_take;
+  logic       row_write;
+  logic       block_close;
+  logic       block_move;
+  block_t     block_next;
+
+  assign seg_take = seg_valid & seg_ready;
+  assign row_write = seg_take & seg_write;
+  assign block_close = seg_take & (seg_write ? (seg_close | seg_last) : (collect_open_q | seg_last));
+  assign block_move = (collect_closed_q | block_close) & emit_free;
+
+  always_comb begin
+    block_next = collect_q;
+    block_next.layout = collect_layout_q;
+    if (seg_take && !collect_open_q) begin
+      block_next.eew = seg_eew;
+      block_next.nf_m1 = seg_write ? seg_nf_m1 : 3'd0;
+      block_next.first = seg_elem[13:DEPTH_LOG2];
+      block_next.vd = seg_vd;
+      block_next.lmul = seg_lmul;
+    end
+    if (row_write) begin
+      block_next.rows = block_next.rows | row_bit;
+    end
+    if (seg_take && seg_last) begin
+      block_next.done = 1'b1;
+    end
+  end
+
+  // Update the block state
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      collect_layout_q <= LAYOUT_ROW;
+      collect_open_q <= 1'b0;
+      collect_closed_q <= 1'b0;
+      collect_q.rows <= '0;
+      collect_q.done <= 1'b0;
+      emit_valid_q <= 1'b0;
+      emit_field_q <= 3'd0;
+    end else if (block_move) begin
+      collect_layout_q <= ~collect_layout_q;
+      collect_open_q <= 1'b0;
+      collect_closed_q <= 1'b0;
+      collect_q.rows <= '0;
+      collect_q.done <= 1'b0;
+      emit_valid_q <= 1'b1;
+      emit_q <= block_next;
+      emit_field_q <= 3'd0;
+    end else begin
+      collect_open_q <= (collect_open_q | row_write) & ~block_close;
+      collect_closed_q <= collect_closed_q | block_close;
+      collect_q <= block_next;
+      if (emit_final) begin
+        emit_valid_q <= 1'b0;
+      end
+      if (emit_take) begin
+        emit_field_q <= emit_field_q + 3'd1;
+      end
+    end
+  end
+
+  // Write the segment in the collected block's layout
+  logic [DEPTH-1:0]           row_enable;
+  logic [DEPTH-1:0][3:0][7:0] cell_enable;
+  logic [7:0]                 seg_fields;
+
+  assign seg_fields = 8'hFF >> (3'd7 - seg_nf_m1);
+
+  // Decode the row and the cells to write
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row_enable
+    assign row_enable[i] = row_write & (collect_layout_q == LAYOUT_ROW) & (row == DEPTH_LOG2'(i));
+
+    for (genvar c = 0; c < 4; c++) begin : g_eew
+      for (genvar u = 0; u < 8; u++) begin : g_cell
+        assign cell_enable[i][c][u] = row_write & (collect_layout_q == LAYOUT_COLUMN) & (seg_eew == 2'(c))
+                                      & (row == DEPTH_LOG2'(u % DEPTH))
+                                      & seg_fields[i + DEPTH * (u / DEPTH)];
+      end
+    end
+  end
+
+  // Merge the row and cell writes of each bit
+  logic [DEPTH-1:0][511:0] write_enable;
+  logic [DEPTH-1:0][511:0] write_data;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
+    for (genvar p = 0; p < 512; p++) begin : g_bit
+      logic [3:0] cell_hit;
+      logic [3:0] cell_data;
+
+      for (genvar c = 0; c < 4; c++) begin : g_eew
+        localparam int WIDTH = 8 << c;
+        localparam int CELL = p / WIDTH;
+
+        if (CELL < 8) begin : g_cell
+          assign cell_hit[c] = cell_enable[i][c][CELL];
+          assign cell_data[c] = seg_data[(i + DEPTH * (CELL / DEPTH)) * WIDTH + p % WIDTH];
+        end else begin : g_none
+          assign cell_hit[c] = 1'b0;
+          assign cell_data[c] = 1'b0;
+        end
+      end
+
+      assign write_enable[i][p] = row_enable[i] | (|cell_hit);
+      assign write_data[i][p] = (row_enable[i] & seg_data[p]) | (|(cell_hit & cell_data));
+    end
+
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 512; p++) begin
+        if (write_enable[i][p]) begin
+          buffer_q[i][p] <= write_data[i][p];
+        end
+      end
+    end
+  end
+
+  // Select the emitted field: a column of the row layout or a row of the
+  // column layout. Bits above DEPTH x EEW are not used by the write packer.
+  logic [3:0][7:0] select_row;
+  logic [3:0][7:0] select_column_upper;
+  logic [7:0]      select_column;
+
+  for (genvar f = 0; f < 8; f++) begin : g_select
+    for (genvar c = 0; c < 4; c++) begin : g_eew
+      assign select_row[c][f] = (emit_q.layout == LAYOUT_ROW) & (emit_q.eew == 2'(c)) & (emit_field_q == 3'(f));
+
+      if (f >= DEPTH) begin : g_upper
+        assign select_column_upper[c][f] = (emit_q.layout == LAYOUT_COLUMN) & (emit_q.eew == 2'(c))
+                                           & (emit_field_q == 3'(f));
+      end else begin : g_lower
+        assign select_column_upper[c][f] = 1'b0;
+      end
+    end
+
+    if (f < DEPTH) begin : g_column
+      assign select_column[f] = (emit_q.layout == LAYOUT_COLUMN) & (emit_field_q == 3'(f));
+    end else begin : g_no_column
+      assign select_column[f] = 1'b0;
+    end
+  end
+
+  // Gather each chunk bit from its candidate cells
+  for (genvar q = 0; q < 512; q++) begin : g_chunk_bit
+    logic [3:0][7:0] row_source;
+    logic [3:0][7:0] upper_source;
+    logic [7:0]      column_source;
+
+    for (genvar f = 0; f < 8; f++) begin : g_field
+      for (genvar c = 0; c < 4; c++) begin : g_eew
+        localparam int WIDTH = 8 << c;
+
+        if (q < DEPTH * WIDTH) begin : g_used
+          assign row_source[c][f] = buffer_q[q / WIDTH][f * WIDTH + q % WIDTH];
+        end else begin : g_unused
+          assign row_source[c][f] = 1'b0;
+        end
+
+        if (q < DEPTH * WIDTH && f >= DEPTH) begin : g_upper
+          assign upper_source[c][f] = buffer_q[f % DEPTH][(f / DEPTH) * DEPTH * WIDTH + q];
+        end else begin : g_lower
+          assign upper_source[c][f] = 1'b0;
+        end
+      end
+
+      if (f < DEPTH) begin : g_column
+        assign column_source[f] = buffer_q[f][q];
+      end else begin : g_no_column
+        assign column_source[f] = 1'b0;
+      end
+    end
+
+    assign chunk_data[q] = (|(select_row & row_source)) | (|(select_column_upper & upper_source))
+                           | (|(select_column & column_source));
+  end
+
+  assign chunk_valid = emit_valid_q;
+  assign chunk_rows = emit_q.rows;
+  assign chunk_first_elem = {emit_q.first, {DEPTH_LOG2{1'b0}}};
+  assign chunk_field = emit_field_q;
+  assign chunk_vd = emit_q.vd;
+  assign chunk_eew = emit_q.eew;
+  assign chunk_lmul = emit_q.lmul;
+  assign chunk_done = emit_q.done & (emit_field_q == emit_q.nf_m1);
+
+endmodule
