@@ -3,7 +3,7 @@
 module bianca_vlsu
   import vlsu_pkg::*;
 #(
-  parameter int TRANSPOSE_DEPTH = 8
+  parameter int TRANSPOSE_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
