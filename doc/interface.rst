@@ -127,6 +127,7 @@ EMUL = max(LMUL, 1) and VLEN = 16,384 bits:
 - The destination group, registers ``vd`` to ``vd + nf x EMUL - 1``, lies within v0 to v31.
 - The index group, the registers that hold indices ``vstart`` to ``vl - 1``
   at ``iw`` bits each from ``vs2`` onwards, lies within v0 to v31.
+- The index group does not overlap the destination group.
 - ``lmul`` is not the reserved code 4.
 
 The unit's behaviour for an illegal word is not specified.
@@ -189,7 +190,10 @@ Every request gets exactly one response. A response carries a tag that is
 outstanding, and at most one response per outstanding tag. The response port
 has no ready signal: the tag reserves the space for the data.
 
-Tags are allocated in order from a ring of 64. A tag is reused only after its
+Tags are allocated in order from a ring of 64. An operation that has no
+segment, or that is trimmed before its last element, takes one tag without a
+request as its end marker, so the tags seen on ``l1_req_tag`` can skip
+values. A tag is reused only after its
 response has arrived and every older segment has been written back or
 dropped. The register ``TAG_LIMIT`` bounds the number of tags in flight.
 
@@ -218,7 +222,8 @@ ignored. A fault never affects another operation.
 
 A fault on element ``vstart`` is a trap: the operation writes nothing and
 retires with ``retire_vl = vstart``. From then on the unit writes no register
-for any younger operation until ``issue_flush`` arrives, because the core
+or sends a retire report for any younger operation until ``issue_flush``
+arrives, because the core
 restarts at the trapping operation and would otherwise read registers that a
 younger operation has already overwritten. Younger operations keep reading
 indices and sending requests in the meantime.
@@ -250,7 +255,10 @@ cycle in which ``issue_flush`` is high, or in the next cycle (on
 ``l1_req_*``, ``rf_rd_req_*``, ``rf_wr_*`` or ``retire_*``), is held until
 taken, and a retire report so held counts as retired. A write beat so held
 is written to its register although its operation never retires, and it is
-written before any write of a later operation. Responses
+written before any write of a later operation. The order between such a beat
+and an index read of an operation issued after the flush is free. Requests
+whose segment already holds a tag when a trim or a flush takes effect still
+leave on ``l1_req_*``. Responses
 and index beats that arrive later for dropped operations are discarded. A
 fault that arrives in the cycle of a flush belongs to a dropped operation and
 is not reported. After a flush the unit can take a new operation in the next
@@ -285,6 +293,7 @@ AXI read and write of one register in one CSR cycle The read returns the value b
 Counter clear by write and a counted event in one   The clear wins; the event is not counted
 core cycle
 Index beat with no read outstanding                 Discarded
+Write to ``CONFIG`` or ``STATUS``                   Ignored, answered with OKAY
 =================================================== =========================================
 
 Registers
@@ -303,7 +312,9 @@ Offset      Name                   Access Reset   Description
 0x004       ``TAG_LIMIT``          RW     0x3F    [5:0] most tags in flight minus one; written
                                                   when ``axil_wstrb[0]`` is set
 0x008       ``STATUS``             RO     0       [0] busy (an operation in the unit), [1] trap
-                                                  hold, [5:2] operations in the operation table
+                                                  hold, [5:2] operations that have left the
+                                                  issue queue and whose retire report has
+                                                  not been loaded
 0x010       ``SEG_FAULT_COUNT``    RO/WC  0       Responses with ``l1_rsp_fault`` set
 0x014       ``TRIM_COUNT``         RO/WC  0       Retire reports with a fault after ``vstart``
 0x018       ``TRAP_COUNT``         RO/WC  0       Retire reports with a fault on ``vstart``
@@ -312,7 +323,9 @@ Offset      Name                   Access Reset   Description
 
 The counters are 32 bits wide, count on the core clock with one enable per
 event, so events in consecutive core cycles are all counted, and wrap at
-2^32. A write of any value to a counter clears it. A lower ``TAG_LIMIT`` takes
+2^32. A write of any value to a counter clears it. ``TRIM_COUNT`` and
+``TRAP_COUNT`` count when the retire report is taken, and a report taken in a
+cycle in which ``rst_n`` is low may still be counted. A lower ``TAG_LIMIT`` takes
 effect for new allocations only.
 
 Clocks and resets
@@ -339,6 +352,6 @@ this unit's outstanding requests in the same reset, so no response or index
 beat arrives for a request sent before it.
 
 A CSR reset alone returns ``TAG_LIMIT`` to its reset value, clears the fault
-counters and idles the AXI port (every ready and valid output low), while
-operations continue. The counters are cleared within four core cycles after ``csr_rst_n`` is
+counters and idles the AXI port (every ready and valid output low from the third CSR
+clock edge at which ``csr_rst_n`` is low), while operations continue. The counters are cleared within four core cycles after ``csr_rst_n`` is
 sampled low.

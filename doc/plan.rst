@@ -87,7 +87,11 @@ entry produced no write beat and every earlier beat has been taken. The
 retire unit waits for it before reporting the operation.
 
 Flush. The tag tracker registers ``issue_flush`` and pulses ``flush`` to every
-unit in the next cycle. The transposer and write packer then drop every
+unit in the next cycle. Two flops also take ``issue_flush`` straight from the
+port, through one gate: the next value of ``issue_ready``, so that an
+operation can be taken in the cycle after a flush, and the retire register's
+load enable, so that no report is loaded in the flush cycle for an operation
+that the core has already dropped. The transposer and write packer then drop every
 collected or pending block and every pending ``done_valid``, except a write
 beat already presented on ``rf_wr_*``. Squashed entries of dropped operations
 are retired from the ring inside the tag tracker and are not presented on
