@@ -53,9 +53,11 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Depth 4, nf = 5. The rate is 0.8, not the one half stated for every nf
        above 4.
      - Minor
-     - The rate is stated as min(1, TRANSPOSE_DEPTH / nf). The throughput goal
-       is measured at depth 8.
-     - None needed, a correction of the text
+     - The rate is stated per nf. The single block buffer, chosen by area,
+       gives one half at depth 4 for every nf above 4, so nf = 5 runs at 0.5,
+       not 0.8. Two buffers would reach 0.8 at about the flip-flop count of
+       depth 8. The depth is 4, set by the cell count.
+     - Bench run test=workload (nf = 8) measures the rate at depth 4
    * - R6
      - LMUL = 1/2, nf = 4, vd = v4. The rule vd + f x LMUL puts fields 0 and 1
        in v4.

@@ -272,8 +272,9 @@ numbers. A block closes after an element whose number plus one is a multiple
 of TRANSPOSE_DEPTH, after the element before the trimmed or full vector
 length, and at the end of the operation. Every field chunk of a block then
 lies in one beat of one register. A block of k segments produces nf write
-beats, one per field. The sustained rate is min(1, TRANSPOSE_DEPTH / nf)
-segments per cycle for full blocks.
+beats, one per field. The sustained rate for full blocks is one segment a
+cycle when nf is at most TRANSPOSE_DEPTH, and one half when nf is larger
+(depth 4 with nf = 5 to 8).
 
 Where requests meet
 -------------------

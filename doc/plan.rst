@@ -26,8 +26,8 @@ Module                 Function
                        segment table (four 32x46 macros), fault-trim loop, in-order drain
 ``vlsu_return_buffer`` Boundary register on ``l1_rsp_*``, eight 64x64 macros, one per
                        64-bit field slot, addressed by tag
-``vlsu_transposer``    Two block buffers of TRANSPOSE_DEPTH segments; emits one field of
-                       a block per cycle
+``vlsu_transposer``    One block buffer of TRANSPOSE_DEPTH segments, written by rows and
+                       by columns in alternate blocks; emits one field a cycle
 ``vlsu_write_packer``  Register, beat, byte offset and byte enables of each field chunk;
                        ``rf_wr_*`` boundary register
 ``vlsu_retire``        In-order retire reports, ``retire_*`` boundary register
@@ -70,7 +70,8 @@ Signal                Width   Meaning
 ===================== ======= ===================================================
 
 On a taken entry with ``drain_write`` set, the return buffer reads all used
-banks at ``drain_tag``, and the data reaches the transposer in the next cycle,
+banks at ``drain_tag``. The macro outputs and a read register next to the
+macros form two stages, so the data reaches the transposer two cycles later,
 where it is stored as row ``drain_elem mod TRANSPOSE_DEPTH`` of the block
 being collected. An entry with ``drain_write`` low reads nothing and closes
 any open block; this ends a block at a trimmed vector length, where the
@@ -252,17 +253,20 @@ Throughput
 
 Each stage passes one segment a cycle, and the index queue and return buffer
 each take one write and one read a cycle. A block of segments costs nf write
-beats, so the sustained rate for full blocks is min(1, TRANSPOSE_DEPTH / nf)
-segments a cycle:
+beats. The transposer has one block buffer, written by rows and by columns
+in alternate blocks, chosen by area at the first synthesis. A row of the new
+block can be written once every field of the old block that maps to it has
+left. At depth 8 every field maps to its own row, so the rate for full blocks
+is one segment a cycle for every nf. At depth 4 with nf above 4, fields f and
+f + 4 share a row, so a new block waits for the second of them and the rate is
+one half. Two block buffers would give min(1, 4 / nf) there, at about the
+flip-flop count of depth 8.
 
 ========== ========= =========
 nf         Depth 4   Depth 8
 ========== ========= =========
 1 to 4     1         1
-5          0.80      1
-6          0.67      1
-7          0.57      1
-8          0.50      1
+5 to 8     0.50      1
 ========== ========= =========
 
 A partial block, at ``vstart``, at the vector length or at a trimmed vector
