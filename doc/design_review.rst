@@ -57,7 +57,7 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
        gives one half at depth 4 for every nf above 4, so nf = 5 runs at 0.5,
        not 0.8. Two buffers would reach 0.8 at about the flip-flop count of
        depth 8. The depth is 4, set by the cell count.
-     - Bench run test=workload (nf = 8) measures the rate at depth 4
+     - Bench run test=short measures nf = 4, 5 and 8 at depth 4
    * - R6
      - LMUL = 1/2, nf = 4, vd = v4. The rule vd + f x LMUL puts fields 0 and 1
        in v4.

@@ -322,6 +322,7 @@ Offset      Name                   Access Reset   Description
 0x01C       ``FLUSH_COUNT``        RO/WC  0       Core cycles with ``issue_flush`` high
 =========== ====================== ====== ======= =================================================
 
+``STATUS`` follows the unit's state with at most one core cycle of delay.
 The counters are 32 bits wide, count on the core clock with one enable per
 event, so events in consecutive core cycles are all counted, and wrap at
 2^32. A write of any value to a counter clears it. ``TRIM_COUNT`` and

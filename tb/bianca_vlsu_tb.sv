@@ -383,6 +383,14 @@ module bianca_vlsu_tb;
   int core_resets_done = 0;
   int csr_resets_done = 0;
 
+  // Unit state before each edge, for the STATUS checks: operations in the unit, no flush or reset nearby,
+  // and every port quiet
+  localparam int HISTORY = 64;
+  int ops_history [HISTORY];
+  bit calm_history [HISTORY];
+  bit quiet_history [HISTORY];
+  longint status_read_cycles [$];
+
   // Figures, and the cycle of every write beat taken
   longint write_cycles [$];
   bit write_firsts [$];
@@ -825,6 +833,12 @@ module bianca_vlsu_tb;
     cycle = cycle + 1;
     now_cycle = cycle;
 
+    // Record the state before this edge
+    ops_history[cycle % HISTORY] = live.size();
+    calm_history[cycle % HISTORY] = cycle - last_disturb_cycle > 6;
+    quiet_history[cycle % HISTORY] = live.size() == 0 && tags_outstanding == 0 && rd_fifo.size() == 0 && !rf_wr_valid
+                                     && !retire_valid && !l1_req_valid && !rf_rd_req_valid && cycle - last_disturb_cycle > 6;
+
     // Outputs of the core domain in reset, from the third edge with rst_n low
     core_handshake_outputs = issue_ready | retire_valid | rf_rd_req_valid | rf_rd_rsp_ready | rf_wr_valid | l1_req_valid;
     if (reset_low_edges >= 3 && core_handshake_outputs !== 1'b0) begin
@@ -869,6 +883,9 @@ module bianca_vlsu_tb;
       csr_reset_low_edges = csr_rst_n ? 0 : csr_reset_low_edges + 1;
     end
 
+    // STATUS reads
+    while (u_axil.read_log.size() > 0) check_status_read(u_axil.read_log.pop_front());
+
     if (error_count >= MAX_ERRORS) begin
       $display("too many errors, stopping");
       finish_run();
@@ -906,6 +923,7 @@ module bianca_vlsu_tb;
       op = new(issue_word, next_seq);
       next_seq++;
       op.probe = unit_idle();
+      op.issue_cycle = cycle;
       if (trace) note($sformatf("trace: issued %s", op_name(op)));
       if (cases_mode) begin
         op.case_index = cases_issued;
@@ -1010,6 +1028,38 @@ module bianca_vlsu_tb;
     if (issue_flush) begin
       flush_seen();
       flush_first_kept = next_seq;
+    end
+  endfunction
+
+  // An operation is in the unit from the edge that takes it to the edge that takes its retire report. A read
+  // of STATUS samples the unit at its address handshake, and STATUS is allowed one cycle to follow. The
+  // operation count is only bounded here, because the bench cannot see an operation leave the issue queue.
+  function automatic void check_status_read(axil_read_t read);
+    longint n;
+    int now_ops;
+    int before_ops;
+    bit busy;
+    int ops;
+    if (read.addr[11:2] != STATUS_ADDR[11:2] || read.resp != OKAY) return;
+    n = read.address_cycle;
+    if (n < 2 || cycle - n >= HISTORY - 1) begin
+      report_error($sformatf("bench: STATUS read at cycle %0d is outside the recorded history", n));
+      return;
+    end
+    status_read_cycles.push_back(n);
+    now_ops = ops_history[n % HISTORY];
+    before_ops = ops_history[(n - 1) % HISTORY];
+    busy = read.data[0];
+    ops = int'(read.data[5:2]);
+    if (now_ops > 0 && before_ops > 0 && !busy) begin
+      report_error($sformatf("STATUS read at cycle %0d shows the unit not busy with %0d operations in it", n, now_ops));
+    end
+    if (quiet_history[n % HISTORY] && quiet_history[(n - 1) % HISTORY] && (busy || ops != 0)) begin
+      report_error($sformatf("STATUS read at cycle %0d shows busy %0d and %0d operations in an idle unit", n, busy, ops));
+    end
+    if (calm_history[n % HISTORY] && calm_history[(n - 1) % HISTORY] && ops > now_ops && ops > before_ops) begin
+      report_error($sformatf("STATUS read at cycle %0d counts %0d operations, the unit holds %0d", n, ops,
+                             now_ops > before_ops ? now_ops : before_ops));
     end
   endfunction
 

@@ -39,7 +39,9 @@ module vlsu_tb_axil (
   bit r_done;
   bit b_done;
   longint csr_cycle = 0;
+  longint core_cycle = 0;
   longint ar_edge;
+  longint ar_core_cycle;
   longint write_edge;
   logic [31:0] read_data;
   logic [1:0] read_resp;
@@ -70,8 +72,13 @@ module vlsu_tb_axil (
     return kind != READ;
   endfunction
 
-  // Each step happens at a CSR clock edge: a core edge that ends a cycle with csr_clk_en high
+  // Completed reads, for the bench's STATUS checks
+  axil_read_t read_log [$];
+
+  // Each step happens at a CSR clock edge: a core edge that ends a cycle with csr_clk_en high. Core edges
+  // are counted as the bench's monitor counts them.
   always @(posedge clk) begin
+    core_cycle = core_cycle + 1;
     if (csr_clk_en) begin
       csr_cycle = csr_cycle + 1;
 
@@ -94,6 +101,7 @@ module vlsu_tb_axil (
           ar_on = 0;
           ar_done = 1;
           ar_edge = csr_cycle;
+          ar_core_cycle = core_cycle;
         end
         if (awvalid && awready) begin
           aw_on = 0;
@@ -109,6 +117,7 @@ module vlsu_tb_axil (
           read_data = rdata;
           read_resp = rresp;
           r_done = 1;
+          if (ar_done) read_log.push_back('{current.addr, rdata, rresp, ar_core_cycle});
         end
         if (bvalid && bready) begin
           if (!(aw_done && w_done)) report_error("AXI write response before the write address and data were taken");

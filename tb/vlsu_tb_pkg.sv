@@ -43,6 +43,14 @@ package vlsu_tb_pkg;
     logic [3:0] strb;
   } axil_command_t;
 
+  // Completed AXI4-Lite read, with the core cycle of its address handshake
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint address_cycle;
+  } axil_read_t;
+
   // Register file contents, shared by the register file model and the scoreboard
   logic [511:0] rf_state [NUM_REGS][WRITE_BEATS];
 
@@ -309,6 +317,7 @@ package vlsu_tb_pkg;
     int late_requests;
     bit probe;
     longint probe_beat_cycle;
+    longint issue_cycle;
     longint first_write_cycle;
     longint last_write_cycle;
     int case_index;

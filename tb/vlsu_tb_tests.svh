@@ -59,26 +59,39 @@
     // ---------------------------------------------------------------------------
     // Short operations at full rate
 
-    static task test_short();
+    // Full blocks are written back at one segment a cycle for nf up to TRANSPOSE_DEPTH and at one half above
+    // it. The check leaves 5% for the edges of the window.
+    static task short_rate(int nf, int count);
       int first_seq;
       int rate;
       int expected;
-      note("short: operations of vl = 8, 8 fields x 64 bits, back to back, L1 latency 24");
+      first_seq = pushed_count;
+      for (int k = 0; k < count; k++) begin
+        void'(issue(make_op(random64(), 8, 0, k, (k % 3) * 8, random_range(FIRST_INDEX_REG, NUM_REGS - 1), nf, 64, 64)));
+      end
+      wait_idle($sformatf("the short operations with %0d fields", nf));
+      rate = segments_per_kcycle(first_seq);
+      if (nf == 8) $display("FIGURE short_segs_per_kcycle %0d", rate);
+      else $display("FIGURE short_segs_per_kcycle_nf%0d %0d", nf, rate);
+      expected = nf <= depth ? 1000 : 500;
+      if (rate < expected * 95 / 100) begin
+        report_error($sformatf("short operations of %0d fields at depth %0d ran at %0d segments per 1000 cycles, expected at least %0d",
+                               nf, depth, rate, expected * 95 / 100));
+      end else begin
+        note($sformatf("short: %0d fields at depth %0d, %0d segments per 1000 cycles", nf, depth, rate));
+      end
+    endtask
+
+    static task test_short();
+      note("short: operations of vl = 8 and 64-bit fields back to back, L1 latency 24, nf at and above the depth");
       u_l1.latency_min = 24;
       u_l1.latency_max = 24;
-      first_seq = pushed_count;
-      for (int k = 0; k < 120; k++) begin
-        void'(issue(make_op(random64(), 8, 0, k, (k % 3) * 8, random_range(FIRST_INDEX_REG, NUM_REGS - 1), 8, 64, 64)));
-      end
-      wait_idle("the short operations");
-      rate = segments_per_kcycle(first_seq);
-      $display("FIGURE short_segs_per_kcycle %0d", rate);
 
-      // Expect min(1, TRANSPOSE_DEPTH / nf) segments a cycle, less 5% for the window's edges
-      expected = depth >= 8 ? 1000 : depth * 1000 / 8;
-      if (rate < expected * 95 / 100) begin
-        report_error($sformatf("short operations ran at %0d segments per 1000 cycles, expected at least %0d", rate,
-                               expected * 95 / 100));
+      // Measure at the depth, then above it when the depth is below 8
+      short_rate(depth, 120);
+      if (depth < 8) begin
+        short_rate(depth + 1, 60);
+        short_rate(8, 120);
       end
       check_counters("after the short operations");
     endtask
@@ -493,6 +506,7 @@
       vlsu_op op;
       vlsu_op second;
       int seq;
+      int hits;
       logic [11:0] unmapped [4] = '{12'h00C, 12'h020, 12'h7FC, 12'hFFC};
       note("csr: reset values, TAG_LIMIT, SLVERR, a read and a write together, counters");
       idle_probe(600);
@@ -601,6 +615,40 @@
       retire_percent = 100;
       wait_idle("the operation with its report held");
 
+      // Read STATUS back to back while one operation enters the idle unit. The first cycles after the take
+      // can be the only ones in which the operation is in the issue queue alone, so the probe runs at each
+      // phase of the CSR clock and one read must land in the second cycle.
+      hits = 0;
+      for (int phase = 0; phase < 4; phase++) begin
+        wait_idle("the unit before the busy probe");
+        for (int c = 0; c < 4 && !csr_clk_en; c++) @(posedge clk);
+        status_read_cycles.delete();
+        for (int r = 0; r < 5; r++) void'(queue_csr_command(READ, STATUS_ADDR, '0, '0));
+        wait_cycles(4 + phase);
+        seq = issue(placed_op(8, 0, 1, 64, 64, 3'd0, 70 + phase));
+        wait_issued(seq, op);
+        for (int c = 0; c < 200 && (u_axil.commands.size() > 0 || u_axil.active); c++) @(posedge clk);
+        wait_cycles(2);
+        foreach (status_read_cycles[i]) if (status_read_cycles[i] == op.issue_cycle + 2) hits++;
+      end
+      note($sformatf("csr: %0d STATUS reads in the second cycle after an operation was taken", hits));
+      if (hits == 0) report_error("bench: no STATUS read sampled the second cycle after an operation was taken");
+      wait_idle("the busy probes");
+
+      // A full operation table: eight operations in the table and four in the issue queue, with every cache
+      // response held back
+      u_l1.clear_overrides();
+      u_l1.hold = 1;
+      for (int k = 0; k < 13; k++) void'(issue(placed_op(4, 0, 1, 64, 64, 3'd0, 80 + k)));
+      wait_cycles(120);
+      csr_expect(STATUS_ADDR, {26'd0, 4'd8, 2'b01}, 32'h3F, "STATUS with the operation table and the issue queue full");
+      if (issue_queue.size() != 1) begin
+        report_error($sformatf("%0d operations taken with every response held back, expected 12", 13 - issue_queue.size()));
+      end
+      u_l1.hold = 0;
+      wait_idle("the operations behind a full operation table");
+      u_l1.clear_overrides();
+
       // Counters cleared by a write
       u_axil.ready_percent = 60;
       csr_write(SEG_FAULT_COUNT_ADDR, 32'h1234_5678);
@@ -682,6 +730,17 @@
       void'(issue(make_op(region(86), 16, 0, 17, 12, 8, 3, 64, 8)));
       void'(issue(make_op(region(87), 40, 0, 18, 16, 30, 1, 64, 64)));
       wait_idle("the dependent operations");
+
+      // Read after write while an older operation retires: a long operation, a short writer behind it and a
+      // reader of the writer's destination. The older operation retires while the writer is still in the
+      // operation table, and the reader must keep waiting. Eight rounds of three operations put the writer in
+      // every one of the eight table entries.
+      for (int round = 0; round < 8; round++) begin
+        void'(issue(make_op(region(100 + round), 32, 0, 40 + 3 * round, 0, 30, 2, 64, 64)));
+        void'(issue(make_op(region(110 + round), 16, 0, 41 + 3 * round, 12, 28, 1, 8, 8)));
+        void'(issue(make_op(region(120 + round), 16, 0, 42 + 3 * round, 16, 12, 1, 8, 64)));
+      end
+      wait_idle("the readers behind an older retirement");
 
       // Index beats with no read outstanding, when idle and after a core reset
       u_regfile.stray_beats = 1;
