@@ -51,6 +51,8 @@ module vlsu_retire
   logic [SLOT_WIDTH:0] pending;
   logic [1:0] out_count;
   report_t out_report [2];
+  report_t head_report;
+  report_t second_report;
 
   logic done;
   logic push;
@@ -100,34 +102,44 @@ module vlsu_retire
     end
   end
 
+  // Clear the reports in reset so that no retire output is unknown
   always_ff @(posedge clk) begin
-    if (push && ((out_count == 2'd0) || (out_count == 2'd1 && taken))) begin
-      out_report[0] <= report;
-    end else if (taken) begin
-      out_report[0] <= out_report[1];
-    end
-    if (push && (out_count == 2'd1) && !taken) begin
-      out_report[1] <= report;
+    if (!rst_n) begin
+      out_report[0] <= '0;
+      out_report[1] <= '0;
+    end else begin
+      if (push && ((out_count == 2'd0) || (out_count == 2'd1 && taken))) begin
+        out_report[0] <= report;
+      end else if (taken) begin
+        out_report[0] <= out_report[1];
+      end
+      if (push && (out_count == 2'd1) && !taken) begin
+        out_report[1] <= report;
+      end
     end
   end
 
+  // Read the reports through whole-struct copies, which Icarus can select members of
+  assign head_report = out_report[0];
+  assign second_report = out_report[1];
+
   assign retire_valid = (out_count != 2'd0);
-  assign retire_id = out_report[0].id;
-  assign retire_vl = out_report[0].vl;
-  assign retire_fault = out_report[0].fault;
-  assign retire_fault_elem = out_report[0].fault_elem;
-  assign retire_fault_addr = out_report[0].fault_addr;
+  assign retire_id = head_report.id;
+  assign retire_vl = head_report.vl;
+  assign retire_fault = head_report.fault;
+  assign retire_fault_elem = head_report.fault_elem;
+  assign retire_fault_addr = head_report.fault_addr;
 
   // Show waiting destinations to the interlock
   assign report_live[0] = (out_count != 2'd0);
   assign report_live[1] = (out_count == 2'd2);
-  assign report_dest_first[0] = out_report[0].dest_first;
-  assign report_dest_first[1] = out_report[1].dest_first;
-  assign report_dest_last[0] = out_report[0].dest_last;
-  assign report_dest_last[1] = out_report[1].dest_last;
+  assign report_dest_first[0] = head_report.dest_first;
+  assign report_dest_first[1] = second_report.dest_first;
+  assign report_dest_last[0] = head_report.dest_last;
+  assign report_dest_last[1] = second_report.dest_last;
 
-  assign event_trim = taken && out_report[0].fault && !out_report[0].trap;
-  assign event_trap = taken && out_report[0].fault && out_report[0].trap;
+  assign event_trim = taken && head_report.fault && !head_report.trap;
+  assign event_trap = taken && head_report.fault && head_report.trap;
   assign busy = (out_count != 2'd0);
 
   // Check that the oldest operation is in the table

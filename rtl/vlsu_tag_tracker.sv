@@ -136,6 +136,9 @@ module vlsu_tag_tracker
 
   logic [TAG_WIDTH-1:0] tail_tag;
   logic [SLOT_WIDTH-1:0] rsp_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_entry_t rsp_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic rsp_squashed;
   logic accept;
   logic [NUM_TAGS-1:0] younger;
@@ -206,9 +209,10 @@ module vlsu_tag_tracker
     if (op_alloc_valid) begin
       entry[alloc_index] <= op_alloc_entry;
     end
+    // Icarus cannot assign a member of an unpacked array element, so base and vl, the two
+    // top fields, are written as one part-select
     if (record_write_valid) begin
-      entry[record_write_slot].vl <= {1'b0, record_data.elem};
-      entry[record_write_slot].base <= record_data.addr + ADDR_WIDTH'(record_write_offset);
+      entry[record_write_slot][$bits(op_entry_t)-1 -: ADDR_WIDTH + VL_WIDTH] <= {record_data.addr + ADDR_WIDTH'(record_write_offset), 1'b0, record_data.elem};
     end
   end
 
@@ -225,7 +229,8 @@ module vlsu_tag_tracker
   // Look up the responding tag
   assign rsp_slot = tag_slot[rsp_tag];
   assign rsp_squashed = tag_squash[rsp_tag];
-  assign rsp_bank_mask = (rsp_valid && !rsp_squashed) ? bank_mask(entry[rsp_slot].nf_m1, entry[rsp_slot].eew) : 8'd0;
+  assign rsp_entry = entry[rsp_slot];
+  assign rsp_bank_mask = (rsp_valid && !rsp_squashed) ? bank_mask(rsp_entry.nf_m1, rsp_entry.eew) : 8'd0;
   assign event_seg_fault = rsp_valid && rsp_fault;
 
   // Trim in one cycle. A fault on a tag that is not squashed is older than the recorded one,
@@ -476,8 +481,8 @@ module vlsu_tag_tracker
   assign oldest_valid = (alloc_ptr != retire_ptr);
   assign oldest_entry = entry[retire_index];
   assign oldest_fault = fault_valid[retire_index];
-  assign oldest_fault_elem = entry[retire_index].vl[ELEM_WIDTH-1:0];
-  assign oldest_fault_addr = entry[retire_index].base;
+  assign oldest_fault_elem = oldest_entry.vl[ELEM_WIDTH-1:0];
+  assign oldest_fault_addr = oldest_entry.base;
 
   // Check the record read pipeline against the table
   always_ff @(posedge clk) begin
