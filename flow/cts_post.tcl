@@ -1,0 +1,13 @@
+# After the clock tree
+
+# Port budgets count from the built tree's mean arrival, so read the SDC again
+set ::clock_tree_built 1
+read_sdc $::env(BIANCA_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Connect the supply pins of the tree and repair buffers
+global_connect

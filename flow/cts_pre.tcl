@@ -1,0 +1,4 @@
+# Before the clock tree
+
+# Build for 60 ps of clock-pin slew at the typical corner, which is about 85 ps at the slow one
+set_max_transition -clock_path 85 [all_clocks]

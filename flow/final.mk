@@ -1,0 +1,4 @@
+# Final
+
+# The fakeregfiles have no layout
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,3 @@
+# Routing
+
+export MIN_CLK_ROUTING_LAYER = M4
