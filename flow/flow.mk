@@ -7,7 +7,7 @@ FLOW_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_PROJECT := $(abspath $(FLOW_SOURCE)/..)
 FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_VARIANT ?= base
-FLOW_DEPTH ?= 8
+FLOW_DEPTH ?= 4
 
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/bianca_vlsu/$(FLOW_VARIANT)
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/bianca_vlsu/$(FLOW_VARIANT)
@@ -36,7 +36,7 @@ FLOW_CTS := $(FLOW_SOURCE)/cts.mk $(FLOW_SOURCE)/cts_pre.tcl $(FLOW_SOURCE)/cts_
 FLOW_ROUTE := $(FLOW_SOURCE)/route.mk
 FLOW_FINAL := $(FLOW_SOURCE)/final.mk
 
-.PHONY: synth floorplan place cts route final synth-count
+.PHONY: synth floorplan place cts route final synth-count congestion
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -84,7 +84,12 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL) $(FLOW_CO
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# Congestion of the placed design from a trial global route
+congestion: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ENV) $(FLOW_CHECK) $(FLOW_SOURCE)/congestion.tcl 2>&1 | tee $(FLOW_LOGS)/3_congestion.log | grep -v GRT-0101; \
+	    test $${PIPESTATUS[0]} -eq 0
+
 # Cell counts at both transposer depths, for the choice of TRANSPOSE_DEPTH
 synth-count: synth
-	$(MAKE) --no-print-directory -f $(FLOW_SOURCE)/flow.mk synth FLOW_VARIANT=depth4 FLOW_DEPTH=4
-	grep -H "cells$$" $(FLOW_WORK)/reports/asap7/bianca_vlsu/{base,depth4}/synth_stat.txt
+	$(MAKE) --no-print-directory -f $(FLOW_SOURCE)/flow.mk synth FLOW_VARIANT=depth8 FLOW_DEPTH=8
+	grep -H "cells$$" $(FLOW_WORK)/reports/asap7/bianca_vlsu/{base,depth8}/synth_stat.txt

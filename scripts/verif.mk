@@ -26,5 +26,9 @@ scan-shift-bad:
 
 # Both scripts pass their good case and fail their bad ones
 verif-selftest: scan-shift-case
-	! $(MAKE) --no-print-directory -f scripts/verif.mk scan-shift-bad
-	! $(MAKE) --no-print-directory -f scripts/verif.mk fourstate-bad
+	mkdir -p build/verif
+	$(MAKE) --no-print-directory -f scripts/verif.mk scan-shift-bad > build/verif/scan_bad.log 2>&1; test $$? -ne 0
+	grep -E "^FAIL +chain 5 " build/verif/scan_bad.log
+	$(MAKE) --no-print-directory -f scripts/verif.mk fourstate-bad > build/verif/fourstate_bad.log 2>&1; test $$? -ne 0
+	grep -E "^FAIL +retire_valid " build/verif/fourstate_bad.log
+	echo "verif-selftest: both bad inputs failed as they must"

@@ -1,0 +1,55 @@
+# Bianca-VLSU build
+
+SHELL := /bin/bash
+A0 := signoff/bianca_vlsu_a0.toml
+JOBS ?= 8
+
+.PHONY: all ci bench mutants function early model model-test check-floorplan check-floorplan-bad signoff clean
+
+all: place
+
+include flow/flow.mk
+include scripts/verif.mk
+
+# Checks of every landing (run by .ci/run, which runs the three groups side by side)
+ci: function model-test flow-checks
+
+# Bench, mutants and lock on the RTL
+function:
+	signoff run $(A0) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+
+bench:
+	signoff run $(A0) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(A0) --only lock,design,bench,mutants -j 4 --out build/signoff/mutants
+
+# Placement, the floorplan targets and the constraints before routing
+flow-checks: place check-floorplan check-floorplan-bad early
+
+early: place
+	signoff run $(A0) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --plan $(FLOW_PLAN_DIR)/plan.json
+
+# Must fail: a register-file pin moved to the south edge and a return-buffer macro turned
+check-floorplan-bad: place
+	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --plan $(FLOW_PLAN_DIR)/plan.json \
+	    --edit tests/cases/floorplan_bad.py > build/check_floorplan_bad.log 2>&1; test $$? -eq 1
+	grep -q "FAIL pin sides" build/check_floorplan_bad.log
+	grep -q "faces east, wanted west" build/check_floorplan_bad.log
+	echo "check-floorplan-bad: the bad floorplan failed as it must"
+
+model:
+	$(MAKE) -C model/murphi
+
+model-test:
+	python3 -m pytest -q model
+
+# Every level from a clean checkout, then sign-off and the project's own scripts
+signoff: final fourstate scan-shift
+	signoff run $(A0) -j $(JOBS)
+
+clean:
+	rm -rf build/flow build/signoff build/verif build/murphi

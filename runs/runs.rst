@@ -1,0 +1,23 @@
+Runs
+====
+
+Every run below was made from the commit named in its record, with
+``NUM_CORES = 8``. Setup slack is at SS, 0.63 V, 100 °C in the ``func`` mode,
+with 5% OCV, 35 ps of uncertainty and ideal clocks before the clock tree.
+Hold, global-route overflow and DRC are not measured before those stages
+exist, and the table says "not run" for them.
+
+=================== ============ ========== ======== ======== ========== ======= ============ =====================
+Run                 Stage        WNS (ps)   TNS (ps) Hold     Overflow   DRC     Cells        Area (um²)
+=================== ============ ========== ======== ======== ========== ======= ============ =====================
+synth-depth8-first  synthesis    not run    not run  not run  not run    not run 63,331       11,734 with macros
+synth-depth4-first  synthesis    not run    not run  not run  not run    not run 49,583       9,797 with macros
+place-depth8        placement    +8.7       0        not run  not run    not run 62,104 synth 11,600 with macros
+place-depth4        placement    +8.4       0        not run  not run    not run 49,718       10,626 with macros
+=================== ============ ========== ======== ======== ========== ======= ============ =====================
+
+Records:
+
+- ``depth_choice.rst``: the first synthesis at both transposer depths, and the
+  choice of TRANSPOSE_DEPTH.
+- ``place_depth4.rst``: the placed design at depth 4, the A0 starting point.
