@@ -101,14 +101,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cells $total, SLVT $slvt ([format %.1f [expr {100.0 * $slvt / $total}]]%)"
-
-# Congestion from a trial global route, which is not saved. It takes a quarter of an hour,
-# so it runs only when asked for.
-if {[info exists ::env(FLOW_CONGESTION)] && $::env(FLOW_CONGESTION)} {
-  set_global_routing_layer_adjustment M2-M7 0.25
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  if {[catch {global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt} message]} {
-    puts "report: trial global route failed: $message"
-    exit 1
-  }
-}

@@ -8,7 +8,7 @@ export SYNTH_HDL_FRONTEND = slang
 # The transposer's selection loops unroll past slang's default limit of 4,000
 export SYNTH_SLANG_ARGS = --unroll-limit=100000
 
-TRANSPOSE_DEPTH ?= 8
+TRANSPOSE_DEPTH ?= 4
 export VERILOG_TOP_PARAMS = TRANSPOSE_DEPTH $(TRANSPOSE_DEPTH)
 
 # Map for the slow corner. SLVT is loaded for repair but kept out of mapping (flow/dont_use.mk).

@@ -12,7 +12,7 @@ Run                 Stage        WNS (ps)   TNS (ps) Hold     Overflow   DRC    
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 synth-depth8-first  synthesis    not run    not run  not run  not run    not run 63,331       11,734 with macros
 synth-depth4-first  synthesis    not run    not run  not run  not run    not run 49,583       9,797 with macros
-place-depth8        placement    +8.7       0        not run  not run    not run 62,104 synth 11,600 with macros
+place-depth8        global route +8.2       0        not run  0          not run 66,803       11,600 with macros
 place-depth4        placement    +8.4       0        not run  not run    not run 49,718       10,626 with macros
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
@@ -21,3 +21,5 @@ Records:
 - ``depth_choice.rst``: the first synthesis at both transposer depths, and the
   choice of TRANSPOSE_DEPTH.
 - ``place_depth4.rst``: the placed design at depth 4, the A0 starting point.
+- ``place_depth8.rst``: the flow's first full pass through placement and a
+  trial global route, at depth 8 before the depth was chosen.
