@@ -179,6 +179,15 @@ The outline is fixed at RTL freeze from the counted cells, rounded up to whole
 placement sites (0.054 um) and rows, and then joins the sign-off limits. Until
 then the two columns bound it.
 
+The first synthesis counted 63,331 cells at depth 8 and 49,583 at depth 4, so
+TRANSPOSE_DEPTH is 4, the depth nearest the planned 48,000 cells. The flow's
+synthesis gives 46,392 cells at depth 4 (about 6,090 um² of standard cells
+before the scan swap). The outline that the flow derives from that count at
+46% is a core of 125.06 x 175.23 um in a die of 127.22 x 177.39 um, and the
+placed design has 49,718 cells at 47.9% (runs ``depth_choice`` and
+``place_depth4``). The single block buffer was chosen, so the table's first
+column applies.
+
 Timing budgets
 --------------
 
