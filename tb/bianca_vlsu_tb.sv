@@ -1064,7 +1064,7 @@ module bianca_vlsu_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Helpers and runs
+  // Tasks and runs
 
   function automatic void finish_run();
     if (idx_to_req_count == 0) begin
