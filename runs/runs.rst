@@ -14,6 +14,7 @@ synth-depth8-first  synthesis    not run    not run  not run  not run    not run
 synth-depth4-first  synthesis    not run    not run  not run  not run    not run 49,583       9,797 with macros
 place-depth8        global route +8.2       0        not run  0          not run 66,803       11,600 with macros
 place-depth4        placement    +8.4       0        not run  not run    not run 49,718       10,626 with macros
+cts-depth4          clock tree   +0.3       0        -329     not run    not run failed       +7.5% in hold repair
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Records:
@@ -23,3 +24,4 @@ Records:
 - ``place_depth4.rst``: the placed design at depth 4, the A0 starting point.
 - ``place_depth8.rst``: the flow's first full pass through placement and a
   trial global route, at depth 8 before the depth was chosen.
+- ``cts_depth4.rst``: the first clock tree, which failed in hold repair.
