@@ -12,8 +12,8 @@ TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 ![Placed layout at depth 4 (run place-depth4)](runs/bianca_vlsu_a0_place.png)
 
 **Status: not signed off.** The design is placed with setup met at the slow corner before the
-clock tree. The clock tree, routing, GDS, the B0 ECO and a full sign-off run have not been made
-yet, and no hand-off view exists.
+clock tree. The first clock tree run failed in hold repair (runs/cts_depth4.rst). Routing, GDS,
+the B0 ECO and a full sign-off run have not been made yet, and no hand-off view exists.
 
 ## Targets and measured results
 
@@ -29,7 +29,8 @@ yet, and no hand-off view exists.
 | SLVT share | at most 25% of cells | 0.1% (34 cells) | place-depth4 |
 | Pins | west, east, north; south none | as planned, checked | place-depth4 |
 | M7 reserved for the top level | one third of the tracks | bands over 33.3% of the core width | place-depth4 |
-| Hold, max transition, IR drop, DRC, LVS | see `doc/plan.rst` | not run | |
+| Hold at FF, 5 ps uncertainty | met | -329 ps after the first clock tree, repair failed | cts-depth4 |
+| Max transition, IR drop, DRC, LVS | see `doc/plan.rst` | not run | |
 | B0 ECO | hold 10 ps, transition 100 ps | not run | |
 
 ## What is verified
