@@ -29,7 +29,7 @@ the B0 ECO and a full sign-off run have not been made yet, and no hand-off view 
 | SLVT share | at most 25% of cells | 0.1% (34 cells) | place-depth4 |
 | Pins | west, east, north; south none | as planned, checked | place-depth4 |
 | M7 reserved for the top level | one third of the tracks | bands over 33.3% of the core width | place-depth4 |
-| Hold at FF, 5 ps uncertainty | met | -329 ps after the first clock tree, repair failed | cts-depth4 |
+| Hold at FF, 5 ps uncertainty | met | -329 ps, worst over the slow and fast corners after the first clock tree; repair failed | cts-depth4 |
 | Max transition, IR drop, DRC, LVS | see `doc/plan.rst` | not run | |
 | B0 ECO | hold 10 ps, transition 100 ps | not run | |
 
