@@ -41,3 +41,9 @@ gave SIGNOFF PARTIAL with every judged check passing::
 
 The one exception is the case analysis of ``scan_en`` in ``func``. Hold, clock
 tree, routing and sign-off were not run on this design yet.
+
+``bash .ci/run`` in a clean clone of commit 12390c0 rebuilt the same
+placement and printed the same figures (WNS 8.4 ps, TNS 0), so the run
+repeats exactly with the pinned thread count. The whole CI run took 36
+minutes, with the flow as its longest group, and ended with
+``3 passed, 0 failed``.

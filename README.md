@@ -62,7 +62,7 @@ Verilog, Python 3 with pytest, and Debian's `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test command: bench and mutants, model tests, four-state check, flow through placement, floorplan check, early sign-off |
+| `bash .ci/run` | The CI test command: bench and mutants, model tests, four-state check, flow through placement, floorplan check, early sign-off (36 minutes on 15 cores) |
 | `make bench` | Lock, design and bench checks on the RTL |
 | `make place` | Synthesis, floorplan and placement into `build/flow/` |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
