@@ -742,6 +742,45 @@
       end
       wait_idle("the readers behind an older retirement");
 
+      // Read after write with the writer's report held on the retire port
+      retire_percent = 0;
+      for (int k = 0; k < 3; k++) begin
+        int writer_vd;
+        int reader_vs2;
+        int started;
+        string outcome;
+        vlsu_op writer;
+        vlsu_op reader;
+        writer_vd = (k == 0) ? 4 : 20;
+        reader_vs2 = (k == 2) ? 4 : writer_vd;
+
+        // Hold the writer's report, then issue the reader behind it
+        seq = issue(make_op(region(130 + k), 32, 0, 70 + 2 * k, writer_vd, 29, 1, 32, 16));
+        wait_issued(seq, writer);
+        for (int c = 0; c < 5000 && !writer.retire_presented; c++) @(posedge clk);
+        if (!writer.retire_presented) timeout($sformatf("no retire report from %s", op_name(writer)));
+        seq = issue(make_op(region(135 + k), 32, 0, 71 + 2 * k, 12, reader_vs2, 1, 16, 64));
+        wait_issued(seq, reader);
+        wait_cycles(40);
+        if (writer.retired) report_error($sformatf("%s retired with retire_ready low", op_name(writer)));
+        started = reader.reads_started;
+
+        // Check the reader against the held report, then release it
+        if (reader_vs2 == writer_vd && started) begin
+          report_error($sformatf("index read of v%0d started while the report of %s, which writes v%0d, waited",
+                                 reader_vs2, op_name(writer), writer_vd));
+        end
+        outcome = started ? "started" : "did not start";
+        note($sformatf("hazards: reader of v%0d %s its index reads while the report of the writer of v%0d waited",
+                       reader_vs2, outcome, writer_vd));
+        retire_percent = 100;
+        wait_retired(writer);
+        wait_idle("the reader after the held report");
+        if (!reader.reads_started) report_error($sformatf("%s read no index after the writer retired", op_name(reader)));
+        retire_percent = 0;
+      end
+      retire_percent = 100;
+
       // Index beats with no read outstanding, when idle and after a core reset
       u_regfile.stray_beats = 1;
       wait_cycles(5);
