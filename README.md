@@ -36,9 +36,11 @@ the B0 ECO and a full sign-off run have not been made yet, and no hand-off view 
 ## What is verified
 
 - `signoff run signoff/bianca_vlsu_a0.toml --only lock,design,bench,coverage,mutants`: every
-  check passes (11 bench runs; 29 of 30 drawn mutants and 20 of 20 control mutants caught; the
-  survivor, a clock inverted at one macro write gate, changes no port in a zero-delay
-  simulation). Coverage was run but is not yet in CI.
+  check passes (11 bench runs; in the last CI draw 28 of 30 mutants and 20 of 20 control mutants
+  were caught). Of the two survivors, one (a bit of the destination of a report waiting on the
+  retire port) is now caught by the hazards run, shown by rerunning that run against the mutant;
+  the other, a clock inverted at one macro write gate, writes the same data half a cycle early
+  and changes no port in a zero-delay simulation. Coverage was run but is not yet in CI.
 - `make model`: two Murphi models of the tag ring (port messages, and the tag tracker pipeline
   cycle by cycle) pass at four tags and two operation slots, and a seeded R9 fault is caught. They
   run outside CI; `model/murphi/README.rst` says what they leave out.
