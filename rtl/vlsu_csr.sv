@@ -191,12 +191,27 @@ module vlsu_csr #(
 
   assign counter_clear = clear_request_q & ~clear_seen_q;
 
+  // Register events and clears together, one cycle ahead of the counters. The events come
+  // straight from the ports (retire_ready) and from deep logic, with no time left for the adder.
+  logic [3:0] counter_event_q;
+  logic [3:0] counter_clear_q;
+
+  always_ff @(posedge clk) begin
+    if (!csr_core_rst_n) begin
+      counter_event_q <= 4'b0000;
+      counter_clear_q <= 4'b0000;
+    end else begin
+      counter_event_q <= counter_event;
+      counter_clear_q <= counter_clear;
+    end
+  end
+
   // Count events on the core clock, letting a clear win over an event
   for (genvar i = 0; i < 4; i++) begin : g_counter
     always_ff @(posedge clk) begin
-      if (!csr_core_rst_n || counter_clear[i]) begin
+      if (!csr_core_rst_n || counter_clear_q[i]) begin
         counter_q[i] <= 32'd0;
-      end else if (counter_event[i]) begin
+      end else if (counter_event_q[i]) begin
         counter_q[i] <= counter_q[i] + 32'd1;
       end
     end
