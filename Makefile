@@ -14,9 +14,9 @@ include scripts/verif.mk
 # Checks of every landing (run by .ci/run, which runs the three groups side by side)
 ci: function model-test flow-checks
 
-# Bench, mutants and lock on the RTL
+# Bench, coverage, mutants and lock on the RTL
 function:
-	signoff run $(A0) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run $(A0) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 bench:
 	signoff run $(A0) --only lock,design,bench --out build/signoff/bench

@@ -21,3 +21,6 @@ include $(BIANCA_FLOW)/final.mk
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Timing is read by flow/check.tcl and sign-off; the stock reports take minutes a stage
+export SKIP_REPORT_METRICS = 1

@@ -5,7 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(BIANCA_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+bianca_attach_gates
+
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 

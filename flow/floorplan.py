@@ -17,6 +17,9 @@ UTILIZATION = 0.46
 ASPECT = 1.4
 DIE_MARGIN = 1.08
 
+# Core outline, fixed at RTL freeze from the 46,555 synthesized standard cells at 46% utilization
+FIXED_CORE = (125.118, 175.23)
+
 # Scan flops replace the plain ones after synthesis, so the outline counts their area
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
@@ -244,11 +247,17 @@ def main():
     args = parser.parse_args()
 
     size = outline(args.stat)
-    layout = plan(size)
     print("floorplan: %d cells (%d flops), %.0f um2 with scan, %.0f um2 of macros" % (
         size["cells"], size["flops"], size["cell_area"], size["macro_area"]))
-    print("floorplan: core %.3f x %.3f um at %.0f%% utilization" % (
+    print("floorplan: %.3f x %.3f um at %.0f%% utilization for this netlist" % (
         size["width"], size["height"], UTILIZATION * 100))
+
+    # Keep the fixed outline, and report the utilization it starts at
+    size["width"], size["height"] = FIXED_CORE
+    start = (size["cell_area"] + size["macro_area"]) / (size["width"] * size["height"])
+    print("floorplan: fixed core %.3f x %.3f um, starting utilization %.1f%%" % (
+        size["width"], size["height"], start * 100))
+    layout = plan(size)
 
     os.makedirs(os.path.dirname(os.path.abspath(args.plan)), exist_ok=True)
     with open(args.plan, "w") as handle:

@@ -20,6 +20,7 @@ ORFS_BASE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
     TRANSPOSE_DEPTH=$(FLOW_DEPTH) NUM_CORES=8
 ORFS := $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_LATE := $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_LATE_DONT_USE)"
 
 FLOW_CHECK := openroad -no_init -no_splash -threads 8 -exit
 FLOW_ENV := env BIANCA_FLOW=$(FLOW_SOURCE) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) FLOW_PLAN=$(FLOW_PLAN_DIR)/plan.tcl \
@@ -32,11 +33,11 @@ FLOW_FLOORPLAN := $(FLOW_SOURCE)/floorplan.mk $(FLOW_SOURCE)/floorplan.py $(FLOW
 FLOW_PLACE := $(FLOW_SOURCE)/place.mk $(FLOW_SOURCE)/global_place_post.tcl $(FLOW_SOURCE)/resize_pre.tcl \
     $(FLOW_SOURCE)/detail_place_post.tcl \
     $(FLOW_SOURCE)/check.tcl $(FLOW_SOURCE)/report_place.tcl
-FLOW_CTS := $(FLOW_SOURCE)/cts.mk $(FLOW_SOURCE)/cts_pre.tcl $(FLOW_SOURCE)/cts_post.tcl
+FLOW_CTS := $(FLOW_SOURCE)/cts.mk $(FLOW_SOURCE)/cts_pre.tcl $(FLOW_SOURCE)/cts_post.tcl $(FLOW_SOURCE)/clock_tree.tcl
 FLOW_ROUTE := $(FLOW_SOURCE)/route.mk
 FLOW_FINAL := $(FLOW_SOURCE)/final.mk
 
-.PHONY: synth floorplan place cts route final synth-count congestion
+.PHONY: synth floorplan place cts route final synth-count congestion FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -44,6 +45,38 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
+
+# Stages are rebuilt when the content of their inputs changes, not their dates. Each stage
+# depends on a stamp holding the hashes of its inputs and settings, and the stamp is rewritten
+# only when one of them differs from the last build.
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+define flow_stamp
+	@mkdir -p $(@D)
+	@cd $(FLOW_PROJECT) && { echo "$(2)"; sha256sum $(patsubst $(FLOW_PROJECT)/%,%,$(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+FLOW_SETTINGS := depth=$(FLOW_DEPTH) variant=$(FLOW_VARIANT) dont_use=$(FLOW_DONT_USE)
+FLOW_LATE_SETTINGS := depth=$(FLOW_DEPTH) variant=$(FLOW_VARIANT) dont_use=$(FLOW_LATE_DONT_USE)
+
+$(FLOW_STAMPS)/synth.sha: FORCE
+	$(call flow_stamp,$(FLOW_RTL) $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_SOURCE)/synth.mk $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_RESULTS)/1_synth.odb FORCE
+	$(call flow_stamp,$(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN) $(FLOW_COMMON) $(FLOW_SOURCE)/check.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call flow_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE) $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_CTS) $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc,$(FLOW_LATE_SETTINGS))
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call flow_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE) $(FLOW_COMMON),$(FLOW_LATE_SETTINGS))
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL) $(FLOW_COMMON),$(FLOW_LATE_SETTINGS))
 
 # Check a stage in both modes. One that fails keeps its database as *-failed.odb and runs again.
 define flow_check
@@ -55,18 +88,19 @@ define flow_check
 	done
 endef
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_SOURCE)/synth.mk \
-    $(FLOW_SOURCE)/dont_use.mk $(FLOW_SOURCE)/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS_BASE) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN) $(FLOW_COMMON)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	python3 $(FLOW_SOURCE)/floorplan.py --stat $(FLOW_REPORTS)/synth_stat.txt \
 	    --plan $(FLOW_PLAN_DIR)/plan.tcl --make $(FLOW_PLAN_DIR)/outline.mk
+	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	$(call flow_check,floorplan,$@)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE) $(FLOW_COMMON)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha
+	$(ORFS) clean_place
 	$(ORFS) do-place
 	$(call flow_check,place,$@)
 	$(FLOW_ENV) $(FLOW_CHECK) $(FLOW_SOURCE)/report_place.tcl 2>&1 | tee $(FLOW_LOGS)/3_report.log; \
@@ -74,15 +108,19 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE) $(FLO
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_IMAGE_ODB=$@ FLOW_IMAGE_PNG=$(FLOW_REPORTS)/3_place.png \
 	    $(FLOW_CHECK) $(FLOW_SOURCE)/image.tcl > $(FLOW_LOGS)/3_image.log 2>&1
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS) $(FLOW_COMMON)
-	$(ORFS) do-cts
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(ORFS_LATE) clean_cts
+	$(ORFS_LATE) do-cts
+	$(call flow_check,cts,$@)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE) $(FLOW_COMMON)
-	$(ORFS) do-route
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
+	$(ORFS_LATE) clean_route
+	$(ORFS_LATE) do-route
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL) $(FLOW_COMMON)
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha
+	$(ORFS_LATE) clean_finish
+	$(ORFS_LATE) do-finish
+	$(ORFS_LATE) do-gds
 
 # Congestion of the placed design from a trial global route
 congestion: $(FLOW_RESULTS)/3_place.odb

@@ -41,6 +41,39 @@ proc scan_swap {} {
   utl::info FLW 912 "scan: $swapped flops swapped for scan flops"
 }
 
+# Flops that take a reset port through buffers only: the first stages of the reset synchronizers
+proc scan_reset_entries {} {
+  set block [ord::get_db_block]
+  set entries {}
+  foreach port {rst_n csr_rst_n} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend entries $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  if {[llength $entries] == 0} {
+    utl::error FLW 915 "no reset synchronizer found"
+  }
+  return $entries
+}
+
 # Stitch the scan flops into chains by location: equal stripes from west to east, each
 # running down its western half and back up its eastern half, so that both ends of a
 # chain lie at the north edge above its stripe
@@ -61,6 +94,7 @@ proc scan_stitch {chains} {
     utl::error FLW 913 "only $total scan flops for $chains chains"
   }
 
+  set entries [scan_reset_entries]
   set buffer [$db findMaster BUFx2_ASAP7_75t_L]
   set longest 0
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -71,6 +105,16 @@ proc scan_stitch {chains} {
     set down [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 1 [lrange $stripe $half end]]
     set order [lmap entry [concat $down $up] {lindex $entry 2}]
+
+    # Keep the synchronizers' first stages off the chain ends
+    if {[lindex $order 0] in $entries} {
+      utl::info FLW 916 "scan: [[lindex $order 0] getName] moved off the head of chain $chain"
+      set order [lreplace $order 0 1 [lindex $order 1] [lindex $order 0]]
+    }
+    if {[lindex $order end] in $entries} {
+      utl::info FLW 916 "scan: [[lindex $order end] getName] moved off the tail of chain $chain"
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
     set longest [expr {max($longest, [llength $order])}]
 
     # Chain input

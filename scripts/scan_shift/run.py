@@ -18,7 +18,7 @@ import netlist  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[2]
 RESULTS = ROOT / "build" / "flow" / "results" / "asap7" / "bianca_vlsu" / "base"
-STITCHED = ["6_final.v", "6_final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
+FINAL = ["6_final.v", "6_final.odb"]
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 
@@ -49,12 +49,34 @@ def plural(count, noun):
 
 # Netlist
 
+# Physical-only masters (taps, fillers, decaps) carry no signal pin and are left out
+WRITE_NETLIST = """read_db {database}
+set physical {{}}
+foreach lib [[ord::get_db] getLibs] {{
+  foreach master [$lib getMasters] {{
+    set signal 0
+    foreach mterm [$master getMTerms] {{
+      if {{[$mterm getSigType] ni {{POWER GROUND}}}} {{
+        set signal 1
+      }}
+    }}
+    if {{!$signal}} {{
+      lappend physical [$master getName]
+    }}
+  }}
+}}
+write_verilog -remove_cells $physical {verilog}
+"""
+
+
 def find_netlist(path, build):
-    """The Verilog netlist to check: a .v as given, else written from the latest stitched database."""
+    """The Verilog netlist to check: a .v as given, else written from a database. A results
+    folder stands for its final netlist."""
     if path.is_dir():
-        candidates = [path / name for name in STITCHED if (path / name).exists()]
+        candidates = [path / name for name in FINAL if (path / name).exists()]
         if not candidates:
-            raise CheckError(f"no stitched netlist in {path} (looked for {', '.join(STITCHED)})")
+            raise CheckError(f"no final netlist in {path} (neither {' nor '.join(FINAL)} exists): "
+                             "run the flow to the end, or name a stitched netlist or database")
         path = candidates[0]
     if not path.exists():
         raise CheckError(f"{path} does not exist")
@@ -64,8 +86,9 @@ def find_netlist(path, build):
     if shutil.which("openroad") is None:
         raise CheckError("openroad is not on PATH, so the database cannot be written as Verilog")
     verilog = build / (path.stem + ".v")
+    verilog.unlink(missing_ok=True)
     script = build / "write_netlist.tcl"
-    script.write_text(f"read_db {path}\nwrite_verilog {verilog}\n")
+    script.write_text(WRITE_NETLIST.format(database=path, verilog=verilog))
     print(f"write {verilog.name} from {path}", flush=True)
     done = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
                           capture_output=True, text=True, timeout=900)
@@ -273,15 +296,16 @@ def gate_polarity(cell):
     return liberty.polarity(cell, output, cell.inputs()[0], {})
 
 
-def follow(graph, net, parity, depth=0):
-    """Ends reached from a net through buffers and inverters: (kind, object, parity) each."""
+def follow(graph, net, parity, target="SI", depth=0):
+    """Ends reached from a net through buffers and inverters, at a scan flop's target pin or
+    a scan output: (kind, object, parity) each."""
     ends = []
     root = graph.find(net)
     for bit in graph.outputs.get(root, []):
         ends.append(("port", bit, parity))
     for instance, pin in graph.loads.get(root, []):
         cell = graph.cells[instance.cell]
-        if pin == "SI" and scan_polarity(cell):
+        if pin == target and scan_polarity(cell):
             ends.append(("flop", instance, parity))
             continue
         inversion = buffer_polarity(cell)
@@ -289,7 +313,7 @@ def follow(graph, net, parity, depth=0):
             continue
         output_net = netlist.net_name(instance.pins.get(cell.outputs()[0], ""))
         if output_net is not None:
-            ends += follow(graph, output_net, parity ^ inversion, depth + 1)
+            ends += follow(graph, output_net, parity ^ inversion, target, depth + 1)
     return ends
 
 
@@ -333,19 +357,53 @@ def trace_chain(graph, index):
         net, parity = onward[0]
 
 
+def first_stages(graph, port):
+    """Synchronizer first stages on an input port: flops whose D the port reaches through
+    buffers and inverters, and whose own output reaches another flop's D the same way."""
+    if port not in graph.top.ports or graph.top.ports[port] != "input":
+        raise CheckError(f"the top has no input {port}")
+    stages = []
+    for kind, flop, _ in follow(graph, port, 0, "D"):
+        if kind != "flop":
+            continue
+        cell = graph.cells[flop.cell]
+        seconds = []
+        for output in cell.outputs():
+            output_net = netlist.net_name(flop.pins.get(output, ""))
+            if output_net is not None:
+                seconds += [end[1] for end in follow(graph, output_net, 0, "D") if end[0] == "flop"]
+        if seconds:
+            stages.append((flop, seconds))
+    return stages
+
+
 # Patterns
 
 def patterns(chains, longest):
-    """Per chain and cycle, the bit driven into scan_in: alternating, then a walking one, each
-    twice the longest chain, then zeros to bring the last bits out."""
-    length = 2 * max(longest, 1)
+    """Per chain and cycle, the bit driven into scan_in: alternating for the longest chain,
+    then a single one at an offset of the chain's own, then zeros that bring it all out."""
     streams = []
     for chain in range(chains):
-        alternating = [(cycle + chain) & 1 for cycle in range(length)]
-        walking = [0] * length
-        walking[chain % length] = 1
-        streams.append(alternating + walking + [0] * (longest + 1))
+        alternating = [(cycle + chain) & 1 for cycle in range(longest)]
+        marker = [0] * (chains + 2)
+        marker[chain + 1] = 1
+        streams.append(alternating + marker + [0] * (longest + 1))
     return streams
+
+
+def measure(seen, sent, longest):
+    """Delay and inversion from scan_in to scan_out that explain every bit seen, or None.
+
+    seen[cycle] is sampled after cycle rising edges, so a chain of n flops shows sent[cycle - n].
+    Any delay up to longest + 1 keeps the marker and the closing zeros inside the compared
+    window, so at most one delay and inversion can match."""
+    inverse = sent.translate(str.maketrans("01", "10"))
+    for delay in range(longest + 2):
+        window = seen[delay:]
+        for parity, expected in ((0, sent), (1, inverse)):
+            if window == expected[:len(window)]:
+                return delay, parity
+    return None
 
 
 def write_bench(top, clock, scan_enable, chains, cycles, build, period_ns):
@@ -368,6 +426,9 @@ def write_bench(top, clock, scan_enable, chains, cycles, build, period_ns):
         size = 1 if width is None else width[1] - width[0] + 1
         connections.append(f"    .{port}({size}'d0)")
     ports = ",\n".join(connections)
+
+    # Drive scan_in at the falling edge and sample scan_out a quarter period later, well
+    # away from the rising edge, so that the sample never races the flops
     bench = build / "scan_shift_tb.v"
     bench.write_text(f"""// Scan shift bench
 
@@ -388,13 +449,12 @@ module scan_shift_tb;
 
   initial begin
     $readmemb("{build / 'stream.mem'}", stream);
-    scan_in = stream[0];
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
-      @(posedge clk);
-      @(negedge clk);
+      scan_in = stream[cycle];
+      #({period_ns / 4});
       $display("O %0d %b", cycle, scan_out);
-      if (cycle + 1 < {cycles}) scan_in = stream[cycle + 1];
-      if (cycle % 1000 == 999) $display("shifted %0d of {cycles} cycles", cycle + 1);
+      if (cycle % 200 == 199) $display("shifted %0d of {cycles} cycles", cycle + 1);
+      #({3 * period_ns / 4});
     end
     $display("DONE");
     $finish;
@@ -440,12 +500,83 @@ def simulate(sources, build, timeout):
     return observed
 
 
+# Checks
+
+def check_chain(results, index, entry, seen, sent, longest):
+    """Compare scan_out with scan_in, delayed by the traced length and inverted by its parity."""
+    found = measure(seen, sent, longest) if seen else None
+    shifted = "no delay of scan_in explains scan_out"
+    if found:
+        delay, parity = found
+        shifted = f"scan_out follows scan_in {plural(delay, 'cycle')} later, {'inverted' if parity else 'not inverted'}"
+    if isinstance(entry, str):
+        results.item(f"chain {index}", False, f"{entry}; {shifted}")
+        return
+
+    flops, parity = entry
+    length = len(flops)
+    if found == (length, parity):
+        results.item(f"chain {index}", True, f"{plural(length, 'flop')}, {'inverting' if parity else 'not inverting'}, "
+                     f"{len(seen) - length} bits at scan_out as sent")
+        return
+    wrong = [cycle for cycle in range(length, len(sent))
+             if cycle >= len(seen) or seen[cycle] != str(int(sent[cycle - length]) ^ parity)]
+    detail = f"traced {plural(length, 'flop')}, but {shifted}"
+    if wrong:
+        cycle = wrong[0]
+        got = seen[cycle] if cycle < len(seen) else "?"
+        want = int(sent[cycle - length]) ^ parity
+        detail += f"; {len(wrong)} of {len(sent) - length} bits wrong, first in cycle {cycle} ({got}, expected {want})"
+    results.item(f"chain {index}", False, detail)
+
+
+def check_synchronizers(results, graph, chains, ports):
+    """No synchronizer first stage may sit at either end of a chain."""
+    where = {}
+    for index, entry in chains.items():
+        if isinstance(entry, tuple):
+            for position, flop in enumerate(entry[0]):
+                where[flop.name] = (index, position + 1, len(entry[0]))
+    problems = []
+    found = []
+    for port in ports:
+        try:
+            stages = first_stages(graph, port)
+        except CheckError as error:
+            problems.append(str(error))
+            continue
+        if not stages:
+            problems.append(f"no synchronizer first stage found on {port}")
+        for flop, seconds in stages:
+            if flop.name not in where:
+                problems.append(f"{flop.name} ({port}) is in no chain")
+                continue
+            chain, position, length = where[flop.name]
+            print(f"synchronizer on {port}: first stage {flop.name}, second {seconds[0].name}"
+                  + (f" and {len(seconds) - 1} more" if len(seconds) > 1 else "")
+                  + f", chain {chain} position {position} of {length}", flush=True)
+            found.append(flop.name)
+            if position in (1, length):
+                end = "first" if position == 1 else "last"
+                problems.append(f"{flop.name} ({port}) is the {end} flop of chain {chain}")
+    if problems:
+        results.item("synchronizers", False, "; ".join(problems))
+    elif not ports:
+        results.item("synchronizers", True, "no synchronizer input named")
+    else:
+        results.item("synchronizers", True, f"{plural(len(found), 'first stage')} on {', '.join(ports)}, "
+                     "none at a chain end")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="?", type=Path, default=RESULTS,
-                        help="stitched netlist (.v or .odb) or a flow results folder")
+                        help="stitched netlist (.v or .odb), or a flow results folder for its final netlist")
     parser.add_argument("--top", help="top module (default: the one no other module instantiates)")
     parser.add_argument("--chains", type=int, default=16, help="number of scan chains")
+    parser.add_argument("--max-spread", type=int, default=1, help="longest minus shortest chain allowed")
+    parser.add_argument("--synchronized", default="csr_rst_n,rst_n",
+                        help="inputs whose synchronizer first stage must not end a chain (comma separated)")
     parser.add_argument("--clock", default="clk", help="clock input")
     parser.add_argument("--scan-enable", default="scan_en", help="scan enable input")
     parser.add_argument("--liberty-dir", type=Path,
@@ -456,6 +587,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="time-out of each tool in seconds")
     args = parser.parse_args()
 
+    started = time.monotonic()
     results = Results()
     args.build.mkdir(parents=True, exist_ok=True)
     build = args.build.resolve()
@@ -472,7 +604,7 @@ def main():
             cell.source = sources[name]
         results.item("netlist", True, f"{top.name}: {len(top.instances)} instances, "
                      f"{len(used)} cell types, {len(files)} Liberty files")
-    except (CheckError, ValueError, OSError) as error:
+    except (CheckError, ValueError, OSError, subprocess.TimeoutExpired) as error:
         results.item("netlist", False, str(error))
         return results.close()
 
@@ -490,9 +622,17 @@ def main():
         except (CheckError, ValueError) as error:
             chains[index] = str(error)
             print(f"chain {index}: {error}", flush=True)
+    traced = {index: entry for index, entry in chains.items() if isinstance(entry, tuple)}
+    with open(build / "chains.txt", "w") as handle:
+        for index, entry in chains.items():
+            if isinstance(entry, str):
+                handle.write(f"chain {index}: {entry}\n")
+                continue
+            handle.write(f"chain {index}: {plural(len(entry[0]), 'flop')}\n")
+            handle.writelines(f"  {flop.name}\n" for flop in entry[0])
 
     # Every scan flop belongs to one chain
-    chained = {flop.name for entry in chains.values() if isinstance(entry, tuple) for flop in entry[0]}
+    chained = {flop.name for entry in traced.values() for flop in entry[0]}
     sequential = [instance.name for instance in top.instances
                   if instance.cell in cells and cells[instance.cell].sequential()]
     outside = [name for name in sequential if name not in chained]
@@ -500,48 +640,44 @@ def main():
                  f"{len(sequential) - len(outside)} of {len(sequential)} flops in the chains"
                  + (f", {len(outside)} outside, first {outside[0]}" if outside else ""))
 
+    # Chains balanced
+    lengths = [len(entry[0]) for entry in traced.values()]
+    if len(traced) < args.chains:
+        results.item("balance", False, f"only {len(traced)} of {args.chains} chains traced")
+    else:
+        spread = max(lengths) - min(lengths)
+        results.item("balance", spread <= args.max_spread,
+                     f"{min(lengths)} to {max(lengths)} flops per chain, spread {spread}, at most {args.max_spread}")
+
+    ports = [port.strip() for port in args.synchronized.split(",") if port.strip()]
+    check_synchronizers(results, graph, chains, ports)
+
     # Shift the patterns through
-    traced = {index: entry for index, entry in chains.items() if isinstance(entry, tuple)}
-    longest = max((len(entry[0]) for entry in traced.values()), default=1)
+    longest = max(lengths, default=1)
     streams = patterns(args.chains, longest)
     cycles = len(streams[0])
     observed = {}
-    if traced:
-        try:
-            models = write_models(top, cells, build, results)
-            with open(build / "stream.mem", "w") as handle:
-                for cycle in range(cycles):
-                    handle.write("".join(str(streams[chain][cycle]) for chain in reversed(range(args.chains))) + "\n")
-            bench = write_bench(top, args.clock, args.scan_enable, args.chains, cycles, build, args.period_ns)
-            print(f"shift {cycles} cycles through {len(traced)} chains, longest {longest}", flush=True)
-            observed = simulate([path] + models + [bench], build, args.timeout)
-            results.item("simulation", True, f"{len(observed)} cycles")
-        except (CheckError, subprocess.TimeoutExpired) as error:
-            results.item("simulation", False, str(error))
+    try:
+        models = write_models(top, cells, build, results)
+        with open(build / "stream.mem", "w") as handle:
+            for cycle in range(cycles):
+                handle.write("".join(str(streams[chain][cycle]) for chain in reversed(range(args.chains))) + "\n")
+        bench = write_bench(top, args.clock, args.scan_enable, args.chains, cycles, build, args.period_ns)
+        print(f"shift {cycles} cycles through {args.chains} chains, longest traced {longest}", flush=True)
+        observed = simulate([path] + models + [bench], build, args.timeout)
+        results.item("simulation", len(observed) == cycles, f"{len(observed)} of {cycles} cycles")
+    except (CheckError, subprocess.TimeoutExpired) as error:
+        results.item("simulation", False, str(error))
 
-    # Compare each scan output with its input, delayed by the chain and inverted by its parity
+    # Compare each scan output with its input
     for index in range(args.chains):
-        entry = chains[index]
-        if isinstance(entry, str):
-            results.item(f"chain {index}", False, entry)
-            continue
-        flops, parity = entry
-        delay = len(flops) - 1
         position = args.chains - 1 - index
-        errors = []
-        for cycle in range(delay, cycles):
-            seen = observed.get(cycle, "")
-            got = seen[position] if len(seen) == args.chains else "?"
-            want = str(streams[index][cycle - delay] ^ parity)
-            if got != want:
-                errors.append((cycle, got, want))
-        checked = cycles - delay
-        if errors:
-            cycle, got, want = errors[0]
-            results.item(f"chain {index}", False, f"{plural(len(flops), 'flop')}: {len(errors)} of {checked} bits wrong, "
-                         f"first in cycle {cycle} ({got}, expected {want})")
-        else:
-            results.item(f"chain {index}", True, f"{plural(len(flops), 'flop')}, parity {parity}, {checked} bits")
+        seen = "".join(observed[cycle][position] if len(observed.get(cycle, "")) == args.chains else "?"
+                       for cycle in range(cycles)) if len(observed) == cycles else ""
+        sent = "".join(str(bit) for bit in streams[index])
+        check_chain(results, index, chains[index], seen, sent, longest)
+
+    print(f"time {time.monotonic() - started:.0f} s", flush=True)
     return results.close()
 
 

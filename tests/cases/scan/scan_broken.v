@@ -1,12 +1,14 @@
-// Scan shift test input with two faults
+// Scan shift test input with three faults
 
 // A test input of scripts/scan_shift, not part of the design: the good case with chain 5
-// cut after its first flop (SI tied low) and the clock gate of chain 9 blind to scan_en.
+// cut after its first flop (SI tied low), the clock gate of chain 9 blind to scan_en, and the
+// first stage of the sync_in synchronizer moved to the head of chain 3.
 
-module scan_case (clk, scan_en, enable, data_in, scan_in, scan_out, data_out);
+module scan_case (clk, scan_en, enable, sync_in, data_in, scan_in, scan_out, data_out);
   input clk;
   input scan_en;
   input enable;
+  input sync_in;
   input [3:0] data_in;
   input [15:0] scan_in;
   output [15:0] scan_out;
@@ -131,9 +133,9 @@ module scan_case (clk, scan_en, enable, data_in, scan_in, scan_out, data_out);
   BUFx2_ASAP7_75t_L scan_tail_2 (.A(chain2_flop2_qn), .Y(scan_out[2]));
   BUFx2_ASAP7_75t_L data_buffer_2 (.A(chain2_flop2_qn), .Y(data_out[2]));
 
-  NAND2xp33_ASAP7_75t_L chain3_flop0_logic (.A(data_in[3]), .B(data_in[3]), .Y(chain3_flop0_d));
+  BUFx2_ASAP7_75t_L chain3_flop0_logic (.A(sync_in), .Y(chain3_flop0_d));
   SDFHx2_ASAP7_75t_L chain3_flop0 (.CLK(clk_gated), .D(chain3_flop0_d), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_flop0_qn));
-  NAND2xp33_ASAP7_75t_L chain3_flop1_logic (.A(data_in[0]), .B(chain3_flop0_qn), .Y(chain3_flop1_d));
+  INVx1_ASAP7_75t_L chain3_flop1_logic (.A(chain3_flop0_qn), .Y(chain3_flop1_d));
   SDFHx1_ASAP7_75t_L chain3_flop1 (.CLK(clk_gated), .D(chain3_flop1_d), .SE(scan_en), .SI(chain3_flop0_qn), .QN(chain3_flop1_qn));
   NAND2xp33_ASAP7_75t_L chain3_flop2_logic (.A(data_in[1]), .B(chain3_flop1_qn), .Y(chain3_flop2_d));
   SDFHx1_ASAP7_75t_L chain3_flop2 (.CLK(clk_gated), .D(chain3_flop2_d), .SE(scan_en), .SI(chain3_flop1_qn), .QN(chain3_flop2_qn));

@@ -2,11 +2,13 @@
 
 // A test input of scripts/scan_shift, not part of the design: 16 short chains of ASAP7 scan
 // flops, some clocked through clock gates, some with an inverter or an RVT buffer between flops.
+// The second and third flops of chain 3 synchronize sync_in, away from the chain ends.
 
-module scan_case (clk, scan_en, enable, data_in, scan_in, scan_out, data_out);
+module scan_case (clk, scan_en, enable, sync_in, data_in, scan_in, scan_out, data_out);
   input clk;
   input scan_en;
   input enable;
+  input sync_in;
   input [3:0] data_in;
   input [15:0] scan_in;
   output [15:0] scan_out;
@@ -133,9 +135,9 @@ module scan_case (clk, scan_en, enable, data_in, scan_in, scan_out, data_out);
 
   NAND2xp33_ASAP7_75t_L chain3_flop0_logic (.A(data_in[3]), .B(data_in[3]), .Y(chain3_flop0_d));
   SDFHx2_ASAP7_75t_L chain3_flop0 (.CLK(clk_gated), .D(chain3_flop0_d), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_flop0_qn));
-  NAND2xp33_ASAP7_75t_L chain3_flop1_logic (.A(data_in[0]), .B(chain3_flop0_qn), .Y(chain3_flop1_d));
+  BUFx2_ASAP7_75t_L chain3_flop1_logic (.A(sync_in), .Y(chain3_flop1_d));
   SDFHx1_ASAP7_75t_L chain3_flop1 (.CLK(clk_gated), .D(chain3_flop1_d), .SE(scan_en), .SI(chain3_flop0_qn), .QN(chain3_flop1_qn));
-  NAND2xp33_ASAP7_75t_L chain3_flop2_logic (.A(data_in[1]), .B(chain3_flop1_qn), .Y(chain3_flop2_d));
+  INVx1_ASAP7_75t_L chain3_flop2_logic (.A(chain3_flop1_qn), .Y(chain3_flop2_d));
   SDFHx1_ASAP7_75t_L chain3_flop2 (.CLK(clk_gated), .D(chain3_flop2_d), .SE(scan_en), .SI(chain3_flop1_qn), .QN(chain3_flop2_qn));
   NAND2xp33_ASAP7_75t_L chain3_flop3_logic (.A(data_in[2]), .B(chain3_flop2_qn), .Y(chain3_flop3_d));
   SDFHx2_ASAP7_75t_L chain3_flop3 (.CLK(clk_gated), .D(chain3_flop3_d), .SE(scan_en), .SI(chain3_flop2_qn), .QN(chain3_flop3_qn));
