@@ -175,18 +175,25 @@ Rows of 0.270 um                 672                717
 Macro share of the core          14.5%              12.7%
 ================================ ================== ==================
 
-The outline is fixed at RTL freeze from the counted cells, rounded up to whole
-placement sites (0.054 um) and rows, and then joins the sign-off limits. Until
-then the two columns bound it.
-
 The first synthesis counted 63,331 cells at depth 8 and 49,583 at depth 4, so
-TRANSPOSE_DEPTH is 4, the depth nearest the planned 48,000 cells. The flow's
-synthesis gives 46,392 cells at depth 4 (about 6,090 um² of standard cells
-before the scan swap). The outline that the flow derives from that count at
-46% is a core of 125.06 x 175.23 um in a die of 127.22 x 177.39 um, and the
-placed design has 49,718 cells at 47.9% (runs ``depth_choice`` and
-``place_depth4``). The single block buffer was chosen, so the table's first
-column applies.
+TRANSPOSE_DEPTH is 4, the depth nearest the planned 48,000 cells, and the
+table's first column applies (runs ``depth_choice`` and ``place_depth4``).
+
+The outline is fixed at RTL freeze (commit 8fd527b) from the flow's synthesis
+of that RTL: 46,555 standard cells and 16 macros, 6,671 um² of standard cells
+with the scan flops' extra area and 3,405 um² of macros. At 46% this gives
+the outline below, rounded up to whole placement sites (0.054 um) and rows
+(0.270 um), and ``flow/floorplan.py`` keeps it from then on.
+
+============== =============== =============== ============
+Item           Width (um)      Height (um)     Area (um²)
+============== =============== =============== ============
+Die            127.278         177.390         22,578
+Core           125.118         175.230         21,924
+============== =============== =============== ============
+
+The core's height is 1.4005 times its width, and a 1.08 um margin surrounds
+it on every side.
 
 Timing budgets
 --------------

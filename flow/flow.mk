@@ -60,8 +60,11 @@ endef
 FLOW_SETTINGS := depth=$(FLOW_DEPTH) variant=$(FLOW_VARIANT) dont_use=$(FLOW_DONT_USE)
 FLOW_LATE_SETTINGS := depth=$(FLOW_DEPTH) variant=$(FLOW_VARIANT) dont_use=$(FLOW_LATE_DONT_USE)
 
+# Synthesis reads only the clock period from the SDC
+FLOW_SYNTH_CLOCK := $(shell grep -h "^create_clock" $(FLOW_PROJECT)/constraints/func.sdc)
+
 $(FLOW_STAMPS)/synth.sha: FORCE
-	$(call flow_stamp,$(FLOW_RTL) $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_SOURCE)/synth.mk $(FLOW_COMMON),$(FLOW_SETTINGS))
+	$(call flow_stamp,$(FLOW_RTL) $(FLOW_SOURCE)/synth.mk $(FLOW_COMMON),$(FLOW_SETTINGS) $(FLOW_SYNTH_CLOCK))
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_RESULTS)/1_synth.odb FORCE
 	$(call flow_stamp,$(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN) $(FLOW_COMMON) $(FLOW_SOURCE)/check.tcl,$(FLOW_SETTINGS))

@@ -15,6 +15,8 @@ synth-depth4-first  synthesis    not run    not run  not run  not run    not run
 place-depth8        global route +8.2       0        not run  0          not run 66,803       11,600 with macros
 place-depth4        placement    +8.4       0        not run  not run    not run 49,718       10,626 with macros
 cts-depth4          clock tree   +0.3       0        -329     not run    not run failed       +7.5% in hold repair
+cts-probe-3         clock tree   +1.3       0        +5.6     not run    not run 52,142       11,158 with macros
+place-a0            placement    +125.3     0        not run  not run    not run 49,911       10,637 with macros
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Records:
@@ -25,3 +27,7 @@ Records:
 - ``place_depth8.rst``: the flow's first full pass through placement and a
   trial global route, at depth 8 before the depth was chosen.
 - ``cts_depth4.rst``: the first clock tree, which failed in hold repair.
+- ``cts_gates.rst``: clock tree trials that hang the clock gates on the
+  register tree; cts-probe-3 passed hold repair.
+- Run place-a0 is the placement of the frozen RTL (commit 8fd527b) in the
+  fixed outline, made by ``make place`` at commit aa1a5b6.
