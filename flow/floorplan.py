@@ -38,6 +38,12 @@ HOLD_STRIP = 5.0
 HOLD_DENSITY = 50
 HALO = 1.0
 
+# Macro pins sit on M4 every 0.144 um from 0.060 um above the macro's origin, and the M4
+# tracks run every 0.048 um from 0.012 um. A macro whose origin is off that grid has its pins
+# between tracks (DRT-0419), and the detailed router gave up on them (DRT-0255). Multiples of
+# 2.16 um are on both the M4 grid and the rows.
+MACRO_GRID = 2.16
+
 # The CSR clock gate, in vlsu_clock_reset
 CSR_GATE = "*u_csr_gate.u_icg"
 
@@ -131,41 +137,41 @@ def plan(size):
     width, height = size["width"], size["height"]
     x0 = y0 = DIE_MARGIN
 
-    def at(x, y):
-        return snap(x0 + x, SITE), snap(y0 + y, ROW)
+    def at(x, y, mode="nearest"):
+        return snap(x0 + x, SITE), snap(y0 + y, MACRO_GRID, mode)
 
     macros = []
 
     # Return buffer: two columns of four in the south-east, pins west, bank 2r east of 2r+1
     rb_width, rb_height = lef_size(RETURN_BUFFER)
-    rb_pitch = snap(rb_height, ROW, "up")
+    rb_pitch = snap(rb_height, MACRO_GRID, "up")
     east_x = width - EAST_CHANNEL - rb_width
     west_x = east_x - BUFFER_CHANNEL - rb_width
     slots = []
     for bank in range(8):
         row, column = divmod(bank, 2)
-        slots.append(at(east_x if column == 0 else west_x, row * rb_pitch) + ("R0",))
+        slots.append(at(east_x if column == 0 else west_x, row * rb_pitch, "up") + ("R0",))
     macros.append({"group": "return_buffer", "master": RETURN_BUFFER, "slots": slots})
-    rb_top = 4 * rb_pitch
+    rb_top = slots[-1][1] - y0 + rb_pitch
 
     # Index queue: one column in the north-west, flush with the west edge, pins east
     iq_width, iq_height = lef_size(INDEX_QUEUE)
-    iq_pitch = snap(iq_height, ROW, "up")
-    iq_bottom = snap(height - 4 * iq_pitch, ROW, "down")
-    slots = [at(0, iq_bottom + (3 - bank) * iq_pitch) + ("MY",) for bank in range(4)]
+    iq_pitch = snap(iq_height, MACRO_GRID, "up")
+    iq_bottom = snap(y0 + height - 4 * iq_pitch, MACRO_GRID, "down") - y0
+    slots = [at(0, iq_bottom + (3 - bank) * iq_pitch, "down") + ("MY",) for bank in range(4)]
     macros.append({"group": "index_queue", "master": INDEX_QUEUE, "slots": slots})
 
     # Segment table: two wide and two deep in the north-middle, pins east towards the tag
     # tracker and the L1 request pins, with a channel in front of the western column
     st_width, st_height = lef_size(SEGMENT_TABLE)
-    st_pitch = snap(st_height, ROW, "up")
+    st_pitch = snap(st_height, MACRO_GRID, "up")
     st_west = snap(0.52 * width, SITE)
     st_east = snap(st_west + st_width + BUFFER_CHANNEL, SITE)
     st_top = height - SEGMENT_TABLE_DEPTH
     slots = []
     for bank in range(4):
         depth, half = divmod(bank, 2)
-        slots.append(at(st_west if half == 0 else st_east, st_top - (depth + 1) * st_pitch) + ("MY",))
+        slots.append(at(st_west if half == 0 else st_east, st_top - (depth + 1) * st_pitch, "down") + ("MY",))
     macros.append({"group": "segment_table", "master": SEGMENT_TABLE, "slots": slots})
 
     # Free space in front of every macro input edge for hold buffers
