@@ -4,7 +4,8 @@ SHELL := /bin/bash
 A0 := signoff/bianca_vlsu_a0.toml
 JOBS ?= 8
 
-.PHONY: all ci bench mutants function early model model-test check-floorplan check-floorplan-bad signoff clean
+.PHONY: all ci bench mutants function early model model-test check-floorplan check-floorplan-bad signoff clean \
+    flow-checks flow-checks-placed scan-shift-placed
 
 all: place
 
@@ -24,8 +25,17 @@ bench:
 mutants:
 	signoff run $(A0) --only lock,design,bench,mutants -j 4 --out build/signoff/mutants
 
-# Placement, the floorplan targets and the constraints before routing
-flow-checks: place check-floorplan check-floorplan-bad early
+# Placement, then the floorplan targets, the constraints before routing, the scan chains of the
+# placed netlist and the project's layout checks on bad inputs, side by side
+flow-checks: place
+	$(MAKE) --no-print-directory -j 4 flow-checks-placed
+
+flow-checks-placed: check-floorplan check-floorplan-bad early scan-shift-placed scan-shift-cut check-layout-bad
+
+scan-shift-placed: place
+	python3 scripts/scan_shift/run.py $(FLOW_RESULTS)/3_place.odb --build build/verif/scan_placed
+
+scan-shift-cut: SCAN_NETLIST = $(FLOW_RESULTS)/3_place.odb
 
 early: place
 	signoff run $(A0) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

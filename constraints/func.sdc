@@ -2,6 +2,17 @@
 
 # Times in ps and loads in fF, as in the ASAP7 Liberty
 
+# Stepping A0 unless STEPPING names another. B0 follows the hold and transition ECO.
+set stepping A0
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) ne ""} {
+    set stepping $::env(STEPPING)
+}
+if {$stepping ni {A0 B0}} {
+    error "STEPPING is $stepping, not A0 or B0"
+}
+set hold_uncertainty [dict get {A0 5 B0 10} $stepping]
+set max_transition [dict get {A0 150 B0 100} $stepping]
+
 # Core clock, 850 MHz
 create_clock -name core_clk -period 1176 [get_ports clk]
 
@@ -11,7 +22,7 @@ create_generated_clock -name csr_clk -source [get_ports clk] -master_clock core_
 
 # Clock margins
 set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold 5 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Scan enable is low in functional operation and at-speed capture
 set_case_analysis 0 [get_ports scan_en]
@@ -34,7 +45,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Transition limits
-set_max_transition 150 [current_design]
+set_max_transition $max_transition [current_design]
 set_max_transition -clock_path 100 [all_clocks]
 
 # Port budgets count from the mean clock arrival at the registers
