@@ -369,6 +369,13 @@ must meet these targets in A0, because B0 keeps it unchanged:
 - Clock-pin slew at most 60 ps at the typical corner, about 85 ps at SS.
 - Transition at most 100 ps on every clock net at every corner.
 
+The tree builder would put the clock gates on a tree of their own, ahead of the
+registers, so the flow takes every gate off ``clk`` before the tree is built.
+Afterwards it hangs each gate on the register tree, on the net between the
+gate's nearest leaf buffer and the root whose arrival brings the gate's sinks
+closest to the flops' mean arrival at SS. The macro port gates are ICGx8DC
+cells, which drive the 25 fF macro clock pin within the slew target.
+
 CSR clock
 ~~~~~~~~~
 
