@@ -2,9 +2,10 @@
 
 SHELL := /bin/bash
 A0 := signoff/bianca_vlsu_a0.toml
+B0 := signoff/bianca_vlsu_b0.toml
 JOBS ?= 8
 
-.PHONY: all ci bench mutants function early model model-test check-floorplan check-floorplan-bad signoff clean \
+.PHONY: all ci bench mutants function early model model-test check-floorplan check-floorplan-bad signoff signoff-b0 clean \
     flow-checks flow-checks-placed scan-shift-placed
 
 all: place
@@ -57,9 +58,18 @@ model:
 model-test:
 	python3 -m pytest -q model
 
-# Every level from a clean checkout, then sign-off and the project's own scripts
-signoff: final fourstate scan-shift
-	signoff run $(A0) -j $(JOBS)
+# Every level from a clean checkout, then sign-off and the project's own scripts: A0 is the
+# routed design after its ECO stage, B0 the hold and transition ECO of A0
+signoff: eco
+	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/results/asap7/bianca_vlsu/a0
+	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=a0
+	signoff run $(A0) -j $(JOBS) --out build/signoff/a0
+
+signoff-b0: b0
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/results/asap7/bianca_vlsu/b0
+	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=b0
+	signoff run $(B0) -j $(JOBS) --out build/signoff/b0
 
 clean:
 	rm -rf build/flow build/signoff build/verif build/murphi

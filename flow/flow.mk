@@ -134,3 +134,49 @@ congestion: $(FLOW_RESULTS)/3_place.odb
 synth-count: synth
 	$(MAKE) --no-print-directory -f $(FLOW_SOURCE)/flow.mk synth FLOW_VARIANT=depth8 FLOW_DEPTH=8
 	grep -H "cells$$" $(FLOW_WORK)/reports/asap7/bianca_vlsu/{base,depth8}/synth_stat.txt
+
+# Hold and transition ECO of a routed variant into a variant of its own: stepping A0 from base,
+# B0 from A0. ORFS's finish step then reads only 5_route.odb and 5_route.sdc of the variant.
+FLOW_ROOT := $(FLOW_WORK)/results/asap7/bianca_vlsu
+FLOW_ECO := $(FLOW_SOURCE)/eco.tcl $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc
+
+.PHONY: eco b0
+
+eco: $(FLOW_ROOT)/a0/6_final.gds
+b0: $(FLOW_ROOT)/b0/6_final.gds
+
+# ECO of variant $(1) from variant $(2) at stepping $(3)
+define flow_eco
+	env ECO_SOURCE=$(FLOW_ROOT)/$(2)/5_route.odb ECO_RESULTS=$(FLOW_ROOT)/$(1) STEPPING=$(3) \
+	    $(ORFS_LATE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+endef
+
+define flow_eco_finish
+	$(ORFS_LATE) FLOW_VARIANT=$(1) clean_finish
+	$(ORFS_LATE) FLOW_VARIANT=$(1) do-finish
+	$(ORFS_LATE) FLOW_VARIANT=$(1) do-gds
+endef
+
+$(FLOW_WORK)/stamps/a0/eco.sha: $(FLOW_ROOT)/base/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_ROOT)/base/5_route.odb $(FLOW_ECO),depth=$(FLOW_DEPTH) variant=a0 source=base stepping=A0 dont_use=$(FLOW_LATE_DONT_USE))
+
+$(FLOW_ROOT)/a0/5_route.odb: $(FLOW_WORK)/stamps/a0/eco.sha
+	$(call flow_eco,a0,base,A0)
+
+$(FLOW_WORK)/stamps/a0/eco_final.sha: $(FLOW_ROOT)/a0/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_ROOT)/a0/5_route.odb $(FLOW_FINAL) $(FLOW_COMMON),depth=$(FLOW_DEPTH) variant=a0 dont_use=$(FLOW_LATE_DONT_USE))
+
+$(FLOW_ROOT)/a0/6_final.gds: $(FLOW_WORK)/stamps/a0/eco_final.sha
+	$(call flow_eco_finish,a0)
+
+$(FLOW_WORK)/stamps/b0/eco.sha: $(FLOW_ROOT)/a0/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_ROOT)/a0/5_route.odb $(FLOW_ECO),depth=$(FLOW_DEPTH) variant=b0 source=a0 stepping=B0 dont_use=$(FLOW_LATE_DONT_USE))
+
+$(FLOW_ROOT)/b0/5_route.odb: $(FLOW_WORK)/stamps/b0/eco.sha
+	$(call flow_eco,b0,a0,B0)
+
+$(FLOW_WORK)/stamps/b0/eco_final.sha: $(FLOW_ROOT)/b0/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_ROOT)/b0/5_route.odb $(FLOW_FINAL) $(FLOW_COMMON),depth=$(FLOW_DEPTH) variant=b0 dont_use=$(FLOW_LATE_DONT_USE))
+
+$(FLOW_ROOT)/b0/6_final.gds: $(FLOW_WORK)/stamps/b0/eco_final.sha
+	$(call flow_eco_finish,b0)

@@ -54,13 +54,14 @@ LAYOUT_VARIANT ?= $(or $(FLOW_VARIANT),base)
 LAYOUT_ODB ?= build/flow/results/asap7/bianca_vlsu/$(LAYOUT_VARIANT)/6_final.odb
 LAYOUT_SPEF ?=
 LAYOUT_SOURCE ?= build/flow/results/asap7/bianca_vlsu/$(LAYOUT_VARIANT)/3_place.odb
-LAYOUT_PLAN ?= build/flow/plan/$(LAYOUT_VARIANT)/plan.json
+# The ECO variants a0 and b0 keep the floorplan of base
+LAYOUT_PLAN ?= build/flow/plan/$(if $(filter a0 b0,$(LAYOUT_VARIANT)),base,$(LAYOUT_VARIANT))/plan.json
 LAYOUT_BAD ?= build/verif/layout/bad
 
 .PHONY: check-layout check-layout-bad
 
 check-layout:
-	python3 scripts/check_layout.py --odb $(LAYOUT_ODB) $(if $(LAYOUT_SPEF),--spef-dir $(LAYOUT_SPEF)) \
+	python3 scripts/check_layout.py --odb $(LAYOUT_ODB) --plan $(LAYOUT_PLAN) $(if $(LAYOUT_SPEF),--spef-dir $(LAYOUT_SPEF)) \
 	    --work build/verif/layout/$(LAYOUT_VARIANT)
 
 # Must fail: no database; a damaged copy of the placed database;

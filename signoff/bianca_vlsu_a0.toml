@@ -1,10 +1,13 @@
 include = "signoff/bianca_vlsu_a0.limits.toml"
 design = "design.json"
 
+# The RTL proof reads the whole flat design in Yosys, which took over 15 minutes here
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/bianca_vlsu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bianca_vlsu/base/6_final.odb"
-gds = "build/flow/results/asap7/bianca_vlsu/base/6_final.gds"
+odb = "build/flow/results/asap7/bianca_vlsu/a0/6_final.odb"
+gds = "build/flow/results/asap7/bianca_vlsu/a0/6_final.gds"
 
 [[mode]]
 name = "func"
