@@ -113,3 +113,30 @@ with placement estimates, insertion delay 277.6 and 164.7 ps).
 Pictures: ``bianca_vlsu_a0_route.png`` (routed layout of run route-a0) and
 ``bianca_vlsu_a0_congestion.png`` (global-route congestion of the clock-tree
 database of run route-a0).
+
+First run of the A0 ECO stage (run eco-a0-1, not finished)
+-----------------------------------------------------------
+
+``make eco`` at commit e97e7ed, with the port buffer written as it now stands
+in ``flow/eco.tcl``, from the routed database of run route-a0. Its own timing
+frees ``scan_en`` and drops that input's setup, so its hold figures include
+the shift paths::
+
+    eco: before, fast: setup 292.5 ps (0 failing), hold -24.1 ps (23 failing, TNS -252.3 ps), transition 11, capacitance 0, cells 54076
+    eco: before, slow: setup 37.8 ps (0 failing), hold -39.1 ps (23 failing, TNS -372.4 ps), transition 27, capacitance 0, cells 54076
+    eco: buffer inserted at the scan_en port
+    eco: slow corner repair: 12 cells added, 0 removed, 0 resized, 0 moved, 21 nets rerouted
+    eco: design, fast: setup 292.8 ps (0 failing), hold 3.3 ps (0 failing, TNS 0.0 ps), transition 0, capacitance 0, cells 54088
+    eco: fast corner repair: 2 cells added, 0 removed, 0 resized, 0 moved, 4 nets rerouted
+
+Before the repair, the stage's figures agree with sign-off's: 37.8 ps setup
+at SS, -39.1 and -24.1 ps of shift hold at SS and FF (sign-off: -40.2 and
+-24.5), 27 and 11 slew misses. After the slow-corner repair no transition
+and no hold miss is left at either corner in the stage's own timing.
+
+The incremental detailed route stopped once on a pin that the repair had not
+touched (DRT-1231 on an SE pin of ``u_tag_tracker.entry[6][101]``); the
+stage unrouted that net and routed again, as the closing notes advise. The
+second route was still at 257 violations after its first iteration when this
+record was written, about 70 minutes into the stage. Its result, and a sign-off run
+of variant ``a0``, are still to come.

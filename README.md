@@ -13,9 +13,12 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 
 **Status: not signed off.** A0 is routed to a GDS with no routing or DRC violation, and its first
 complete sign-off run (signoff-a0-1, `runs/signoff_a0.rst`) leaves four items open: hold in the
-shift mode on 23 `scan_en` paths, 27 pins a few picoseconds over the slew limit, an unbuffered
-`scan_en` port and the workload throughput goal. The first three are the A0 ECO stage's work; the
-last follows from the transposer depth. B0 has not been built yet.
+shift mode on 23 `scan_en` paths, 27 pins a few picoseconds over the slew limit with an unbuffered
+`scan_en` port, the RTL proof, and the workload throughput goal. The A0 ECO stage (`make eco`)
+repairs the first two; its first run (`runs/signoff_a0.rst`) had not finished, so variant `a0`,
+which `signoff/bianca_vlsu_a0.toml` now reads, has not been signed off yet. The throughput goal
+follows from the transposer depth. B0 has its ECO stage (`make b0`) and configuration but has not
+been built.
 
 ## RTL freeze
 
@@ -50,6 +53,7 @@ Figures of run signoff-a0-1 unless another run is named. Runs are listed in `run
 | IR drop | at most 3% | 2.96% (20.7 mV) at 69.0 mW | signoff-a0-1, fbf6abb |
 | DRC, LVS, routing | clean | 0 DRC, LVS passes, 0 router violations | signoff-a0-1, fbf6abb |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-1, fbf6abb |
+| A0 ECO stage | shift hold, slew, `scan_en` port buffer | first run (eco-a0-1) not finished; its timing before routing shows no miss | eco-a0-1, e97e7ed |
 | B0 ECO | hold 10 ps, transition 100 ps | not built yet | |
 
 ## What is verified
@@ -71,10 +75,20 @@ Figures of run signoff-a0-1 unless another run is named. Runs are listed in `run
 
 ## Open items
 
-`signoff/pending` lists every check that is not met, with its figure and reason. The workload
-throughput goal is 500 against 1,000 at depth 4. The shift-mode hold, the slew and the port
-buffer are open until the A0 ECO stage runs. No hand-off views (abstract LEF, Liberty) are
-written yet.
+`signoff/pending` lists every check that is not met, with its figure and reason.
+
+- The workload throughput goal is 500 against 1,000 at depth 4 (`runs/depth_choice.rst`).
+- The shift-mode hold, the slew and the `scan_en` port buffer wait for the A0 ECO stage's run and
+  a sign-off run of variant `a0`.
+- The RTL proof has not finished: its Yosys read of the flat RTL took over 15 minutes and about
+  19 GB. `patience = 3` is set in both configurations.
+- B0 is not built, and no hand-off views (abstract LEF, Liberty) are written.
+- Weaknesses found and not yet answered: the flow repairs hold with `scan_en` held at 0, so only
+  the ECO stage repairs the shift paths; with both corners loaded, the flow's fast-corner
+  figures inside the CSR clock domain carry the slow latency up to the CSR gate, so sign-off
+  alone judges them; IR drop is 2.96% against a 3% limit, so the ECO's extra cells leave little
+  room; the scan shift simulation is zero-delay and tests no capture cycle; CI takes over 30
+  minutes against the 20-minute aim, since it places the design.
 
 ## How to build and test
 
