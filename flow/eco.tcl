@@ -44,24 +44,34 @@ proc eco_constrain {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# Put a buffer between an input port and its loads, next to the port. buffer_ports skipped
-# scan_en in the flow, because the flow holds it by case analysis.
+# Put a buffer between an input port and its loads, inside the core next to the port.
+# buffer_ports skipped scan_en in the flow, because the flow holds it by case analysis.
+# insert_buffer stops with a floating-point exception (in dpl::Opendp::pointOffMacro) until
+# the detailed placer has read the rows, so check_placement runs first.
 proc eco_port_buffer {port} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $port] getNet]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set unbuffered 0
   foreach iterm [$net getITerms] {
     if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set box [[$block findBTerm $port] getBBox]
-      set dbu [$block getDbUnitsPerMicron]
-      set core [$block getCoreArea]
-      set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-      set y [expr {double(min([$box yMin], [$core yMax] - 2 * $dbu)) / $dbu}]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
-          -buffer_name ${port}_input
-      puts "eco: buffer ${port}_input inserted at the $port port"
-      return
+      set unbuffered 1
     }
   }
+  if {!$unbuffered} {
+    return
+  }
+
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set inset [expr {2 * $dbu}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  check_placement
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${port}_input
+  puts "eco: buffer inserted at the $port port"
 }
 
 proc eco_extract {spef} {
@@ -382,12 +392,16 @@ switch $session {
     check_placement
     global_connect
     write_db $target_odb
-    write_sdc -no_timestamp $target_sdc
 
     # Extraction changes the database's wires, so it comes after the write
     eco_extract $route_spef
     read_spef $route_spef
     eco_figures after fast
+
+    # Write the SDC as the flow reads it, with scan_en held again
+    set_case_analysis 0 [get_ports scan_en]
+    unset_path_exceptions -setup -from [get_ports scan_en]
+    write_sdc -no_timestamp $target_sdc
   }
 
   after {
