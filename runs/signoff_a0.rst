@@ -114,29 +114,39 @@ Pictures: ``bianca_vlsu_a0_route.png`` (routed layout of run route-a0) and
 ``bianca_vlsu_a0_congestion.png`` (global-route congestion of the clock-tree
 database of run route-a0).
 
-First run of the A0 ECO stage (run eco-a0-1, not finished)
------------------------------------------------------------
+First run of the A0 ECO stage (run eco-a0-1)
+--------------------------------------------
 
-``make eco`` at commit e97e7ed, with the port buffer written as it now stands
-in ``flow/eco.tcl``, from the routed database of run route-a0. Its own timing
-frees ``scan_en`` and drops that input's setup, so its hold figures include
-the shift paths::
+``make eco`` at commit f54b810 (``flow/eco.tcl`` as it stands there), from
+the routed database of run route-a0, in 80 minutes on 8 threads. Its own
+timing frees ``scan_en`` and drops that input's setup, so its hold figures
+include the shift paths::
 
-    eco: before, fast: setup 292.5 ps (0 failing), hold -24.1 ps (23 failing, TNS -252.3 ps), transition 11, capacitance 0, cells 54076
-    eco: before, slow: setup 37.8 ps (0 failing), hold -39.1 ps (23 failing, TNS -372.4 ps), transition 27, capacitance 0, cells 54076
-    eco: buffer inserted at the scan_en port
-    eco: slow corner repair: 12 cells added, 0 removed, 0 resized, 0 moved, 21 nets rerouted
-    eco: design, fast: setup 292.8 ps (0 failing), hold 3.3 ps (0 failing, TNS 0.0 ps), transition 0, capacitance 0, cells 54088
-    eco: fast corner repair: 2 cells added, 0 removed, 0 resized, 0 moved, 4 nets rerouted
+    eco: stage   corner              setup               hold   hold TNS  transition capacitance   cells
+    eco: before  fast           292.5 (0)         -24.1 (23)     -252.3          11           0   54076
+    eco: before  slow            37.8 (0)         -39.1 (23)     -372.4          27           0   54076
+    eco: design  fast           292.8 (0)            3.3 (0)        0.0           0           0   54088
+    eco: after   fast           292.8 (0)            5.4 (0)        0.0           0           0   54090
+    eco: after   slow            38.0 (0)           18.6 (0)        0.0           0           0   54090
+    eco: 14 cells added, 0 removed, 0 resized, 0 moved, 25 nets rerouted; cells 54076 before, 54090 after; 66 routing violations
 
 Before the repair, the stage's figures agree with sign-off's: 37.8 ps setup
 at SS, -39.1 and -24.1 ps of shift hold at SS and FF (sign-off: -40.2 and
--24.5), 27 and 11 slew misses. After the slow-corner repair no transition
-and no hold miss is left at either corner in the stage's own timing.
+-24.5), 27 and 11 slew misses. After it, no timing or transition miss is
+left in the stage's own extracted timing.
 
-The incremental detailed route stopped once on a pin that the repair had not
-touched (DRT-1231 on an SE pin of ``u_tag_tracker.entry[6][101]``); the
-stage unrouted that net and routed again, as the closing notes advise. The
-second route was still at 257 violations after its first iteration when this
-record was written, about 70 minutes into the stage. Its result, and a sign-off run
-of variant ``a0``, are still to come.
+The routing did not close. The incremental detailed route first stopped on
+a pin that the repair had not touched (DRT-1231 on an SE pin of
+``u_tag_tracker.entry[6][101]``); the stage unrouted that net and routed
+again. The second route then stayed at 66 violations over its last
+iterations, all shorts on M2 and M3 between the new buffers' nets
+(``net20441`` to ``net20444``) and their neighbours::
+
+    violation type: Short
+        srcs: net:_18631_ net:net20444
+        bbox = (19.7950, 119.9880) - (19.9590, 120.0060) on Layer M2
+
+Variant ``a0`` therefore has a GDS with shorts and is not yet submitted to
+sign-off. The next step is to unroute the shorted nets and their neighbours
+and route again, or to let the detailed router start from the guides of the
+changed nets only.

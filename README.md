@@ -15,8 +15,9 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 complete sign-off run (signoff-a0-1, `runs/signoff_a0.rst`) leaves four items open: hold in the
 shift mode on 23 `scan_en` paths, 27 pins a few picoseconds over the slew limit with an unbuffered
 `scan_en` port, the RTL proof, and the workload throughput goal. The A0 ECO stage (`make eco`)
-repairs the first two; its first run (`runs/signoff_a0.rst`) had not finished, so variant `a0`,
-which `signoff/bianca_vlsu_a0.toml` now reads, has not been signed off yet. The throughput goal
+repairs the first two in its own timing, but its first run (`runs/signoff_a0.rst`) left 66 router
+shorts around the new buffers, so variant `a0`, which `signoff/bianca_vlsu_a0.toml` now reads, has
+not been signed off yet. The throughput goal
 follows from the transposer depth. B0 has its ECO stage (`make b0`) and configuration but has not
 been built.
 
@@ -53,7 +54,7 @@ Figures of run signoff-a0-1 unless another run is named. Runs are listed in `run
 | IR drop | at most 3% | 2.96% (20.7 mV) at 69.0 mW | signoff-a0-1, fbf6abb |
 | DRC, LVS, routing | clean | 0 DRC, LVS passes, 0 router violations | signoff-a0-1, fbf6abb |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-1, fbf6abb |
-| A0 ECO stage | shift hold, slew, `scan_en` port buffer | first run (eco-a0-1) not finished; its timing before routing shows no miss | eco-a0-1, e97e7ed |
+| A0 ECO stage | shift hold, slew, `scan_en` port buffer | own timing: setup +38.0 ps, hold +18.6 / +5.4 ps (SS / FF), no slew miss; 66 router shorts left | eco-a0-1, f54b810 |
 | B0 ECO | hold 10 ps, transition 100 ps | not built yet | |
 
 ## What is verified
@@ -78,8 +79,9 @@ Figures of run signoff-a0-1 unless another run is named. Runs are listed in `run
 `signoff/pending` lists every check that is not met, with its figure and reason.
 
 - The workload throughput goal is 500 against 1,000 at depth 4 (`runs/depth_choice.rst`).
-- The shift-mode hold, the slew and the `scan_en` port buffer wait for the A0 ECO stage's run and
-  a sign-off run of variant `a0`.
+- The shift-mode hold, the slew and the `scan_en` port buffer are repaired in the A0 ECO stage's
+  own timing, but its incremental route left 66 shorts, so variant `a0` waits for a clean route
+  and a sign-off run.
 - The RTL proof has not finished: its Yosys read of the flat RTL took over 15 minutes and about
   19 GB. `patience = 3` is set in both configurations.
 - B0 is not built, and no hand-off views (abstract LEF, Liberty) are written.
