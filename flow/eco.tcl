@@ -44,34 +44,48 @@ proc eco_constrain {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
-# Put a buffer between an input port and its loads, inside the core next to the port.
-# buffer_ports skipped scan_en in the flow, because the flow holds it by case analysis.
-# insert_buffer stops with a floating-point exception (in dpl::Opendp::pointOffMacro) until
-# the detailed placer has read the rows, so check_placement runs first.
+# Put a buffer on a port's net, inside the core next to the port
 proc eco_port_buffer {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  set unbuffered 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set unbuffered 1
-    }
-  }
-  if {!$unbuffered} {
-    return
-  }
-
   set box [$bterm getBBox]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set inset [expr {2 * $dbu}]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-  check_placement
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${port}_input
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$bterm getNet] getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [regsub -all {\W} $port _]_port
   puts "eco: buffer inserted at the $port port"
+}
+
+# Whether only buffers and hold buffers load an input port
+proc eco_port_buffered {port} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Output ports whose own pin misses its transition limit
+proc eco_slow_outputs {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set ports {}
+  foreach line [split $report "\n"] {
+    if {[lindex $line end] eq "(VIOLATED)"} {
+      set port [get_ports -quiet [lindex $line 0]]
+      if {[llength $port] && [get_property $port direction] eq "output"} {
+        lappend ports [lindex $line 0]
+      }
+    }
+  }
+  return $ports
 }
 
 proc eco_extract {spef} {
@@ -334,7 +348,19 @@ switch $session {
     eco_figures before slow
     set cells [eco_cells]
     set pins [eco_net_pins]
-    eco_port_buffer scan_en
+
+    # Buffer scan_en at its port, which buffer_ports skipped in the flow because the flow holds
+    # it by case analysis. Buffer each output port that misses its transition limit there too,
+    # since repair_design leaves the wire from the last cell to the port alone. insert_buffer
+    # stops with a floating-point exception (in dpl::Opendp::pointOffMacro) until the detailed
+    # placer has read the rows, so check_placement runs first.
+    check_placement
+    if {![eco_port_buffered scan_en]} {
+      eco_port_buffer scan_en
+    }
+    foreach port [eco_slow_outputs] {
+      eco_port_buffer $port
+    }
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
     eco_legalize $cells
@@ -359,14 +385,24 @@ switch $session {
     eco_legalize $cells
     eco_release $cells $pins "fast corner repair"
 
-    # Route the released nets, then repair antennas as the flow's routing step does
+    # Route every net again from its global route. An incremental detailed route of only the
+    # released nets (run eco-a0-1) stayed at 66 shorts for 60 iterations around the new slew
+    # buffers, in crowded space that the router could not open while every other wire stayed;
+    # the full route of the same guides had converged clean in the flow. Then repair antennas
+    # as the flow's routing step does.
     set route_args [list -output_drc $reports/5_eco_route_drc.rpt -verbose 1]
     if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
       lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
     }
-    if {![design_is_routed]} {
-      eco_route {*}$route_args
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
     }
+    puts "eco: wires of $unrouted nets removed for a full detailed route"
+    eco_route {*}$route_args
     set iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
     for {set iteration 0} {$iteration < $iterations && [check_antennas]} {incr iteration} {
       repair_antennas
