@@ -5,6 +5,9 @@ A0 := signoff/bianca_vlsu_a0.toml
 B0 := signoff/bianca_vlsu_b0.toml
 JOBS ?= 8
 
+# Extra options of the sign-off runs, such as --record
+SIGNOFF_ARGS ?=
+
 .PHONY: all ci bench mutants function early model model-test check-floorplan check-floorplan-bad signoff signoff-b0 clean \
     flow-checks flow-checks-placed scan-shift-placed
 
@@ -64,12 +67,12 @@ signoff: eco
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/results/asap7/bianca_vlsu/a0
 	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=a0
-	signoff run $(A0) -j $(JOBS) --out build/signoff/a0
+	signoff run $(A0) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/a0
 
 signoff-b0: b0
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/results/asap7/bianca_vlsu/b0
 	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=b0
-	signoff run $(B0) -j $(JOBS) --out build/signoff/b0
+	signoff run $(B0) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/b0
 
 clean:
 	rm -rf build/flow build/signoff build/verif build/murphi
