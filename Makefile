@@ -67,12 +67,14 @@ signoff: eco
 	$(MAKE) --no-print-directory fourstate
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/results/asap7/bianca_vlsu/a0
 	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=a0
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=a0
 	signoff run $(A0) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/a0
 
 signoff-b0: b0
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/results/asap7/bianca_vlsu/b0
 	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=b0
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=b0
 	signoff run $(B0) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/b0
 
 clean:
-	rm -rf build/flow build/signoff build/verif build/murphi
+	rm -rf build/flow build/signoff build/verif build/murphi build/views

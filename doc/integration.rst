@@ -147,20 +147,35 @@ typical-only model).
 Hand-off views
 --------------
 
-Each stepping is delivered with these views, built by the project's Makefile
-from a clean checkout. None has been built yet.
+Each stepping is delivered with these views. ``make views`` writes A0's into
+``build/views/a0`` from the final database of the ``a0`` variant, and
+``make views VIEWS_VARIANT=b0`` writes B0's into ``build/views/b0``. The target
+first brings the layout up to date, writes a view again only when the content
+of its inputs has changed, and then checks the views: every file is present and
+not empty, the LEF's size equals the die, the LEF and both Liberty cells have
+every port of the netlist, each Liberty cell has setup arcs, and the LEF leaves
+the M7 bands open. The timing models hold the ``func`` mode only. The ports on
+the CSR clock (``axil_*`` and ``csr_rst_n``) have no arcs in them, so time those
+ports at the top level from the netlist, SPEF and SDC. So far the target has
+been run only on the ``base`` variant (the routed layout before the A0 ECO
+stage) with ``STEPPING=A0``, where every view below was written and passed the
+check. No view has been written from ``a0`` or ``b0`` yet.
 
-=============================== ================================= =================================
-View                            A0                                B0
-=============================== ================================= =================================
-GDS                             Yes                               Yes
-LEF abstract                    Yes                               Same as A0
-Liberty timing model            Slow and fast sign-off corners    Slow and fast sign-off corners
-Netlist                         Yes                               Yes
-SPEF                            Yes                               Yes
-SDC                             ``func`` and ``shift`` modes      ``func`` and ``shift`` modes
-ECO script and its run record   None                              Yes
-=============================== ================================= =================================
+=============================== =========================== ================================= =================================
+View                            File                        A0                                B0
+=============================== =========================== ================================= =================================
+GDS                             ``bianca_vlsu.gds``         Yes                               Yes
+LEF abstract                    ``bianca_vlsu.lef``         M1 to M6 closed, M7 open in the   Same as A0
+                                                            bands, M8 and M9 as drawn
+Liberty timing model            ``bianca_vlsu_slow.lib``    Slow and fast sign-off corners    Slow and fast sign-off corners
+                                ``bianca_vlsu_fast.lib``
+Netlist                         ``bianca_vlsu.v``           Without supplies, fillers, taps   Without supplies, fillers, taps
+SPEF                            ``bianca_vlsu.spef``        One for both corners, since the   One for both corners
+                                                            PDK has one extraction rule set
+SDC                             ``bianca_vlsu_func.sdc``    ``func`` and ``shift`` modes      ``func`` and ``shift`` modes
+                                ``bianca_vlsu_shift.sdc``
+ECO script and its run record                               ``flow/eco.tcl``, A0 limits       ``flow/eco.tcl``, B0 limits
+=============================== =========================== ================================= =================================
 
 B0 keeps A0's outline, pins, macros, clock tree and power grid, so one LEF
 serves both steppings and the top-level floorplan does not change between

@@ -180,3 +180,6 @@ $(FLOW_WORK)/stamps/b0/eco_final.sha: $(FLOW_ROOT)/b0/5_route.odb FORCE
 
 $(FLOW_ROOT)/b0/6_final.gds: $(FLOW_WORK)/stamps/b0/eco_final.sha
 	$(call flow_eco_finish,b0)
+
+# Hand-off views of a routed variant
+include $(FLOW_SOURCE)/views.mk
