@@ -140,7 +140,7 @@ synth-count: synth
 FLOW_ROOT := $(FLOW_WORK)/results/asap7/bianca_vlsu
 FLOW_ECO := $(FLOW_SOURCE)/eco.tcl $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc
 
-.PHONY: eco b0
+.PHONY: eco b0 route-image
 
 eco: $(FLOW_ROOT)/a0/6_final.gds
 b0: $(FLOW_ROOT)/b0/6_final.gds
@@ -180,6 +180,16 @@ $(FLOW_WORK)/stamps/b0/eco_final.sha: $(FLOW_ROOT)/b0/5_route.odb FORCE
 
 $(FLOW_ROOT)/b0/6_final.gds: $(FLOW_WORK)/stamps/b0/eco_final.sha
 	$(call flow_eco_finish,b0)
+
+# Layout picture of a routed variant for runs/, at 480 pixels
+IMAGE_VARIANT ?= a0
+
+route-image: $(FLOW_ROOT)/$(IMAGE_VARIANT)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_IMAGE_ODB=$(FLOW_ROOT)/$(IMAGE_VARIANT)/6_final.odb \
+	    FLOW_IMAGE_PNG=$(FLOW_PROJECT)/runs/bianca_vlsu_$(IMAGE_VARIANT)_route.png FLOW_IMAGE_VIEW=image_route_view.tcl \
+	    $(FLOW_CHECK) $(FLOW_SOURCE)/image.tcl > $(FLOW_WORK)/route_image_$(IMAGE_VARIANT).log 2>&1
+	convert $(FLOW_PROJECT)/runs/bianca_vlsu_$(IMAGE_VARIANT)_route.png -colors 64 \
+	    PNG8:$(FLOW_PROJECT)/runs/bianca_vlsu_$(IMAGE_VARIANT)_route.png
 
 # Hand-off views of a routed variant
 include $(FLOW_SOURCE)/views.mk
