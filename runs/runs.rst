@@ -18,12 +18,18 @@ cts-depth4          clock tree   +0.3       0        -329     not run    not run
 cts-probe-3         clock tree   +1.3       0        +5.6     not run    not run 52,142       11,158 with macros
 place-a0            placement    +125.3     0        not run  not run    not run 49,911       10,637 with macros
 route-a0            routed       +37.8      0        +3.3     0          0       54,060       11,060 with macros
+eco-a0-2            A0 ECO       +37.5      0        +5.1     not run    0       54,074       11,061 with macros
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
 its WNS and hold are sign-off's, from run signoff-a0-1 (SS setup, FF
 functional hold). That run also found 23 shift-mode hold misses of up to
 40.2 ps on the ``scan_en`` paths, left for the A0 ECO stage.
+
+Run eco-a0-2 is ``make eco`` at commit 30e1520, on run route-a0. Its figures
+are sign-off's, from run signoff-a0-2 (SS setup, FF hold in both modes).
+The stage reroutes every net from the global routes of its database and
+does not route globally again, so it has no overflow figure of its own.
 
 Records:
 
@@ -36,6 +42,7 @@ Records:
 - ``cts_gates.rst``: clock tree trials that hang the clock gates on the
   register tree; cts-probe-3 passed hold repair.
 - ``signoff_a0.rst``: the first complete A0 sign-off run (signoff-a0-1) on
-  run route-a0.
+  run route-a0, the two runs of the A0 ECO stage (eco-a0-1, eco-a0-2) and the
+  sign-off of their result (signoff-a0-2).
 - Run place-a0 is the placement of the frozen RTL (commit 8fd527b) in the
   fixed outline, made by ``make place`` at commit aa1a5b6.

@@ -150,3 +150,78 @@ Variant ``a0`` therefore has a GDS with shorts and is not yet submitted to
 sign-off. The next step is to unroute the shorted nets and their neighbours
 and route again, or to let the detailed router start from the guides of the
 changed nets only.
+
+Second run of the A0 ECO stage (run eco-a0-2)
+---------------------------------------------
+
+``make eco`` at commit 30e1520, from the same routed database. The repair is
+unchanged: the same 14 cells, among them the ``scan_en`` port buffer. The
+route differs. Instead of routing only the released nets among the old
+wires, the stage removes the wires of every signal net and routes the whole
+design again from its global routes, as the flow's routing step did. It
+converged as that step had::
+
+    [INFO DRT-0199]   Number of violations = 18045.
+    [INFO DRT-0199]   Number of violations = 2553.
+    [INFO DRT-0199]   Number of violations = 2105.
+    [INFO DRT-0199]   Number of violations = 48.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 14 cells added, 0 removed, 0 resized, 0 moved, 25 nets rerouted; cells 54076 before, 54090 after; 0 routing violations
+
+The stage took 81 minutes, of which 76 were the route session (64 minutes of
+detailed routing, 22 GB at its peak). Its own figures after the new route:
+
+========= ============== ============== =================
+Corner    Setup (ps)     Hold (ps)      Transition misses
+========= ============== ============== =================
+Slow      +37.5          +18.7          0
+Fast      +293.2         +5.1           0
+========= ============== ============== =================
+
+Sign-off of variant a0 (run signoff-a0-2)
+-----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit d761470, on the result of
+run eco-a0-2, in 31 minutes on 8 jobs. The project's own scripts passed
+first: four-state (23 items), scan shift (16 chains, 7,942 flops),
+check-layout (10 items) and the hand-off views with their check. Every
+sign-off check then ran in both modes at SS, TT and FF. All passed except:
+
+- slack and electrical, which failed only because their rows in
+  ``signoff/pending`` no longer applied. The rows are removed.
+- rtl, whose Yosys read of the RTL was killed for memory (exit -9) after
+  558 seconds, while the mutants check's proofs ran beside it. It is run
+  again alone (see below).
+- goals, the throughput at depth 4, unchanged.
+
+=============================== ========================== ==========================
+Figure                          Run signoff-a0-1 (base)    Run signoff-a0-2 (a0)
+=============================== ========================== ==========================
+Setup slack, func, SS / TT / FF +37.8 / +201.1 / +292.5 ps +37.5 / +201.2 / +292.4 ps
+Hold slack, func, SS / TT / FF  +18.0 / +9.3 / +3.3 ps     +18.7 / +10.1 / +5.1 ps
+Hold slack, shift, SS           -40.2 ps, 23 endpoints     +18.7 ps
+Slew over 150 ps                27 pins at SS              0 (worst 143.7 ps at SS)
+``scan_en`` port buffer         missing                    present
+Placed cells, cell area         54,060, 7,655 um²          54,074, 7,656 um²
+Wire length                     397,705 um                 397,733 um
+Power (workload), IR drop       69.0 mW, 2.96%             69.0 mW, 2.96%
+DRC, router violations          0, 0                       0, 0
+=============================== ========================== ==========================
+
+The worst setup path is unchanged, from ``l1_req_ready`` into
+``u_address_unit.out_addr[0][41]`` through the input's hold buffer. The
+worst hold path at FF is now a scan path inside the return buffer::
+
+    Startpoint: u_return_buffer.seg_vd[4]$_DFFE_PP_
+    Endpoint: u_return_buffer.seg_lmul[2]$_DFFE_PP_
+         4    2.8884    0.0221    0.0338    0.1722 v u_return_buffer.seg_vd[4]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                                            0.1671   data required time
+                                            0.1722   data arrival time
+                                            0.0051   slack (MET)
+
+The mutants check caught 27 of 30 mutants and 20 of 20 control mutants, as in
+run signoff-a0-1. Its proof that would try the survivors for differences
+that no output uses was also killed for memory (exit -9), so none of the
+three survivors was proved equivalent.
