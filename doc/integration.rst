@@ -156,16 +156,15 @@ not empty, the LEF's size equals the die, the LEF and both Liberty cells have
 every port of the netlist, each Liberty cell has setup arcs, and the LEF leaves
 the M7 bands open. The timing models hold the ``func`` mode only. The ports on
 the CSR clock (``axil_*`` and ``csr_rst_n``) have no arcs in them, so time those
-ports at the top level from the netlist, SPEF and SDC. So far the target has
-been run only on the ``base`` variant (the routed layout before the A0 ECO
-stage) with ``STEPPING=A0``, where every view below was written and passed the
-check. No view has been written from ``a0`` or ``b0`` yet.
+ports at the top level from the netlist, SPEF and SDC. The views of both
+steppings were written and passed the check in runs signoff-a0-2 and
+signoff-b0-1.
 
 =============================== =========================== ================================= =================================
 View                            File                        A0                                B0
 =============================== =========================== ================================= =================================
 GDS                             ``bianca_vlsu.gds``         Yes                               Yes
-LEF abstract                    ``bianca_vlsu.lef``         M1 to M6 closed, M7 open in the   Same as A0
+LEF abstract                    ``bianca_vlsu.lef``         M1 to M6 closed, M7 open in the   Same pins and metal as A0
                                                             bands, M8 and M9 as drawn
 Liberty timing model            ``bianca_vlsu_slow.lib``    Slow and fast sign-off corners    Slow and fast sign-off corners
                                 ``bianca_vlsu_fast.lib``
@@ -177,9 +176,11 @@ SDC                             ``bianca_vlsu_func.sdc``    ``func`` and ``shift
 ECO script and its run record                               ``flow/eco.tcl``, A0 limits       ``flow/eco.tcl``, B0 limits
 =============================== =========================== ================================= =================================
 
-B0 keeps A0's outline, pins, macros, clock tree and power grid, so one LEF
-serves both steppings and the top-level floorplan does not change between
-them. B0 differs in hold uncertainty (10 ps against 5 ps) and maximum
+B0 keeps A0's outline, pins, macros, clock tree and power grid, so the
+top-level floorplan does not change between them. The two abstracts have the
+same size, pins and metal obstructions and differ only in the threshold-voltage
+implant shapes of the cells that the B0 ECO added, so either serves for
+routing the top level. B0 differs in hold uncertainty (10 ps against 5 ps) and maximum
 transition on data nets (100 ps against 150 ps). The macro arcs in the Liberty
 models rest on the macros' typical-only view derated to the slow corner, so
 they are estimates.
