@@ -569,9 +569,14 @@ project check, which is planned. The B0 ECO may swap Vt within the same limit.
 Steppings
 ---------
 
-A0 is the routed design at the base figures. B0 is a script on A0's routed
-database that tightens hold and transition, with setup still met at 850 MHz.
-Both are signed off and delivered.
+A0 is the routed design at the base figures. The flow repairs hold with
+``scan_en`` held at 0, so an ECO stage on the routed database then repairs
+the shift-mode hold paths, buffers the ``scan_en`` port and mends the few
+transitions that extraction shows over the limit. B0 is the same ECO script,
+run on A0's routed database at the B0 figures, with setup still met at
+850 MHz. Both are delivered. Each ECO routes the whole design again from its
+global routes, since an incremental route of the changed nets left shorts in
+crowded areas that the router could not clear.
 
 =============================== ================== =================================
 Figure                          A0                 B0
@@ -581,7 +586,7 @@ Hold uncertainty (FF)           5 ps               10 ps
 Transition, data nets           150 ps             100 ps
 Transition, clock nets          100 ps             100 ps
 Sign-off configuration          bianca_vlsu_a0     bianca_vlsu_b0, with ``[frozen]``
-Built by                        The full flow      ECO script on A0's database
+Built by                        Flow, then ECO     ECO script on A0's database
 =============================== ================== =================================
 
 The ECO keeps the clock tree, the macros, the pins and the power grid. Within

@@ -61,3 +61,42 @@ The stage repairs transitions on A0's extracted wires and on global-route
 estimates of the nets that it changes, with a 5% margin, and the full reroute
 that follows makes some wires longer than either. A second repair after the
 route, or a larger margin, is the next step; neither has been run.
+
+Sign-off of variant b0 (run signoff-b0-1)
+-----------------------------------------
+
+The project's own scripts on variant ``b0`` first: scan shift (16 chains,
+7,942 flops, pass), check-layout (10 items, pass), the hand-off views and
+their check (pass), and ``make route-image IMAGE_VARIANT=b0``. Then
+``signoff run signoff/bianca_vlsu_b0.toml -j 8 --record`` at commit b8733a6,
+in 41 minutes. The verdict is SIGNOFF OPEN: every check passed except three
+that stand in ``signoff/pending``.
+
+- electrical: the 33 slew misses at SS that the stage's own timing showed,
+  worst ``_61574_/C`` at 107.3 ps. TT and FF have none (worst 90.3 and
+  89.6 ps).
+- rtl: killed for memory beside the mutants check's proofs, as in run
+  signoff-a0-2.
+- goals: the throughput at depth 4.
+
+``frozen`` passed on all six items against A0's final database: ports,
+logic, clock tree, pins, pin order and outline are unchanged.
+
+=============================== ========================== ==========================
+Figure                          Run signoff-a0-2 (A0)      Run signoff-b0-1 (B0)
+=============================== ========================== ==========================
+Hold uncertainty, slew limit    5 ps, 150 ps               10 ps, 100 ps
+Setup slack, func, SS / TT / FF +37.5 / +201.2 / +292.4 ps +10.8 / +187.1 / +285.7 ps
+Hold slack, func, SS / TT / FF  +18.7 / +10.1 / +5.1 ps    +21.7 / +10.9 / +4.0 ps
+Slew misses at SS               0 (worst 143.7 ps)         33 (worst 107.3 ps)
+Placed cells, cell area         54,074, 7,656 um²          55,308, 7,756 um²
+Wire length                     397,733 um                 398,165 um
+Power (workload), IR drop       69.0 mW, 2.96%             69.1 mW, 2.99%
+DRC, router violations          0, 0                       0, 0
+=============================== ========================== ==========================
+
+The ECO added 100 um² of cells (1.3% of A0's cell area), within the plan's
+budget of 3%. IR drop on VSS rose to 2.99% against the 3% limit, so a
+second B0 repair has almost no room for more current near
+``clkload323``. Shift-mode hold equals the functional figures at every
+corner.

@@ -19,6 +19,7 @@ cts-probe-3         clock tree   +1.3       0        +5.6     not run    not run
 place-a0            placement    +125.3     0        not run  not run    not run 49,911       10,637 with macros
 route-a0            routed       +37.8      0        +3.3     0          0       54,060       11,060 with macros
 eco-a0-2            A0 ECO       +37.5      0        +5.1     not run    0       54,074       11,061 with macros
+eco-b0-1            B0 ECO       +10.8      0        +4.0     not run    0       55,308       11,161 with macros
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -30,6 +31,8 @@ Run eco-a0-2 is ``make eco`` at commit 30e1520, on run route-a0. Its figures
 are sign-off's, from run signoff-a0-2 (SS setup, FF hold in both modes).
 The stage reroutes every net from the global routes of its database and
 does not route globally again, so it has no overflow figure of its own.
+Run eco-b0-1 is the same stage with ``STEPPING=B0`` on run eco-a0-2; its
+figures are from run signoff-b0-1, with B0's 10 ps of hold uncertainty.
 
 Records:
 
@@ -43,6 +46,9 @@ Records:
   register tree; cts-probe-3 passed hold repair.
 - ``signoff_a0.rst``: the first complete A0 sign-off run (signoff-a0-1) on
   run route-a0, the two runs of the A0 ECO stage (eco-a0-1, eco-a0-2) and the
-  sign-off of their result (signoff-a0-2).
+  sign-off of their result (signoff-a0-2), and the RTL proof run alone
+  (signoff-a0-rtl-1).
+- ``eco_b0.rst``: the B0 ECO stage (eco-b0-1) and its sign-off
+  (signoff-b0-1).
 - Run place-a0 is the placement of the frozen RTL (commit 8fd527b) in the
   fixed outline, made by ``make place`` at commit aa1a5b6.

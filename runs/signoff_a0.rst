@@ -225,3 +225,15 @@ The mutants check caught 27 of 30 mutants and 20 of 20 control mutants, as in
 run signoff-a0-1. Its proof that would try the survivors for differences
 that no output uses was also killed for memory (exit -9), so none of the
 three survivors was proved equivalent.
+
+The RTL proof alone (run signoff-a0-rtl-1)
+------------------------------------------
+
+``signoff run signoff/bianca_vlsu_a0.toml --only rtl -j 2`` on variant
+``a0``, with nothing else running on the machine but the B0 ECO stage's
+finish step. It proved all 6 items (ports, outputs, registers, clocks, resets,
+macros) in 2,284 seconds. Its own process reached about 23 GB. The seventh
+item failed only because the pending row for rtl was still in place. A first
+try of the same run beside the B0 detailed route (22 GB) was stopped after 37
+minutes, when less than 1.2 GB of memory was left. The row stays for the full
+run, in which the check meets the mutants check's proofs.

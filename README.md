@@ -9,17 +9,19 @@ ASAP7 at 850 MHz, with 16 two-port register-file macros and about 54,000 placed 
 at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`).
 
-![Routed layout of A0 (run route-a0)](runs/bianca_vlsu_a0_route.png)
+![Routed layout of A0 (run eco-a0-2)](runs/bianca_vlsu_a0_route.png)
 
-**Status: not signed off.** A0 is routed to a GDS with no routing or DRC violation, and its first
-complete sign-off run (signoff-a0-1, `runs/signoff_a0.rst`) leaves four items open: hold in the
-shift mode on 23 `scan_en` paths, 27 pins a few picoseconds over the slew limit with an unbuffered
-`scan_en` port, the RTL proof, and the workload throughput goal. The A0 ECO stage (`make eco`)
-repairs the first two in its own timing, but its first run (`runs/signoff_a0.rst`) left 66 router
-shorts around the new buffers, so variant `a0`, which `signoff/bianca_vlsu_a0.toml` now reads, has
-not been signed off yet. The throughput goal
-follows from the transposer depth. B0 has its ECO stage (`make b0`) and configuration but has not
-been built.
+**Status: not signed off.** A0 (variant `a0`, the routed design after its ECO stage) is routed to
+a GDS with no routing or DRC violation. Its sign-off run (signoff-a0-2, `runs/signoff_a0.rst`)
+passes every timing, electrical, physical and functional check in both modes at every corner,
+and leaves two items open (its verdict was SIGNOFF FAIL only because the pending rows of slack
+and electrical no longer applied, and they are removed): the RTL proof, whose Yosys run was killed for memory beside the
+mutants check but passes when run alone, and the workload throughput goal, which follows
+from the transposer depth. B0 (variant `b0`, the hold and transition ECO of A0) is routed clean
+too. Its sign-off run (signoff-b0-1, `runs/eco_b0.rst`) ends SIGNOFF OPEN: the `frozen` check
+confirms that A0's ports, logic, clock tree, pins and outline are kept, timing passes with B0's
+10 ps of hold uncertainty, and 33 pins at SS stay up to 7.3 ps over the 100 ps slew limit, with
+the same RTL proof and throughput items as A0.
 
 ## RTL freeze
 
@@ -34,43 +36,52 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 ## Targets and measured results
 
-Figures of run signoff-a0-1 unless another run is named. Runs are listed in `runs/runs.rst`.
+Figures of run signoff-a0-2 (variant `a0`, commit d761470) unless another run is named. Runs are
+listed in `runs/runs.rst`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps setup uncertainty | setup slack +37.8 ps at SS, +201.1 at TT, +292.5 at FF | signoff-a0-1, fbf6abb |
-| Hold, A0 | 5 ps uncertainty, every corner, both modes | func +18.0 / +9.3 / +3.3 ps (SS / TT / FF); shift -40.2 ps at SS on 23 `scan_en` paths | signoff-a0-1, fbf6abb |
-| Max transition, A0 | 150 ps data, 100 ps clock | 27 pins over at SS, worst 158.6 ps | signoff-a0-1, fbf6abb |
-| Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | clocks check passes | signoff-a0-1, fbf6abb |
-| Cells | about 48,000 (limit file: 96,000) | 46,555 synthesized, 54,060 placed | signoff-a0-1, fbf6abb |
+| Core clock | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps setup uncertainty | setup slack +37.5 ps at SS, +201.2 at TT, +292.4 at FF | signoff-a0-2 |
+| Hold, A0 | 5 ps uncertainty, every corner, both modes | +18.7 / +10.1 / +5.1 ps (SS / TT / FF), the same in shift mode | signoff-a0-2 |
+| Max transition, A0 | 150 ps data, 100 ps clock | 0 pins over, worst 143.7 ps at SS | signoff-a0-2 |
+| Input buffers | every input port buffered | 0 ports unbuffered | signoff-a0-2 |
+| Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | port-register skew 12.2 ps at SS, clock-pin slew 16.7 ps at TT | signoff-a0-2 |
+| Cells | about 48,000 (limit file: 96,000) | 46,555 synthesized, 54,074 placed | signoff-a0-2 |
 | Transposer depth | 4 to 8, nearest 48,000 cells | 4 (63,331 cells at 8, 49,583 at 4) | synth-depth{8,4}-first |
-| Throughput, workload nf = 8 x 64 bits | 1,000 segments per 1,000 cycles | 500 (depth 4 halves it, see `runs/depth_choice.rst`) | signoff-a0-1, fbf6abb |
-| Throughput, nf = 4 | one segment a cycle | 1,000 | signoff-a0-1, fbf6abb |
-| First request after first index beat | at most 7 cycles | 5 | signoff-a0-1, fbf6abb |
-| Starting utilization, outline | 46%, height 1.4 x width | 46.0%, 1.4005; 51.0% after routing | place-a0, signoff-a0-1 |
-| SLVT share | at most 25% of cells | 0.2% (112 cells) | check-layout on route-a0 |
-| Pins | west, east, north; south none | as planned | check-layout on route-a0 |
-| M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout on route-a0 |
-| IR drop | at most 3% | 2.96% (20.7 mV) at 69.0 mW | signoff-a0-1, fbf6abb |
-| DRC, LVS, routing | clean | 0 DRC, LVS passes, 0 router violations | signoff-a0-1, fbf6abb |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-1, fbf6abb |
-| A0 ECO stage | shift hold, slew, `scan_en` port buffer | own timing: setup +38.0 ps, hold +18.6 / +5.4 ps (SS / FF), no slew miss; 66 router shorts left | eco-a0-1, f54b810 |
-| B0 ECO | hold 10 ps, transition 100 ps | not built yet | |
+| Throughput, workload nf = 8 x 64 bits | 1,000 segments per 1,000 cycles | 500 (depth 4 halves it, see `runs/depth_choice.rst`) | signoff-a0-2 |
+| Throughput, nf = 4 | one segment a cycle | 1,000 | signoff-a0-2 |
+| First request after first index beat | at most 7 cycles | 5 | signoff-a0-2 |
+| Starting utilization, outline | 46%, height 1.4 x width | 46.0%, 1.4005; 51.0% after routing | place-a0, signoff-a0-2 |
+| SLVT share | at most 25% of cells | 0.2% (112 cells) | check-layout in signoff-a0-2 |
+| Pins | west, east, north; south none | as planned | check-layout in signoff-a0-2 |
+| M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-2 |
+| IR drop | at most 3% | 2.96% (20.7 mV, VSS) at 69.0 mW | signoff-a0-2 |
+| DRC, LVS, routing | clean | 0 DRC, LVS passes, 0 router violations | signoff-a0-2 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-2 |
+| Mutants | 85% of all, 70% of control | 90% (27 of 30), 100% (20 of 20) | signoff-a0-2 |
+| Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.7 / +10.9 / +4.0 ps (SS / TT / FF) | signoff-b0-1 |
+| Setup, B0 | 850 MHz at SS | +10.8 ps at SS, +187.1 at TT, +285.7 at FF | signoff-b0-1 |
+| Max transition, B0 | 100 ps data, 100 ps clock | 33 pins over at SS (worst 107.3 ps), none at TT or FF | signoff-b0-1 |
+| B0 ECO extent | keep clock tree, macros, pins and grid; at most 3% more cell area | `frozen` passes; 1,234 cells added, 112 resized, +100 um² (1.3%) | eco-b0-1, signoff-b0-1 |
+| IR drop, B0 | at most 3% | 2.99% (21.0 mV, VSS) at 69.1 mW | signoff-b0-1 |
 
 ## What is verified
 
-- `signoff run signoff/bianca_vlsu_a0.toml` in full (run signoff-a0-1): every check except slack,
-  electrical, rtl and goals passes. `signoff/pending` lists what is open, with its figure.
-- `make function` (in CI): lock, design, the 11 bench runs, coverage and mutants. In run
-  signoff-a0-1, 27 of 30 mutants and 20 of 20 control mutants were caught.
+- `make signoff SIGNOFF_ARGS=--record` (run signoff-a0-2): the project's own scripts and the full
+  sign-off run of A0. Every check passes except rtl and goals, which stand in `signoff/pending`
+  with their figures.
+- `make function` (in CI): lock, design, the 11 bench runs, coverage and mutants.
 - `make scan-shift`: a shift simulation of every scan chain of the final netlist in Icarus. It
-  passes on run route-a0 (16 chains of 496 or 497 flops, no chain end on a synchronizer's first
+  passes on variant `a0` (16 chains of 496 or 497 flops, no chain end on a synchronizer's first
   stage) and fails as it must on a copy with one chain cut and one flop held out of shift
   (`make scan-shift-cut`).
 - `make check-layout`: outline, utilization, SLVT share, pin sides and the M7 bands on the final
   database, with the clock insertion delay and spread at the port registers as figures (the
   spread itself is judged by sign-off's clocks check). `make check-layout-bad` shows each item
   failing on a damaged copy.
+- `make views`: the hand-off views of a stepping and their check (files present, LEF size and
+  ports, Liberty ports and setup arcs, M7 bands open in the LEF). `make views-bad` shows the
+  check failing on a damaged abstract.
 - `make fourstate`: Icarus run of the RTL with no unknown control output after reset.
 - `make model`: two Murphi models of the tag ring, outside CI (`model/murphi/README.rst`).
 
@@ -79,18 +90,27 @@ Figures of run signoff-a0-1 unless another run is named. Runs are listed in `run
 `signoff/pending` lists every check that is not met, with its figure and reason.
 
 - The workload throughput goal is 500 against 1,000 at depth 4 (`runs/depth_choice.rst`).
-- The shift-mode hold, the slew and the `scan_en` port buffer are repaired in the A0 ECO stage's
-  own timing, but its incremental route left 66 shorts, so variant `a0` waits for a clean route
-  and a sign-off run.
-- The RTL proof has not finished: its Yosys read of the flat RTL took over 15 minutes and about
-  19 GB. `patience = 3` is set in both configurations.
-- B0 is not built, and no hand-off views (abstract LEF, Liberty) are written.
+- The RTL proof passes when it runs alone on variant `a0` (run signoff-a0-rtl-1, 38 minutes,
+  about 23 GB), but inside a full sign-off run it meets the mutants check's proofs and is killed
+  for memory on this 47 GB machine. A full run with fewer parallel jobs has not been tried.
+- B0 misses the 100 ps slew limit on 33 pins at SS, by up to 7.3 ps. The ECO stage repairs
+  transitions before its full reroute, which lengthens some wires; a second repair after the
+  route is the next step, and IR drop (2.99% on VSS) leaves little room for it.
+- Three mutants survive in every run. Two cannot change any output: `in_op[127]` of the issue
+  queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
+  a write port whose enable is constant 0. The third inverts the clock into the write clock gate
+  of one index-queue SRAM, so that its writes land half a cycle late with the same address and
+  data. No test at the ports can see that, since the design never reads an address in the cycle
+  that writes it, and a bench check on the macro clock pins is refused by sign-off's design
+  check, which keeps the bench outside the design. Sign-off's proof that would have set the
+  first two aside as equivalent was killed for memory.
 - Weaknesses found and not yet answered: the flow repairs hold with `scan_en` held at 0, so only
   the ECO stage repairs the shift paths; with both corners loaded, the flow's fast-corner
   figures inside the CSR clock domain carry the slow latency up to the CSR gate, so sign-off
-  alone judges them; IR drop is 2.96% against a 3% limit, so the ECO's extra cells leave little
-  room; the scan shift simulation is zero-delay and tests no capture cycle; CI takes over 30
-  minutes against the 20-minute aim, since it places the design.
+  alone judges them; IR drop is 2.96% against a 3% limit, so later ECO cells leave little room;
+  the scan shift simulation is zero-delay and tests no capture cycle; the Liberty models have no
+  arcs for the ports on the CSR clock; CI took 28.5 minutes at the last landing against the
+  20-minute aim, since it places the design.
 
 ## How to build and test
 
@@ -104,11 +124,14 @@ Icarus Verilog, Python 3 with pytest, and Debian's `rumur` for `make model`.
 | `make bench` | Lock, design and bench checks on the RTL |
 | `make place`, `make cts`, `make route`, `make final` | The flow's stages into `build/flow/` (variant `base`) |
 | `make eco` | The A0 ECO stage on the routed database, then the finish and GDS of variant `a0` |
+| `make b0` | The B0 ECO stage on variant `a0`, then the finish and GDS of variant `b0` |
+| `make views`, `make views VIEWS_VARIANT=b0` | The hand-off views of A0 or B0 into `build/views/` |
+| `make route-image` | The routed layout picture of a variant for `runs/` |
 | `make check-floorplan`, `make check-layout` | The project's floorplan and layout checks |
 | `make scan-shift` | Shift simulation of the final netlist's scan chains |
 | `make early` | Constraints and taps on the placed database |
 | `make model` | Murphi models of the tag ring (outside CI) |
-| `make signoff` | Every stage to GDS, the own scripts and the full sign-off run |
+| `make signoff`, `make signoff-b0` | Every stage to GDS, the own scripts, the views and the full sign-off run of A0 or B0 (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 
 Each flow stage saves its database and is rebuilt only when the content of its inputs changes.
 `build/` holds every generated file; the flow writes under `build/flow/`, sign-off under
