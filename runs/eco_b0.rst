@@ -95,6 +95,20 @@ Power (workload), IR drop       69.0 mW, 2.96%             69.1 mW, 2.99%
 DRC, router violations          0, 0                       0, 0
 =============================== ========================== ==========================
 
+Worst paths of the ``func`` mode at each corner (the ``shift`` mode's hold
+paths are the same):
+
+====== ====== ========== ==============================================================================
+Check  Corner Slack (ps) Path
+====== ====== ========== ==============================================================================
+setup  SS     +10.8       ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]`` (D)
+hold   SS     +21.7       ``u_return_buffer.seg_data[440]`` to ``u_transposer.buffer_q[1][423]`` (SI)
+setup  TT     +187.1      ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]`` (D)
+hold   TT     +10.9       ``u_issue_queue.entry[0][125]`` to ``u_issue_queue.entry[1][125]`` (SI)
+setup  FF     +285.7      ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]`` (D)
+hold   FF     +4.0        ``u_issue_queue.entry[0][125]`` to ``u_issue_queue.entry[1][125]`` (SI)
+====== ====== ========== ==============================================================================
+
 The ECO added 100 um² of cells (1.3% of A0's cell area), within the plan's
 budget of 3%. IR drop on VSS rose to 2.99% against the 3% limit, so a
 second B0 repair has almost no room for more current near

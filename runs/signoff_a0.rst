@@ -210,8 +210,22 @@ Power (workload), IR drop       69.0 mW, 2.96%             69.0 mW, 2.96%
 DRC, router violations          0, 0                       0, 0
 =============================== ========================== ==========================
 
-The worst setup path is unchanged, from ``l1_req_ready`` into
-``u_address_unit.out_addr[0][41]`` through the input's hold buffer. The
+Worst paths of the ``func`` mode at each corner (the ``shift`` mode's hold
+paths are the same):
+
+====== ====== ========== ====================================================================
+Check  Corner Slack (ps) Path
+====== ====== ========== ====================================================================
+setup  SS     +37.5      ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]`` (D)
+setup  TT     +201.2     ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]`` (D)
+setup  FF     +292.4     ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]`` (D)
+hold   SS     +18.7      ``u_return_buffer.seg_vd[4]`` to ``u_return_buffer.seg_lmul[2]`` (SI)
+hold   TT     +10.1      ``u_return_buffer.seg_data[469]`` to ``u_transposer.buffer_q[1][455]`` (SI)
+hold   FF     +5.1       ``u_return_buffer.seg_vd[4]`` to ``u_return_buffer.seg_lmul[2]`` (SI)
+====== ====== ========== ====================================================================
+
+The worst setup path is unchanged from run signoff-a0-1, through the input's
+hold buffer. The
 worst hold path at FF is now a scan path inside the return buffer::
 
     Startpoint: u_return_buffer.seg_vd[4]$_DFFE_PP_
