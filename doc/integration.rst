@@ -153,12 +153,12 @@ Each stepping is delivered with these views. ``make views`` writes A0's into
 first brings the layout up to date, writes a view again only when the content
 of its inputs has changed, and then checks the views: every file is present and
 not empty, the LEF's size equals the die, the LEF and both Liberty cells have
-every port of the netlist, each Liberty cell has setup arcs, and the LEF leaves
-the M7 bands open. The timing models hold the ``func`` mode only. The ports on
-the CSR clock (``axil_*`` and ``csr_rst_n``) have no arcs in them, so time those
-ports at the top level from the netlist, SPEF and SDC. The views of both
-steppings were written and passed the check in runs signoff-a0-2 and
-signoff-b0-1.
+every port of the netlist, each Liberty cell has setup and hold arcs on every
+timed input and a clock-to-output arc on every timed output, and the LEF leaves
+the M7 bands open. The timing models hold the ``func`` mode only. The views of
+both steppings were written and passed the check in runs signoff-a0-2 and
+signoff-b0-1, whose models had no arcs on the CSR ports yet and whose check did
+not look for them.
 
 =============================== =========================== ================================= =================================
 View                            File                        A0                                B0
@@ -184,3 +184,52 @@ routing the top level. B0 differs in hold uncertainty (10 ps against 5 ps) and m
 transition on data nets (100 ps against 150 ps). The macro arcs in the Liberty
 models rest on the macros' typical-only view derated to the slow corner, so
 they are estimates.
+
+Timing models
+~~~~~~~~~~~~~
+
+Every arc in the models refers to the rising edge of ``clk`` at the block's pin
+and counts the block's clock tree from that pin. Time the models with a
+propagated clock on ``clk``, because OpenSTA shifts the checks by the model's
+clock tree delay when the clock is ideal. The arcs contain no on-chip variation
+derate and no clock uncertainty, so apply your own. An output arc gives the
+latest clock-to-output delay, and OpenSTA uses it as the earliest delay too,
+so the model overstates the hold margin at the outputs. Take output hold from
+the netlist and SPEF instead.
+
+The CSR ports (``axil_*`` and ``csr_rst_n``) are timed at CSR edges, the
+``clk`` edges at which the CSR clock rises. With ``csr_clk_en`` high in
+alternate core cycles, as section Clocks requires, every second ``clk`` edge is
+a CSR edge. Your AXI4-Lite master must launch and capture at CSR edges only.
+
+=================================== ==================== =============================================
+Ports                               Arcs                 Edges of ``clk``
+=================================== ==================== =============================================
+``axil_*`` inputs and ``csr_rst_n`` Setup and hold       Setup before the CSR edge two cycles
+                                                         (2,352 ps) after the launching CSR edge, hold
+                                                         after the launching CSR edge
+``axil_*`` outputs                  Clock to output      From the launching CSR edge, captured at the
+                                                         next CSR edge, held past the launching one
+Other timed ports                   Setup and hold, or   Every edge, one cycle
+                                    clock to output
+=================================== ==================== =============================================
+
+A Liberty arc carries no cycle count, so give the two-cycle relation in your
+constraints. With the master on a 2,352 ps clock (``axil_clk`` here) whose
+rising edges are the CSR edges, and ``core_clk`` on ``clk``::
+
+   set_multicycle_path -setup -end 2 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+   set_multicycle_path -hold -end 1 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+   set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+   set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+
+If the master runs on ``core_clk`` with an enable instead, set
+``-setup 2`` and ``-hold 1`` on the paths through the block's CSR pins.
+
+A few ports have no arc, because no path of the ``func`` mode reaches them. In
+A0 these are the inputs that drive nothing (``axil_araddr[1:0]``,
+``axil_awaddr[1:0]``, ``axil_wdata[31:6]``, ``axil_wstrb[3:1]`` and
+``issue_op[127:121]``), the outputs tied low (``axil_bresp[0]`` and
+``axil_rresp[0]``) and ``scan_en``, which the mode holds low. The check finds
+these in the database and the constraints, and accepts no other port without
+arcs.

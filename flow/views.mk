@@ -38,19 +38,25 @@ views: $(VIEWS_FILES)
 	$(VIEWS_CHECK) --views $(VIEWS_OUT) --odb $(VIEWS_ODB) 2>&1 | tee $(VIEWS_RUN)/check.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
-# Must fail: the abstract without the issue_valid pin and with a wrong size
+# Must fail: the abstract without the issue_valid pin and with a wrong size, and the slow model
+# without the arcs of axil_awvalid
 views-bad: $(VIEWS_FILES)
 	rm -rf $(VIEWS_RUN)/bad
 	mkdir -p $(VIEWS_RUN)/bad
 	ln -s $(VIEWS_FILES) $(VIEWS_RUN)/bad/
-	rm $(VIEWS_RUN)/bad/bianca_vlsu.lef
+	rm $(VIEWS_RUN)/bad/bianca_vlsu.lef $(VIEWS_RUN)/bad/bianca_vlsu_slow.lib
 	sed -e '/^  PIN issue_valid$$/,/^  END issue_valid$$/d' -e 's/^  SIZE .*/  SIZE 100 BY 100 ;/' \
 	    $(VIEWS_NAME).lef > $(VIEWS_RUN)/bad/bianca_vlsu.lef
+	sed -e '/^    pin("axil_awvalid") {$$/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' \
+	    $(VIEWS_NAME)_slow.lib > $(VIEWS_RUN)/bad/bianca_vlsu_slow.lib
 	$(VIEWS_CHECK) --views $(VIEWS_RUN)/bad --odb $(VIEWS_ODB) > $(VIEWS_RUN)/check_bad.log 2>&1; test $$? -ne 0
 	grep "FAIL" $(VIEWS_RUN)/check_bad.log
 	grep -q "FAIL LEF size 100.000 x 100.000 um" $(VIEWS_RUN)/check_bad.log
 	grep -q "FAIL LEF has every netlist port, not 1: issue_valid$$" $(VIEWS_RUN)/check_bad.log
-	@echo "views-bad: the damaged abstract failed as it must"
+	grep -q "FAIL bianca_vlsu_slow.lib has clock arcs on every timed port, [0-9]* bits, not 1: axil_awvalid$$" \
+	    $(VIEWS_RUN)/check_bad.log
+	! grep -q "FAIL bianca_vlsu_fast.lib" $(VIEWS_RUN)/check_bad.log
+	@echo "views-bad: the damaged abstract and timing model failed as they must"
 
 # Views are written again when the content of their inputs changes, as the flow's stages are.
 # The stepping sets only the constraints and the timing models.

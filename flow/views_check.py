@@ -9,6 +9,7 @@ import sys
 DESIGN = "bianca_vlsu"
 SUFFIXES = [".gds", ".lef", ".v", ".spef", "_func.sdc", "_shift.sdc", "_slow.lib", "_fast.lib"]
 CORNERS = ["slow", "fast"]
+CLOCK = "clk"
 
 
 class Checker:
@@ -96,7 +97,7 @@ def liberty_groups(text):
 
 
 def liberty_cell(path):
-    """{bit: direction} and the inputs that have a setup arc, of the design's cell."""
+    """{bit: direction}, {bit: [(timing type, related pin)]} and the clock pins of the design's cell."""
     root = liberty_groups(read(path))
     library = next((group for group in root[3] if group[0] == "library"), None)
     if library is None:
@@ -106,7 +107,8 @@ def liberty_cell(path):
     if cell is None:
         return None
     ports = {}
-    setup = set()
+    arcs = {}
+    clocks = set()
     for group in cell[3]:
         if group[0] == "pin":
             members = [group]
@@ -119,10 +121,61 @@ def liberty_cell(path):
             continue
         for member in members:
             ports[member[1]] = member[2].get("direction", group[2].get("direction"))
-            arcs = [child for child in member[3] + (group[3] if member is not group else []) if child[0] == "timing"]
-            if any(arc[2].get("timing_type", "").startswith("setup") for arc in arcs):
-                setup.add(member[1])
-    return ports, setup
+            if member[2].get("clock") == "true":
+                clocks.add(member[1])
+            timing = [child for child in member[3] + (group[3] if member is not group else []) if child[0] == "timing"]
+            arcs[member[1]] = [(arc[2].get("timing_type", ""), arc[2].get("related_pin")) for arc in timing]
+    return ports, arcs, clocks
+
+
+def untimed_ports(block, sdc_path):
+    """{bit: reason} for ports that no path in the func mode can time: inputs without a load,
+    outputs driven by a tie cell and ports held by case analysis."""
+    untimed = {}
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        terms = list(net.getITerms()) if net else []
+        if bterm.getIoType() == "INPUT" and not terms:
+            untimed[bterm.getName()] = "input without a load"
+        drivers = [term for term in terms if term.getIoType() == "OUTPUT"]
+        if bterm.getIoType() == "OUTPUT" and drivers and all(
+                term.getInst().getMaster().getName().startswith("TIE") for term in drivers):
+            untimed[bterm.getName()] = "output tied off"
+    for line in read(sdc_path).splitlines():
+        if not line.startswith("set_case_analysis"):
+            continue
+        match = re.match(r"^set_case_analysis\s+[01]\s+\[get_ports\s+\{([^}]*)\}\]\s*$", line)
+        if not match:
+            raise ValueError("unparsed case analysis: %s" % line)
+        for bit in match.group(1).split():
+            untimed[bit] = "held by case analysis"
+    return untimed
+
+
+def ranges(names):
+    """Bits written as buses with index ranges, in name order."""
+    groups = {}
+    for name in names:
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        if match:
+            groups.setdefault(match.group(1), []).append(int(match.group(2)))
+        else:
+            groups.setdefault(name, [])
+    words = []
+    for name in sorted(groups):
+        indices = sorted(groups[name])
+        if not indices:
+            words.append(name)
+            continue
+        start = previous = indices[0]
+        for index in indices[1:] + [None]:
+            if index is not None and index == previous + 1:
+                previous = index
+                continue
+            words.append("%s[%d]" % (name, start) if start == previous else "%s[%d:%d]" % (name, previous, start))
+            if index is not None:
+                start = previous = index
+    return " ".join(words)
 
 
 def run(args):
@@ -175,6 +228,17 @@ def run(args):
         result.check(bands and not closed, "LEF leaves %d M7 bands open%s" % (
             len(bands), "" if not closed else ", closes %s" % closed))
 
+    # Ports that the func mode cannot time
+    try:
+        untimed = untimed_ports(block, paths["_func.sdc"])
+    except ValueError as error:
+        result.check(False, "%s: %s" % (os.path.basename(paths["_func.sdc"]), error))
+        untimed = None
+    if untimed is not None:
+        for reason in sorted(set(untimed.values())):
+            print("views_check: no arc needed, %s: %s" % (
+                reason, ranges(bit for bit, why in untimed.items() if why == reason)), flush=True)
+
     # Timing models
     for corner in CORNERS:
         name = os.path.basename(paths["_%s.lib" % corner])
@@ -186,15 +250,32 @@ def run(args):
         result.check(cell is not None, "%s has cell %s" % (name, DESIGN))
         if cell is None:
             continue
-        pins, setup = cell
+        pins, arcs, clocks = cell
         missing = sorted(set(ports) - set(pins))
         result.check(not missing, "%s has every netlist port%s" % (
             name, "" if not missing else ", not %d: %s" % (len(missing), " ".join(missing[:10]))))
         wrong = sorted(bit for bit in ports if bit in pins and pins[bit] != ports[bit])
         result.check(not wrong, "%s pin directions match the netlist%s" % (
             name, "" if not wrong else ", not %s" % " ".join(wrong[:10])))
-        inputs = [bit for bit in setup if pins[bit] == "input"]
+        inputs = [bit for bit in pins if pins[bit] == "input"
+                  and any(kind.startswith("setup") for kind, related in arcs[bit])]
         result.check(bool(inputs), "%s has setup arcs on %d input bits" % (name, len(inputs)))
+
+        # Setup and hold on every timed input, a clock-to-output arc on every timed output
+        if untimed is None:
+            continue
+        timed = sorted(bit for bit in ports if bit != CLOCK and bit not in untimed)
+        bare = []
+        for bit in timed:
+            kinds = {kind for kind, related in arcs.get(bit, []) if related in clocks}
+            if ports[bit] == "input":
+                covered = any(kind.startswith("setup") for kind in kinds) and any(kind.startswith("hold") for kind in kinds)
+            else:
+                covered = "rising_edge" in kinds
+            if not covered:
+                bare.append(bit)
+        result.check(not bare, "%s has clock arcs on every timed port, %d bits%s" % (
+            name, len(timed), "" if not bare else ", not %d: %s" % (len(bare), ranges(bare))))
 
     return result.failures
 
