@@ -4,9 +4,11 @@ Bianca-VLSU design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Every finding below has its failing case, its
 severity and the fix now in the specification. The last column names the
-bench run, sign-off check or project script that covers the case. Results are
-recorded with the runs, not here. Findings R1 to R16 come from the review of
-the plan, and S1 to S5 from a second review of the port and reset hazards.
+bench run, sign-off check or project script that covers the case, and the
+recorded run in which it last passed. The eleven bench runs also run in CI
+(``make function``). Where nothing covers a case, the column says so.
+Findings R1 to R16 come from the review of the plan, and S1 to S5 from a
+second review of the port and reset hazards.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +25,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
        round trip of about 60 cycles, about 0.53 segments a cycle.
      - Serious
      - Eight-entry operation table in the tag tracker, freed at retire.
-     - Bench run test=short
+     - Bench run test=short, operations of vl = 8 back to back: 1,000
+       segments per 1,000 cycles at nf = 4 in run signoff-a0-2
    * - R2
      - nf = 8, EEW = 64, vstart = 5. A block of elements 5 to 12 spans beats 0
        and 1 of vd. Blocks can also mix two operations, or two registers
@@ -31,7 +34,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - Blocks aligned to element numbers, and closed at the vector length, the
        trimmed vector length and the end of the operation.
-     - Bench run test=layout
+     - Bench run test=layout (vstart 3, 5, 28 and 250, EEW 16 and 64, LMUL 1
+       and 2), passed in run signoff-a0-2
    * - R3
      - A 4-byte segment at 0x7FFC with 0x8000 unmapped. An L1 that reads 64
        bytes faults on a mapped segment, the reported address is mapped, and
@@ -40,7 +44,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - ``l1_req_size`` on the request. The L1 returns those bytes from byte 0,
        handles crossings and returns the first faulting byte's offset.
        Required in the integration notes.
-     - Bench run test=faults
+     - Bench run test=faults (page-crossing and page-end segments), passed in
+       run signoff-a0-2
    * - R4
      - 4,096 segments at nf = 8 with latencies of 1 to 40 cycles in random
        order. Each new maximum latency after the first write loses write
@@ -48,7 +53,9 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - The measurement starts at the first write of the second operation, and
        a change of operation costs no request cycle.
-     - Bench run test=workload, with the goal on ``segs_per_kcycle``
+     - Bench run test=workload with the goal on ``segs_per_kcycle``: 500
+       against 1,000 in run signoff-a0-2, open at depth 4. It runs one seed,
+       and no run covers several seeds.
    * - R5
      - Depth 4, nf = 5. The rate is 0.8, not the one half stated for every nf
        above 4.
@@ -57,19 +64,22 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
        gives one half at depth 4 for every nf above 4, so nf = 5 runs at 0.5,
        not 0.8. Two buffers would reach 0.8 at about the flip-flop count of
        depth 8. The depth is 4, set by the cell count.
-     - Bench run test=short measures nf = 4, 5 and 8 at depth 4
+     - Bench run test=short: 1,000, 502 and 500 segments per 1,000 cycles at
+       nf = 4, 5 and 8 (depth 4) in run signoff-a0-2
    * - R6
      - LMUL = 1/2, nf = 4, vd = v4. The rule vd + f x LMUL puts fields 0 and 1
        in v4.
      - Minor
      - Field f goes to register group vd + f x max(LMUL, 1).
-     - Bench run test=layout
+     - Bench run test=layout (LMUL 1/2), passed in run signoff-a0-2
    * - R7
      - ``scan_en`` held by case analysis in both modes. Its change from shift
        to capture is timed in neither, and sign-off's constrained check fails.
      - Serious
      - In ``shift``, ``scan_en`` is free and timed with the 4.0 ns scan budget.
-     - Signoff timing, func and shift modes
+     - Sign-off slack and constrained checks in both modes. Run signoff-a0-1
+       found 23 shift hold misses from ``scan_en``; run signoff-a0-2 passes
+       after the A0 ECO (shift hold +18.7 ps)
    * - R8
      - vl = 256 with a late fault on tag 20 and the ring full. The head passes
        tag 20, the next operation overwrites segment-table entry 20, and the
@@ -77,7 +87,10 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - The segment table is read in the cycle the faulting response arrives,
        into the operation's fault record in flops.
-     - Bench run test=faults, and the Murphi pipeline model (make model)
+     - Bench run test=faults (late fault on a full ring, then another
+       operation), passed in run signoff-a0-2. The Murphi pipeline model
+       (``make model``, outside CI) has its last pass recorded with the
+       model, not among the runs.
    * - R9
      - Tags 0 to 29 sent, and tag 10 faults in the cycle tag 30 is allocated.
        Tag 30 escapes the squash, and element 30 is written beyond the trimmed
@@ -85,22 +98,27 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - A tag allocated in the trim cycle is squashed in the next cycle from the
        registered trim record.
-     - Bench run test=faults, and the Murphi pipeline model (make model)
+     - Bench run test=faults (fault in the cycle a request of the operation
+       leaves), passed in run signoff-a0-2. The Murphi pipeline model
+       (``make model``) fails without the fix, as its seeded target shows;
+       its last pass is recorded with the model, not among the runs.
    * - R10
      - Fault events in core cycles 100 and 101 with the counters on the
        half-rate CSR clock. One event is lost.
      - Serious
      - The counters count on ``clk`` with one enable per event, and are
        cleared by the CSR reset and by a write.
-     - Bench run test=csr
+     - Bench run test=csr (events in consecutive core cycles), passed in run
+       signoff-a0-2
    * - R11
      - A boundary register on ``csr_clk_en`` moves every CSR edge one core
        cycle late. The AXI port is left 201 ps instead of 1,377 ps, and static
        timing does not show it.
      - Serious
      - ``csr_clk_en`` and ``scan_en`` are not registered at the boundary.
-     - Bench run test=csr, with its AXI master on a clock built from
-       ``csr_clk_en``
+     - Bench run test=csr, whose AXI master steps on ``csr_clk_en`` and whose
+       monitor flags an AXI output that moves at any other core edge, passed
+       in run signoff-a0-2
    * - R12
      - A leaf clock net at 90 ps at SS meets the 100 ps limit but exceeds
        sign-off's 60 ps clock-pin limit at the typical corner, and B0 freezes
@@ -108,7 +126,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - Clock-pin slew at most 60 ps at the typical corner (about 85 ps at SS),
        in clock tree synthesis and the SDC from A0 on.
-     - Signoff clocks check on A0
+     - Sign-off clocks check: clock-pin slew 16.7 ps at TT in run
+       signoff-a0-2
    * - R13
      - Every macro clock free-running. From its Liberty each macro draws
        4.6 mW before sign-off adds 1.5 or 1 mW, so the 16 draw about 95 mW,
@@ -116,14 +135,17 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - Each macro port clock is gated by its enable, and the grid is sized for
        Liberty power plus the added figure.
-     - Signoff power and ir checks on the workload
+     - Sign-off power and ir checks on the workload: 69.0 mW, of which
+       43.8 mW in the macros, and 2.96% on VSS in run signoff-a0-2, 2.99% in
+       run signoff-b0-1 (run record Static IR drop of A0)
    * - R14
      - nf = 8 at depth 8 with one transposer buffer. Segment 8 waits until
        field 7 of segment 0 leaves in cycle 15, so 8 segments take 16 cycles.
      - Serious
      - Collection overlaps emission, with two block buffers or alternate row
        and column writes. The outline allows for two buffers.
-     - Bench run test=workload
+     - Bench runs test=short (1,000 at nf = 4, depth 4) and test=workload
+       (500 at nf = 8, the depth-4 rate) in run signoff-a0-2
    * - R15
      - The ``csr_clk_en`` budget counts from the mean register clock arrival,
        about 300 ps, while the CSR clock gate sits near the root. About 306 ps
@@ -131,7 +153,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Minor
      - The gate is placed next to the ``clk`` and ``csr_clk_en`` pins, and the
        window is stated as about 300 to 500 ps.
-     - Signoff timing, clock-gating setup at the CSR gate in func mode
+     - Sign-off timing in func: ``csr_clk_en`` to the CSR gate's enable,
+       +224.3 ps of setup at SS in run signoff-a0-2
    * - R16
      - Power via stacks from the M5 straps to the M8 mesh put M7 pads in the
        top level's bands, because the grid generator ignores routing
@@ -139,7 +162,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Minor
      - No power via on M7 inside a band. Straps under a band are fed through M6
        from outside it.
-     - scripts/check_floorplan.py, M7 shapes inside the bands
+     - ``make check-layout`` in run signoff-a0-2 (no supply shape or via pad
+       on M7 inside a band), and scripts/check_floorplan.py in CI
    * - S1
      - Second review. A request squashed while ``l1_req_ready`` is low is
        withdrawn. The valid and ready rule is broken, and the tag is never
@@ -147,7 +171,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - An allocated request is held on the port until taken, and its response
        is discarded.
-     - Bench run test=hazards
+     - Bench run test=hazards (squashed request held with ``l1_req_ready``
+       low), passed in run signoff-a0-2
    * - S2
      - Second review. A younger operation writes its destination before the
        core takes an older operation's trap. The core restarts at the trapping
@@ -155,7 +180,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - Trap hold. No register write of a younger operation until
        ``issue_flush``.
-     - Bench run test=hazards
+     - Bench run test=hazards (younger segments returning first after a
+       trap), passed in run signoff-a0-2
    * - S3
      - Second review. The index group of operation B is the destination of an
        older queued operation A, and index fetch reads it before A has written
@@ -163,7 +189,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - Read-after-write interlock in index fetch. B's reads start once A has
        retired.
-     - Bench run test=hazards
+     - Bench run test=hazards (three read-after-write cases), passed in run
+       signoff-a0-2
    * - S4
      - Second review. An index beat requested before a core reset arrives
        after it and is used as an index of the first operation after the
@@ -172,7 +199,8 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - The register file drops outstanding reads in the same reset, required
        in the integration notes. The unit discards a beat that arrives with no
        read outstanding.
-     - Bench run test=hazards
+     - Bench runs test=hazards and test=resets (stray beats when idle and
+       after a core reset), passed in run signoff-a0-2
    * - S5
      - Second review. The 10% derate on the typical-only macros is below the
        slow-to-typical ratio of the library cells, about 1.42, so the macro
@@ -180,4 +208,6 @@ the plan, and S1 to S5 from a second review of the port and reset hazards.
      - Serious
      - The SDC derates the macros late by the slow-to-typical ratio measured on
        library cells.
-     - Signoff timing, func and shift modes
+     - Sign-off slack check in both modes at SS, TT and FF with the SDC's late
+       macro derate of 1.38, run signoff-a0-2. The measurement of the ratio
+       (scripts/sram_derate.py) has no recorded run.

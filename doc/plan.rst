@@ -162,10 +162,11 @@ Core outline
 The core is sized for 46% starting utilization, counted as standard cells plus
 macros over the core area. The figure is low because the block is wire-bound.
 The 512-bit data path crosses its full width, and a third of the M7 tracks
-belong to the top level. The height is 1.4 times the width.
+belong to the top level. The height is 1.4 times the width. Before the first
+synthesis the outline was estimated as follows.
 
 ================================ ================== ==================
-Item                             One block buffer   Two block buffers
+Estimate                         One block buffer   Two block buffers
 ================================ ================== ==================
 Standard cells (estimate)        7,400 um²          8,900 um²
 Macros                           3,405 um²          3,405 um²
@@ -192,8 +193,11 @@ Die            127.278         177.390         22,578
 Core           125.118         175.230         21,924
 ============== =============== =============== ============
 
-The core's height is 1.4005 times its width, and a 1.08 um margin surrounds
-it on every side.
+The core holds 649 rows of 0.270 um, each 2,317 sites of 0.054 um wide, and
+the macros take 15.5% of it. The core is the rectangle that carries the 1.4
+ratio: its height is 1.4005 times its width. A 1.08 um margin surrounds it on
+every side, so the die's ratio is 1.394. Standard cells and macros start at
+46.0% of the core (run place-a0).
 
 Timing budgets
 --------------
@@ -350,9 +354,10 @@ Both ports clocked every cycle        48.6 mW       22.3 mW      22.3 mW       9
 Workload, nf = 8, EEW = 64, iw = 64   48.6 mW       8.6 mW       8.6 mW        65.7 mW
 ===================================== ============= ============ ============= =========
 
-The power grid is sized for the first row. Both rows are estimates from the
-typical view. Sign-off's power run on the workload will give the measured
-figure, and is planned.
+Both rows are estimates from the typical view. Sign-off's power run on the
+workload (run signoff-a0-2) measured 43.8 mW in the macros, with the added
+figures, and 69.0 mW in all. The power grid meets the IR-drop limit at that
+figure, not at the first row (see Power grid).
 
 Clocks
 ------
@@ -480,8 +485,8 @@ South-east     Return buffer macros, with the ``l1_rsp_*`` boundary register
 South-middle   Transposer
 South-west     Write packer and the ``rf_wr_*`` boundary register along the
                west edge
-North-west     Index queue macros, with the ``rf_rd_*`` boundary registers
-               between them and the west pins
+North-west     Index queue macros along the west edge, with the ``rf_rd_*``
+               boundary registers east of them
 North-middle   Issue queue, index fetch, address unit, tag tracker with the
                segment-table macros, retire unit
 North-east     ``l1_req_*`` boundary register at the east edge, CSR block under
@@ -496,15 +501,17 @@ The macros are placed by script on the placement grid. Their LEF puts the pins
 on the left edge, so pins facing west is orientation R0 and pins facing east is
 MY.
 
-- Return buffer. Two columns of four fakeregfile_64x64, 112 um tall, near the
-  east edge, pins facing west. A channel between the columns carries the east
-  column's pins. The response register's bits cross the macros on M6.
-- Index queue. One column of four fakeregfile_128x64, 134.4 um tall, pins
-  facing east. The column is set back from the west edge by the strip that
-  holds the ``rf_rd_rsp_*`` boundary register, whose 256 bits cross the macros
-  on M6. The column takes about three quarters of the core height, which
-  leaves about 47 um of the west edge below it (59 um with two block buffers),
-  less halos, for the write packer and its 588 ``rf_wr_*`` pins.
+- Return buffer. Two columns of four fakeregfile_64x64, 112.2 um tall
+  (y 2.16 to 114.40 um), near the east edge, pins facing west. A channel
+  between the columns carries the east column's pins. The response
+  register's bits cross the macros on M6.
+- Index queue. One column of four fakeregfile_128x64, flush with the west
+  edge, pins facing east. The ``rf_rd_rsp_*`` boundary register lies east of
+  the column (x 10.6 to 21.8 um), so its 256 data bits cross the macros from
+  the west pins. With the gaps on the placement grid the column spans
+  137.3 um (y 36.72 to 174.00 um), 78% of the core height, which leaves
+  35.6 um of the west edge below it, less halos, for the write packer and its
+  588 ``rf_wr_*`` pins.
 - Segment table. Four fakeregfile_32x46 beside the tag tracker, pins facing it.
 
 Halos and channels are set by the floorplan script and confirmed by the first
@@ -517,26 +524,32 @@ Pins
 ===== ==================================================== ==== ====== =================
 Edge  Ports                                                Pins Layers Mean spacing
 ===== ==================================================== ==== ====== =================
-West  ``rf_rd_*`` (north part), ``rf_wr_*`` (south part)   859  M4, M6 0.42 um per layer
-East  ``l1_req_*`` (north part), ``l1_rsp_*`` (south part) 605  M4, M6 0.60 um per layer
-North ``issue_*``, ``retire_*``, ``axil_*``, ``clk``,      378  M5     0.34 um
+West  ``rf_rd_*`` (north part), ``rf_wr_*`` (south part)   859  M4, M6 0.41 um per layer
+East  ``l1_req_*`` (north part), ``l1_rsp_*`` (south part) 605  M4, M6 0.58 um per layer
+North ``issue_*``, ``retire_*``, ``axil_*``, ``clk``,      378  M5     0.32 um
       ``rst_n``, ``csr_rst_n``, ``csr_clk_en``, ``scan_*``
 South None                                                 0
 ===== ==================================================== ==== ====== =================
 
-Spacings are for the one-buffer outline. On the north edge, ``issue_*`` and
-``retire_*`` lie over the north-middle, ``axil_*`` and ``csr_rst_n`` over the
-north-east, and the clock, reset and scan enable pins between them. Each bus is
-spread in bit order along the edge next to the logic that uses it.
+Spacings are measured on the final database of run eco-a0-2. On the north
+edge, ``issue_*`` and ``retire_*`` lie over the north-middle, ``axil_*`` and
+``csr_rst_n`` over the north-east, and the clock, reset and scan enable pins
+between them. Each bus is spread in bit order along the edge next to the logic
+that uses it.
 
 Layers
 ~~~~~~
 
 Signals use M1 to M7. One third of the M7 tracks belong to the top level for
 the core's overhead buses. They are reserved as M7 routing blockages in evenly
-spaced vertical bands that together cover a third of the core width. At
-129.5 um the core has 2,023 M7 tracks at the 0.064 um pitch, of which 674 lie in
-the bands and 1,349 remain for the block. M8 and M9 carry power only.
+spaced vertical bands that together cover a third of the core width. The
+fixed core is 125.118 um wide, so the band period is 25.024 um, and each band
+is the middle third of its period, 8.341 um. The core has 1,955 M7 tracks at
+the 0.064 um pitch. The five bands cover 41.706 um (33.3% of the width) and
+655 tracks (33.5%), as check-layout printed in run signoff-a0-2. That leaves
+1,300 tracks for the block, of which the ten M7 power straps and their spacing
+take about 100 in the final database of run eco-a0-2. M8 and M9 carry power
+only.
 
 Power grid
 ~~~~~~~~~~
@@ -545,18 +558,54 @@ Power grid
 Layer     Use
 ========= ====================================================================
 M1, M2    Rails along the standard cell rows
-M5        Vertical straps where needed, and over every macro to take its M4
-          supply stripes
-M6        Horizontal straps. Under an M7 band they feed the M5 straps from
-          outside the band.
-M7        Signals. Power vias from M6 to M8 only outside the bands.
-M8, M9    Mesh, power only. The M9 straps are the block's supply pins.
+M5        Vertical straps of 0.12 um every 5.4 um, and every 2.7 um over each
+          macro to take its M4 supply stripes
+M6        Horizontal straps of 0.288 um every 5.4 um. Under an M7 band they
+          feed the M5 straps from outside the band.
+M7        Signals, and one VDD and VSS pair of 0.544 um straps in each band
+          period, about a sixth of the period in, with V6 arrays of six
+          cuts. No power via inside a band.
+M8, M9    Mesh of 1.6 um straps every 21.6 um, power only. The M9 straps are
+          the block's supply pins.
 ========= ====================================================================
 
 The grid generator ignores routing blockages, so the grid script itself keeps
 the via stacks out of the bands, and the floorplan check looks for M7 supply
 shapes inside a band. Static IR drop must be at most 3% of the supply on each
 rail, with each macro's Liberty power plus the figure that sign-off adds.
+
+IR drop
+^^^^^^^
+
+Sign-off's static IR check on the workload (run signoff-a0-2, 69.0 mW) gives
+2.96% (20.7 mV) on VSS and 2.72% on VDD. The worst VSS node is clkload323 at
+(123.93, 69.12) um, at the top of a plateau that covers the channel between
+the east return-buffer column and the east pins. B0 gives 2.99% at the same
+node (run signoff-b0-1), 0.04 mV under the limit.
+
+The drop comes from the east end of the grid. The last M7 pair starts at x
+104.4 um and the M8 and M9 mesh ends at 113.9 um (VSS), so the last 21 um of
+the core is fed through M6 alone, and the M7 strap at 104.4 um, which also
+serves the four east macros, carries a third of the block's ground current.
+Along the path to the worst node, M8 and its vias take 6.9 mV, the M7 strap and
+its V7 vias 3.0 mV, the 6-cut V6 array 2.8 mV and the M6 strap 6.3 mV. The
+rails between the M5 straps add 0.6 mV, and the clock cells near the node about
+0.2 mV.
+
+An M7 pair in the free strip east of the last band, with the M8 straps
+extended to it, would bring the worst drop to about 17 to 18 mV. Wider M8
+straps and M7 straps with 12-cut V6 arrays as well would bring it to about
+12 to 13 mV. These are estimates from the check's own branch currents, not a
+new solve. Either change means rebuilding A0 from the grid stage and repeating
+B0, about 6.5 hours of machine time in series.
+
+The grid stays because both steppings meet 3% with it, the slew repair left
+in B0 lies outside the east channel, and B0's first ECO (1,234 cells) left
+the currents that feed the worst node unchanged within 0.1%. Note that B0's
+0.04 mV of margin is smaller than the 0.2 mV by which the solver's rail nodes
+alone moved the figure between A0 and B0. If a B0 sign-off shows more than
+3%, add the east M7 pair first and rebuild A0 from the grid stage. The run
+record Static IR drop of A0 gives the path and the estimates.
 
 Threshold voltage
 -----------------
