@@ -8,7 +8,7 @@ JOBS ?= 8
 # Extra options of the sign-off runs, such as --record
 SIGNOFF_ARGS ?=
 
-.PHONY: all ci bench mutants function early model model-test check-floorplan check-floorplan-bad signoff signoff-b0 clean \
+.PHONY: all ci bench mutants function early model model-test check-floorplan check-floorplan-bad signoff signoff-a0 signoff-b0 eco-budget eco-budget-bad clean \
     flow-checks flow-checks-placed scan-shift-placed
 
 all: place
@@ -29,20 +29,21 @@ bench:
 mutants:
 	signoff run $(A0) --only lock,design,bench,mutants -j 4 --out build/signoff/mutants
 
-# Placement, then the floorplan targets, the constraints before routing, the scan chains of the
-# placed netlist and the project's layout checks on bad inputs, side by side
-flow-checks: place
-	$(MAKE) --no-print-directory -j 4 flow-checks-placed
+# Global placement, then the constraints before routing, the scan chains of the placed netlist,
+# the project's layout checks on bad inputs and the floorplan targets, side by side. The floorplan
+# check needs legal cells, which only detailed placement gives, so it waits for the rest of placement.
+flow-checks: place-global
+	$(MAKE) --no-print-directory -j 6 flow-checks-placed
 
 flow-checks-placed: check-floorplan check-floorplan-bad early scan-shift-placed scan-shift-cut check-layout-bad
 
-scan-shift-placed: place
-	python3 scripts/scan_shift/run.py $(FLOW_RESULTS)/3_place.odb --build build/verif/scan_placed
+scan-shift-placed: place-global
+	python3 scripts/scan_shift/run.py $(FLOW_RESULTS)/3_3_place_gp.odb --build build/verif/scan_placed
 
-scan-shift-cut: SCAN_NETLIST = $(FLOW_RESULTS)/3_place.odb
+scan-shift-cut: SCAN_NETLIST = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-early: place
-	signoff run $(A0) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+early: place-global
+	signoff run $(A0) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --plan $(FLOW_PLAN_DIR)/plan.json
@@ -61,20 +62,53 @@ model:
 model-test:
 	python3 -m pytest -q model
 
-# Every level from a clean checkout, then sign-off and the project's own scripts: A0 is the
-# routed design after its ECO stage, B0 the hold and transition ECO of A0
-signoff: eco
+# Every level from a clean checkout, then sign-off and the project's own scripts on both
+# steppings: A0 is the routed design after its ECO stage, B0 the hold and transition ECO of A0.
+# The two runs go one after the other at SIGNOFF_JOBS jobs: the RTL proof and the mutants' proofs
+# take about 23 and 19 GB each, so two jobs are what fits in 48 GB. Both are run even when the
+# first fails, and the target fails when either does.
+SIGNOFF_JOBS ?= 2
+
+signoff:
+	$(MAKE) --no-print-directory signoff-a0; a0=$$?; \
+	$(MAKE) --no-print-directory signoff-b0; b0=$$?; \
+	echo "signoff: A0 exit status $$a0, B0 exit status $$b0"; test $$a0 -eq 0 -a $$b0 -eq 0
+
+signoff-a0: eco
 	$(MAKE) --no-print-directory fourstate
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/results/asap7/bianca_vlsu/a0
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_ROOT)/a0
 	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=a0
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=a0
-	signoff run $(A0) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/a0
+	signoff run $(A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/a0
 
 signoff-b0: b0
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_WORK)/results/asap7/bianca_vlsu/b0
+	$(MAKE) --no-print-directory eco-budget
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_ROOT)/b0
 	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=b0
 	$(MAKE) --no-print-directory views VIEWS_VARIANT=b0
-	signoff run $(B0) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/b0
+	signoff run $(B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/b0
+
+# ECO budget of B0 against A0 (cell area, moves, hold buffers, SLVT share, clock wires and skew)
+ECO_BUDGET := openroad -no_init -no_splash -threads 4 -exit -python scripts/eco_budget.py \
+    --a0 $(FLOW_ROOT)/a0/6_final.odb --a0-spef $(FLOW_ROOT)/a0/5_eco_route.spef --sdc constraints/func.sdc
+
+eco-budget: b0
+	mkdir -p build/eco_budget/b0
+	$(ECO_BUDGET) --b0 $(FLOW_ROOT)/b0/6_final.odb --b0-spef $(FLOW_ROOT)/b0/5_eco_route.spef \
+	    --work build/eco_budget/b0 2>&1 | tee build/eco_budget/b0.log; test $${PIPESTATUS[0]} -eq 0
+
+# Must fail: a copy of A0 with a clock-tree cell resized and a buffer added, against A0
+eco-budget-bad: eco
+	mkdir -p build/eco_budget/bad
+	openroad -no_init -no_splash -threads 1 -exit -python tests/cases/eco_budget_bad.py \
+	    $(FLOW_ROOT)/a0/6_final.odb build/eco_budget/bad/6_final.odb
+	$(ECO_BUDGET) --b0 build/eco_budget/bad/6_final.odb --b0-spef $(FLOW_ROOT)/a0/5_eco_route.spef \
+	    --work build/eco_budget/bad > build/eco_budget/bad.log 2>&1; test $$? -eq 1
+	grep "^eco_budget: FAIL 5 " build/eco_budget/bad.log
+	grep "clock-tree cell clkbuf_leaf_0_clk: " build/eco_budget/bad.log
+	grep "^eco_budget:   1 added, BUFx24_ASAP7_75t_L 1$$" build/eco_budget/bad.log
+	grep "^eco_budget: FAILED items 5$$" build/eco_budget/bad.log
+	echo "eco-budget-bad: the bad database failed as it must"
 
 clean:
 	rm -rf build/flow build/signoff build/verif build/murphi build/views

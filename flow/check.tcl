@@ -2,7 +2,7 @@
 
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
-set database [dict get {floorplan 2_floorplan.odb place 3_place.odb cts 4_cts.odb} $stage]
+set database [dict get {floorplan 2_floorplan.odb place_global 3_3_place_gp.odb place 3_place.odb cts 4_cts.odb} $stage]
 puts "check: $stage, mode $mode, $database"
 
 set failures 0
@@ -94,7 +94,11 @@ if {$mode eq "func"} {
     }
   }
 
-  # Every supply pin on its net, and each grid whole
+  # Every supply pin on its net, and each grid whole. Cells added by global placement are
+  # connected by the database's rules only after detailed placement, so apply them here first.
+  if {$stage eq "place_global"} {
+    global_connect
+  }
   set open_supplies 0
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -109,8 +113,8 @@ if {$mode eq "func"} {
   if {$open_supplies > 10} {
     fail "$open_supplies supply pins are unconnected in all"
   }
-  # Before placement only the fixed instances count
-  set floorplanning [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
+  # Before detailed placement only the fixed instances count, since the cells are off their rows
+  set floorplanning [expr {$stage in {floorplan place_global} ? "-floorplanning" : ""}]
   foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net {*}$floorplanning} message]} {
       fail "power grid $net: $message"
@@ -128,7 +132,8 @@ if {$mode eq "func"} {
     if {$unplaced} {
       fail "$unplaced instances are not placed"
     }
-    if {[catch {check_placement -verbose} message]} {
+    # Cells are legalized by detailed placement, so after global placement only the macros are held to it
+    if {$stage ne "place_global" && [catch {check_placement -verbose} message]} {
       fail "check_placement: $message"
     }
   }

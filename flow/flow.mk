@@ -30,6 +30,8 @@ FLOW_RTL := $(wildcard $(FLOW_PROJECT)/rtl/*.sv)
 FLOW_COMMON := $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/dont_use.mk $(FLOW_SOURCE)/parasitics.tcl
 FLOW_FLOORPLAN := $(FLOW_SOURCE)/floorplan.mk $(FLOW_SOURCE)/floorplan.py $(FLOW_SOURCE)/floorplan.tcl \
     $(FLOW_SOURCE)/scan.tcl $(FLOW_SOURCE)/scan_swap.tcl $(FLOW_SOURCE)/pdn.tcl
+FLOW_PLACE_GLOBAL := $(FLOW_SOURCE)/place.mk $(FLOW_SOURCE)/global_place_post.tcl $(FLOW_SOURCE)/scan.tcl \
+    $(FLOW_SOURCE)/check.tcl
 FLOW_PLACE := $(FLOW_SOURCE)/place.mk $(FLOW_SOURCE)/global_place_post.tcl $(FLOW_SOURCE)/resize_pre.tcl \
     $(FLOW_SOURCE)/detail_place_post.tcl \
     $(FLOW_SOURCE)/check.tcl $(FLOW_SOURCE)/report_place.tcl
@@ -37,10 +39,11 @@ FLOW_CTS := $(FLOW_SOURCE)/cts.mk $(FLOW_SOURCE)/cts_pre.tcl $(FLOW_SOURCE)/cts_
 FLOW_ROUTE := $(FLOW_SOURCE)/route.mk
 FLOW_FINAL := $(FLOW_SOURCE)/final.mk
 
-.PHONY: synth floorplan place cts route final synth-count congestion FORCE
+.PHONY: synth floorplan place-global place cts route final synth-count congestion FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place-global: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
@@ -69,8 +72,11 @@ $(FLOW_STAMPS)/synth.sha: FORCE
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_RESULTS)/1_synth.odb FORCE
 	$(call flow_stamp,$(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN) $(FLOW_COMMON) $(FLOW_SOURCE)/check.tcl,$(FLOW_SETTINGS))
 
-$(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call flow_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE) $(FLOW_COMMON),$(FLOW_SETTINGS))
+$(FLOW_STAMPS)/place_global.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call flow_stamp,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_GLOBAL) $(FLOW_COMMON),$(FLOW_SETTINGS))
+
+$(FLOW_STAMPS)/place.sha: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
+	$(call flow_stamp,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_PLACE) $(FLOW_COMMON),$(FLOW_SETTINGS))
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_CTS) $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc,$(FLOW_LATE_SETTINGS))
@@ -102,9 +108,22 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
 	$(call flow_check,floorplan,$@)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha
+# Placement stops after global placement, where the scan chains are stitched, for the checks of
+# CI, and resizing and detailed placement go on from that database. Each step is a make call of
+# its own, so that a parallel make never runs two of them at once.
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place_global.sha
 	$(ORFS) clean_place
-	$(ORFS) do-place
+	$(ORFS) do-3_1_place_gp_skip_io
+	$(ORFS) do-3_2_place_iop
+	$(ORFS) do-3_3_place_gp
+	$(call flow_check,place_global,$@)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place*.odb $(FLOW_RESULTS)/3_place.sdc \
+	    $(FLOW_LOGS)/3_4_* $(FLOW_LOGS)/3_5_*
+	$(ORFS) do-3_4_place_resized
+	$(ORFS) do-3_5_place_dp
+	$(ORFS) do-3_place do-3_place.sdc
 	$(call flow_check,place,$@)
 	$(FLOW_ENV) $(FLOW_CHECK) $(FLOW_SOURCE)/report_place.tcl 2>&1 | tee $(FLOW_LOGS)/3_report.log; \
 	    test $${PIPESTATUS[0]} -eq 0
@@ -135,20 +154,21 @@ synth-count: synth
 	$(MAKE) --no-print-directory -f $(FLOW_SOURCE)/flow.mk synth FLOW_VARIANT=depth8 FLOW_DEPTH=8
 	grep -H "cells$$" $(FLOW_WORK)/reports/asap7/bianca_vlsu/{base,depth8}/synth_stat.txt
 
-# Hold and transition ECO of a routed variant into a variant of its own: stepping A0 from base,
-# B0 from A0. ORFS's finish step then reads only 5_route.odb and 5_route.sdc of the variant.
+# Hold and transition ECO of a routed variant into a variant of its own: stepping A0 from base
+# (eco.tcl, kept as A0 was built), B0 from A0 (eco_b0.tcl). ORFS's finish step then reads only 5_route.odb and 5_route.sdc of the variant.
 FLOW_ROOT := $(FLOW_WORK)/results/asap7/bianca_vlsu
 FLOW_ECO := $(FLOW_SOURCE)/eco.tcl $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc
+FLOW_ECO_B0 := $(FLOW_SOURCE)/eco_b0.tcl $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc
 
 .PHONY: eco b0 route-image
 
 eco: $(FLOW_ROOT)/a0/6_final.gds
 b0: $(FLOW_ROOT)/b0/6_final.gds
 
-# ECO of variant $(1) from variant $(2) at stepping $(3)
+# ECO of variant $(1) from variant $(2) at stepping $(3), by script $(4)
 define flow_eco
 	env ECO_SOURCE=$(FLOW_ROOT)/$(2)/5_route.odb ECO_RESULTS=$(FLOW_ROOT)/$(1) STEPPING=$(3) \
-	    $(ORFS_LATE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	    $(ORFS_LATE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_SOURCE)/$(4) RUN_LOG_NAME_STEM=5_eco
 endef
 
 define flow_eco_finish
@@ -161,7 +181,7 @@ $(FLOW_WORK)/stamps/a0/eco.sha: $(FLOW_ROOT)/base/5_route.odb FORCE
 	$(call flow_stamp,$(FLOW_ROOT)/base/5_route.odb $(FLOW_ECO),depth=$(FLOW_DEPTH) variant=a0 source=base stepping=A0 dont_use=$(FLOW_LATE_DONT_USE))
 
 $(FLOW_ROOT)/a0/5_route.odb: $(FLOW_WORK)/stamps/a0/eco.sha
-	$(call flow_eco,a0,base,A0)
+	$(call flow_eco,a0,base,A0,eco.tcl)
 
 $(FLOW_WORK)/stamps/a0/eco_final.sha: $(FLOW_ROOT)/a0/5_route.odb FORCE
 	$(call flow_stamp,$(FLOW_ROOT)/a0/5_route.odb $(FLOW_FINAL) $(FLOW_COMMON),depth=$(FLOW_DEPTH) variant=a0 dont_use=$(FLOW_LATE_DONT_USE))
@@ -170,10 +190,10 @@ $(FLOW_ROOT)/a0/6_final.gds: $(FLOW_WORK)/stamps/a0/eco_final.sha
 	$(call flow_eco_finish,a0)
 
 $(FLOW_WORK)/stamps/b0/eco.sha: $(FLOW_ROOT)/a0/5_route.odb FORCE
-	$(call flow_stamp,$(FLOW_ROOT)/a0/5_route.odb $(FLOW_ECO),depth=$(FLOW_DEPTH) variant=b0 source=a0 stepping=B0 dont_use=$(FLOW_LATE_DONT_USE))
+	$(call flow_stamp,$(FLOW_ROOT)/a0/5_route.odb $(FLOW_ECO_B0),depth=$(FLOW_DEPTH) variant=b0 source=a0 stepping=B0 dont_use=$(FLOW_LATE_DONT_USE))
 
 $(FLOW_ROOT)/b0/5_route.odb: $(FLOW_WORK)/stamps/b0/eco.sha
-	$(call flow_eco,b0,a0,B0)
+	$(call flow_eco,b0,a0,B0,eco_b0.tcl)
 
 $(FLOW_WORK)/stamps/b0/eco_final.sha: $(FLOW_ROOT)/b0/5_route.odb FORCE
 	$(call flow_stamp,$(FLOW_ROOT)/b0/5_route.odb $(FLOW_FINAL) $(FLOW_COMMON),depth=$(FLOW_DEPTH) variant=b0 dont_use=$(FLOW_LATE_DONT_USE))

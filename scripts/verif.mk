@@ -53,7 +53,7 @@ verif-selftest: scan-shift-case
 LAYOUT_VARIANT ?= $(or $(FLOW_VARIANT),base)
 LAYOUT_ODB ?= build/flow/results/asap7/bianca_vlsu/$(LAYOUT_VARIANT)/6_final.odb
 LAYOUT_SPEF ?=
-LAYOUT_SOURCE ?= build/flow/results/asap7/bianca_vlsu/$(LAYOUT_VARIANT)/3_place.odb
+LAYOUT_SOURCE ?= build/flow/results/asap7/bianca_vlsu/$(LAYOUT_VARIANT)/3_3_place_gp.odb
 # The ECO variants a0 and b0 keep the floorplan of base
 LAYOUT_PLAN ?= build/flow/plan/$(if $(filter a0 b0,$(LAYOUT_VARIANT)),base,$(LAYOUT_VARIANT))/plan.json
 LAYOUT_BAD ?= build/verif/layout/bad

@@ -1,0 +1,611 @@
+# Bianca-VLSU B0 hold and transition ECO
+
+# A0's stage script (eco.tcl) stays as it ran, so that make rebuilds A0's database unchanged.
+# This stage keeps A0's clock nets, wires included, and routes only the nets that it changes.
+
+set source_odb $::env(ECO_SOURCE)
+set results $::env(ECO_RESULTS)
+set ::env(STEPPING) B0
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : "main"}]
+set reports [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : $results}]
+
+set source_spef $results/5_eco_source.spef
+set repair_odb $results/5_eco_repair.odb
+set repair_spef $results/5_eco_repair.spef
+set routed_odb $results/5_eco_routed.odb
+set routed_spef $results/5_eco_routed.spef
+set route_spef $results/5_eco_route.spef
+set figures_file $results/5_eco_figures.txt
+set target_odb $results/5_route.odb
+set target_sdc $results/5_route.sdc
+
+# Margins of the first repair, on A0's wires and global-route estimates, and of the last one,
+# on the extracted route
+set hold_margin 5
+set slew_margin 10
+set last_slew_margin 3
+
+# Rounds of the router on the nets around its remaining markers
+set route_rounds 3
+
+# Load the design, Liberty of one corner and layer RC. A generated clock's latency mixes the
+# corners when several are loaded, so every session times one corner only.
+proc eco_load {odb corner} {
+  if {[info exists ::env(PLATFORM_TCL)]} {
+    source $::env(PLATFORM_TCL)
+  }
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $odb
+  source $::env(LAYER_PARASITICS_FILE)
+}
+
+# Read the functional SDC of B0 on the built tree. scan_en is freed, so that its paths to the SE
+# pins are repaired for hold as the shift mode times them. Their setup belongs to the shift
+# mode's 10 ns period, so this session alone drops it.
+proc eco_constrain {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(BIANCA_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+proc eco_ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+# Nets of the clock tree, held with A0's wires
+proc eco_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Logic cells and macros, without fill, decap and tap cells
+proc eco_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Print the corner's figures and keep a line for the summary
+proc eco_figures {label corner} {
+  set setup [eco_ps [sta::worst_slack_cmd max]]
+  set setup_fails [sta::endpoint_violation_count max]
+  set hold [eco_ps [sta::worst_slack_cmd min]]
+  set hold_tns [eco_ps [sta::total_negative_slack_cmd min]]
+  set hold_fails [sta::endpoint_violation_count min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set cells [eco_cell_count]
+  puts "eco: $label, $corner: setup $setup ps ($setup_fails failing), hold $hold ps ($hold_fails failing,\
+      TNS $hold_tns ps), transition $slews, capacitance $caps, cells $cells"
+  set out [open $::figures_file a]
+  puts $out [list figures $label $corner $setup $setup_fails $hold $hold_fails $hold_tns $slews $caps $cells]
+  close $out
+  report_checks -path_delay max -group_path_count 1 -format end
+  report_checks -path_delay min -group_path_count 1 -format end
+  if {$slews || $caps} {
+    report_check_types -max_slew -max_capacitance -violators -max_count 20
+  }
+}
+
+# Cell masters and places, and the pins on each net, to find what a repair changed
+proc eco_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc eco_net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Put a buffer on an output port's net, inside the core next to the port. repair_design leaves
+# the wire from the last cell to the port alone.
+proc eco_port_buffer {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set inset [expr {2 * $dbu}]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$bterm getNet] getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name [regsub -all {\W} $port _]_port
+  puts "eco: buffer inserted at the $port port"
+}
+
+# Output ports and hold buffers' outputs whose transition misses the limit
+proc eco_slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -max_count 100000
+  set report [utl::redirectStringEnd]
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[lindex $line end] eq "(VIOLATED)"} {
+      lappend names [lindex $line 0]
+    }
+  }
+  return $names
+}
+
+proc eco_slow_outputs {} {
+  set ports {}
+  foreach name [eco_slew_violators] {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "output"} {
+      lappend ports $name
+    }
+  }
+  return $ports
+}
+
+# Swap each hold delay cell whose net misses the transition limit for a buffer of its threshold
+# voltage, which drives the net within the limit. Hold repair then adds the delay it still needs
+# ahead of the load pins, where a delay cell's load is small.
+proc eco_swap_hold_cells {} {
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach name [eco_slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {![regexp {^HB\dxp67_ASAP7_75t_(\w+)$} $master - flavor] || [dict exists $swapped [get_name $inst]]} {
+        continue
+      }
+      replace_cell $inst BUFx2_ASAP7_75t_$flavor
+      dict set swapped [get_name $inst] $master
+    }
+  }
+  puts "eco: [dict size $swapped] hold delay cells over the transition limit replaced by BUFx2"
+  return [dict size $swapped]
+}
+
+# Legalize with every cell that the repair left alone held in place, so that only new and
+# resized cells move
+proc eco_legalize {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set status [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$status} {
+    error "eco: legalization around the held cells failed: $message"
+  }
+  check_placement
+}
+
+# Unroute every net whose pins changed or moved, route them globally, and record the changes.
+# A clock net among them stops the stage, since B0 keeps A0's tree.
+proc eco_release {cells pins label} {
+  set block [ord::get_db_block]
+  set added 0
+  set resized 0
+  set moved {}
+  dict for {name state} [eco_cells] {
+    if {![dict exists $cells $name]} {
+      incr added
+      lappend moved $name
+    } elseif {[dict get $cells $name] ne $state} {
+      if {[lindex [dict get $cells $name] 0] ne [lindex $state 0]} {
+        incr resized
+      }
+      lappend moved $name
+    }
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+
+  set nets {}
+  dict for {net names} [eco_net_pins] {
+    if {![dict exists $pins $net] || [dict get $pins $net] ne $names} {
+      dict set nets $net 1
+    }
+  }
+  foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      error "eco: $label changed clock net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -verbose
+
+  set moved_only [expr {[llength $moved] - $added - $resized}]
+  puts "eco: $label: $added cells added, $removed removed, $resized resized, $moved_only moved, [dict size $nets] nets rerouted"
+  set out [open $::figures_file a]
+  puts $out [list changes $label $added $removed $resized $moved_only [dict size $nets]]
+  close $out
+}
+
+# Route every net without wires. The router can stop at a pin that has no access point
+# (DRT-1231) on a net that the repair never touched: unroute that net too and route again.
+proc eco_detailed_route {args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set status [catch {detailed_route {*}$args} message]
+    set log [utl::teeStringEnd]
+    if {!$status} {
+      return
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt == 5 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {- pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: unrouted [$net getName], since its pin $pin had no access point"
+    }
+  }
+}
+
+# Markers of the router's report, as {count nets boxes}
+proc eco_markers {report} {
+  if {![file exists $report]} {
+    return {0 {} {}}
+  }
+  set fin [open $report]
+  set text [read $fin]
+  close $fin
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set nets $name 1
+  }
+  set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+  return [list [regexp -all -line {^violation type} $text] [dict keys $nets] $boxes]
+}
+
+# Signal nets of the markers and of every cell within 1 um of one, which the next round may move
+proc eco_marker_nets {markers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach name [lindex $markers 1] {
+    dict set nets $name 1
+  }
+  set areas {}
+  foreach {- x1 y1 x2 y2} [lindex $markers 2] {
+    lappend areas [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] \
+        {expr {round($value * $dbu)}}]
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL"} {
+            dict set nets [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  set signal {}
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend signal $net
+    }
+  }
+  return $signal
+}
+
+# Raw data of a net's wire, to compare a held net before and after the route
+proc eco_wire_data {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set data {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+# Route the released nets with the clock nets held. The router moves clock wires even when
+# they are FIXED or dont_touch, so each clock net becomes special for the route, which keeps its
+# wires as they are, and its global route is dropped. Where markers remain, the signal nets
+# around them are unrouted and routed again.
+proc eco_held_route {label} {
+  set block [ord::get_db_block]
+  set held [eco_clock_nets]
+  set wires {}
+  foreach net $held {
+    dict set wires [$net getName] [eco_wire_data $net]
+    $net setSpecial
+    $net clearGuides
+  }
+  puts "eco: $label: [llength $held] clock nets held"
+
+  set drc $::reports/5_eco_${label}_drc.rpt
+  set route_args [list -output_drc $drc -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
+    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+  }
+  for {set round 1} {1} {incr round} {
+    file delete -force $drc
+    eco_detailed_route {*}$route_args
+    set markers [eco_markers $drc]
+    puts "eco: $label, round $round: [lindex $markers 0] routing violations"
+    set out [open $::figures_file a]
+    puts $out [list routing $label $round [lindex $markers 0]]
+    close $out
+    if {[lindex $markers 0] == 0 || $round == $::route_rounds} {
+      break
+    }
+    set nets [eco_marker_nets $markers]
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    puts "eco: $label, round $round: [llength $nets] signal nets around the markers unrouted"
+  }
+
+  set changed 0
+  foreach net $held {
+    $net clearSpecial
+    if {[eco_wire_data $net] ne [dict get $wires [$net getName]]} {
+      puts "eco: the wires of clock net [$net getName] changed"
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "eco: $label changed the wires of $changed clock nets"
+  }
+  puts "eco: $label: the wires of all [llength $held] clock nets are as before"
+  if {![design_is_routed]} {
+    design_is_routed -verbose
+    error "eco: $label left unrouted nets"
+  }
+  return [lindex $markers 0]
+}
+
+# Start a repair: no fill, global routes of the database, extracted parasitics where a net is
+# routed and global-route estimates where it is not
+proc eco_open {spef} {
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_spef $spef
+  eco_constrain
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Fill, connect the supplies and write the database
+proc eco_write {odb} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $odb
+}
+
+switch $session {
+  main {
+    set script [file normalize [info script]]
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+    puts "eco: stepping B0, from $source_odb into $results"
+    if {![file exists $source_odb]} {
+      error "eco: no source database $source_odb"
+    }
+    file mkdir $results
+    foreach name [list $target_odb $target_sdc $figures_file $source_spef $repair_odb $repair_spef \
+        $routed_odb $routed_spef $route_spef] {
+      file delete -force $name
+    }
+
+    # Run each session as its own openroad process
+    proc eco_session {name} {
+      set ::env(ECO_SESSION) $name
+      puts "eco: session $name"
+      set start [clock seconds]
+      exec $::openroad -no_init -no_splash -threads $::threads -exit $::script >@ stdout 2>@ stderr
+      set seconds [expr {[clock seconds] - $start}]
+      puts [format "eco: session %s took %d:%02d" $name [expr {$seconds / 60}] [expr {$seconds % 60}]]
+    }
+
+    set start [clock seconds]
+    foreach name {before repair_slow extract_repair repair_fast extract_routed repair_last after_fast after_slow} {
+      eco_session $name
+    }
+
+    # Summary
+    puts "eco: stepping B0, figures in ps; failing endpoints or pins in parentheses"
+    puts [format "eco: %-7s %-5s %18s %18s %10s %11s %11s %7s" stage corner setup hold "hold TNS" transition capacitance cells]
+    set fin [open $figures_file]
+    set cells {}
+    set changes {0 0 0 0 0}
+    set routing {}
+    foreach line [split [read $fin] "\n"] {
+      if {[lindex $line 0] eq "figures"} {
+        lassign $line - label corner setup setup_fails hold hold_fails hold_tns slews caps count
+        puts [format "eco: %-7s %-5s %18s %18s %10s %11d %11d %7d" $label $corner "$setup ($setup_fails)" \
+            "$hold ($hold_fails)" $hold_tns $slews $caps $count]
+        dict set cells $label $count
+      } elseif {[lindex $line 0] eq "changes"} {
+        puts "eco: [lindex $line 1]: [lindex $line 2] added, [lindex $line 3] removed, [lindex $line 4] resized,\
+            [lindex $line 5] moved, [lindex $line 6] nets rerouted"
+        set changes [lmap total $changes count [lrange $line 2 end] {expr {$total + $count}}]
+      } elseif {[lindex $line 0] eq "routing"} {
+        puts "eco: route [lindex $line 1], round [lindex $line 2]: [lindex $line 3] routing violations"
+        dict set routing [lindex $line 1] [lindex $line 3]
+      }
+    }
+    close $fin
+    lassign $changes added removed resized moved nets
+    puts "eco: $added cells added, $removed removed, $resized resized, $moved moved, $nets nets rerouted;\
+        cells [dict get $cells before] before, [dict get $cells after] after"
+    set seconds [expr {[clock seconds] - $start}]
+    puts [format "eco: done in %d:%02d" [expr {$seconds / 60}] [expr {$seconds % 60}]]
+    dict for {label markers} $routing {
+      if {$markers} {
+        error "eco: route $label ended with $markers routing violations"
+      }
+    }
+  }
+
+  before {
+    # Extract A0 and time its fast corner
+    eco_load $source_odb fast
+    eco_extract $source_spef
+    read_spef $source_spef
+    eco_constrain
+    eco_figures before fast
+  }
+
+  repair_slow {
+    # Repair transitions, capacitance and hold at the slow corner
+    eco_load $source_odb slow
+    eco_open $source_spef
+    eco_figures before slow
+    set cells [eco_cells]
+    set pins [eco_net_pins]
+
+    # insert_buffer stops with a floating-point exception (in dpl::Opendp::pointOffMacro) until
+    # the detailed placer has read the rows, so check_placement runs first
+    check_placement
+    foreach port [eco_slow_outputs] {
+      eco_port_buffer $port
+    }
+    eco_swap_hold_cells
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    eco_legalize $cells
+    eco_release $cells $pins "slow corner repair"
+    write_db $repair_odb
+  }
+
+  extract_repair {
+    # Extract the repaired design. Nets left unrouted keep no parasitics here.
+    read_db $repair_odb
+    eco_extract $repair_spef
+  }
+
+  repair_fast {
+    # Repair hold at the fast corner, then route what both repairs changed
+    eco_load $repair_odb fast
+    eco_open $repair_spef
+    eco_figures repair fast
+    set cells [eco_cells]
+    set pins [eco_net_pins]
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    eco_legalize $cells
+    eco_release $cells $pins "fast corner repair"
+    eco_held_route first
+    eco_write $routed_odb
+  }
+
+  extract_routed {
+    read_db $routed_odb
+    eco_extract $routed_spef
+  }
+
+  repair_last {
+    # Repair transitions on the extracted route, and route the nets of that repair
+    eco_load $routed_odb slow
+    eco_open $routed_spef
+    eco_figures routed slow
+    set cells [eco_cells]
+    set pins [eco_net_pins]
+    check_placement
+    eco_swap_hold_cells
+    repair_design -slew_margin $last_slew_margin -cap_margin $last_slew_margin -verbose
+    eco_legalize $cells
+    eco_release $cells $pins "last repair"
+    eco_held_route last
+    eco_write $target_odb
+  }
+
+  after_fast {
+    # Time the result at the fast corner, and write the SDC as the flow reads it, with scan_en
+    # held again. Extraction changes the database's wires, so it runs on a copy in memory only.
+    eco_load $target_odb fast
+    eco_extract $route_spef
+    read_spef $route_spef
+    eco_constrain
+    eco_figures after fast
+    set_case_analysis 0 [get_ports scan_en]
+    unset_path_exceptions -setup -from [get_ports scan_en]
+    write_sdc -no_timestamp $target_sdc
+  }
+
+  after_slow {
+    eco_load $target_odb slow
+    read_spef $route_spef
+    eco_constrain
+    eco_figures after slow
+  }
+
+  default {
+    error "eco: unknown session $session"
+  }
+}
