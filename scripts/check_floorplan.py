@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-PLACED = os.path.join(ROOT, "build/flow/results/asap7/bianca_vlsu/base/3_place.odb")
+PLACED = os.path.join(ROOT, "build/flow/results/asap7/bianca_vlsu/base/3_3_place_gp.odb")
 SETTINGS = os.path.join(ROOT, "flow")
 PLAN = os.path.join(ROOT, "build/flow/plan/base/plan.json")
 
@@ -123,18 +123,30 @@ def run(args):
                  "utilization %.1f%% (cells %.0f um2, macros %.0f um2), allowed %.0f%% to %.0f%%" % (
                      100 * utilization, cell_area, macro_area, 100 * UTILIZATION[0], 100 * UTILIZATION[1]))
 
-    # Halos: no standard cell within the keep-out of a macro
+    # Halos: no row within the keep-out of a macro
     halo = round(HALO * scale)
-    intruders = 0
+    keep_outs = []
     for macro in macros:
         box = macro.getBBox()
-        keep_out = (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
-        for inst in cells:
-            cell = inst.getBBox()
-            if cell.xMax() > keep_out[0] and cell.xMin() < keep_out[2] and \
-               cell.yMax() > keep_out[1] and cell.yMin() < keep_out[3]:
-                intruders += 1
-    result.check(intruders == 0, "%d cells inside the %.1f um macro halos" % (intruders, HALO))
+        keep_outs.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+
+    def overlaps(box, keep_out):
+        return box.xMax() > keep_out[0] and box.xMin() < keep_out[2] and \
+            box.yMax() > keep_out[1] and box.yMin() < keep_out[3]
+
+    rows = [row.getName() for row in block.getRows()
+            if any(overlaps(row.getBBox(), keep_out) for keep_out in keep_outs)]
+    for name in rows[:10]:
+        print("check_floorplan:      row %s inside a halo" % name)
+    result.check(not rows, "%d rows inside the %.1f um macro halos" % (len(rows), HALO))
+
+    # Global placement leaves cells off their rows and may overlap a halo, so count the cells
+    # in the halos only on a legalized database
+    if args.legal:
+        intruders = sum(1 for inst in cells if any(overlaps(inst.getBBox(), keep_out) for keep_out in keep_outs))
+        result.check(intruders == 0, "%d cells inside the %.1f um macro halos" % (intruders, HALO))
+    else:
+        print("check_floorplan: not judged: cells inside the macro halos, which needs legal cells (--legal)")
 
     # Space for hold buffers in front of the macro inputs
     for x0, y0, x1, y1, density in plan["blockages"]:
@@ -306,10 +318,12 @@ def driven_nets(net):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", default=PLACED, help="placed database")
+    parser.add_argument("--odb", default=PLACED, help="placed database, global placement by default")
     parser.add_argument("--settings", default=SETTINGS, help="folder of the flow's stage settings")
     parser.add_argument("--plan", default=PLAN, help="floorplan plan written by flow/floorplan.py")
     parser.add_argument("--edit", help="Python applied to the database before the checks, for a test")
+    parser.add_argument("--legal", action="store_true",
+                        help="the cells are legalized (3_place.odb or later), so count those in the macro halos")
     args = parser.parse_args()
 
     try:

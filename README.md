@@ -109,8 +109,9 @@ listed in `runs/runs.rst`.
   figures inside the CSR clock domain carry the slow latency up to the CSR gate, so sign-off
   alone judges them; IR drop is 2.96% against a 3% limit, so later ECO cells leave little room;
   the scan shift simulation is zero-delay and tests no capture cycle; the Liberty models have no
-  arcs for the ports on the CSR clock; CI took 28.5 minutes at the last landing against the
-  20-minute aim, since it places the design.
+  arcs for the ports on the CSR clock; CI took 21.3 minutes from a clean clone of this landing
+  against the 20-minute aim, with a second eight-thread flow run on the machine, and synthesis and
+  global placement take 15 minutes of it.
 
 ## How to build and test
 
@@ -120,14 +121,14 @@ Icarus Verilog, Python 3 with pytest, and Debian's `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The CI test command: RTL checks with coverage and mutants, model tests, four-state check, flow through placement, floorplan, scan and layout checks, early sign-off |
+| `bash .ci/run` | The CI test command: RTL checks with coverage and mutants, model tests, four-state check, and the flow through global placement with early sign-off and the floorplan and scan-chain check on its database. Cells are legalized only by detailed placement, so the count of cells inside the macro halos runs in `make signoff` (`make check-floorplan-legal`), while CI checks that no row enters a halo |
 | `make bench` | Lock, design and bench checks on the RTL |
 | `make place`, `make cts`, `make route`, `make final` | The flow's stages into `build/flow/` (variant `base`) |
 | `make eco` | The A0 ECO stage on the routed database, then the finish and GDS of variant `a0` |
 | `make b0` | The B0 ECO stage on variant `a0`, then the finish and GDS of variant `b0` |
 | `make views`, `make views VIEWS_VARIANT=b0` | The hand-off views of A0 or B0 into `build/views/` |
 | `make route-image` | The routed layout picture of a variant for `runs/` |
-| `make check-floorplan`, `make check-layout` | The project's floorplan and layout checks |
+| `make check-floorplan`, `make check-floorplan-legal`, `make check-layout` | The project's floorplan checks on the globally and the detail-placed database, and its layout checks |
 | `make scan-shift` | Shift simulation of the final netlist's scan chains |
 | `make early` | Constraints and taps on the placed database |
 | `make model` | Murphi models of the tag ring (outside CI) |
