@@ -207,7 +207,7 @@ second review of the port and reset hazards.
        paths at the slow corner are optimistic.
      - Serious
      - The SDC derates the macros late by the slow-to-typical ratio measured on
-       library cells.
+       library cells (1.38, over LVT flop clock-to-output and buffer arcs).
      - Sign-off slack check in both modes at SS, TT and FF with the SDC's late
        macro derate of 1.38, run signoff-a0-2. The measurement of the ratio
        (scripts/sram_derate.py) has no recorded run.

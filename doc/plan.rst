@@ -333,8 +333,9 @@ the X has found a fault.
 Timing. The macros have a typical view only. It gives read data 218 ps after
 ``rclk`` and 50 ps of setup and hold on every input. The SDC derates the macro
 instances late by the slow-to-typical delay ratio measured on comparable
-library cells (about 1.42) and early by 10%. At the slow corner that gives an
-estimated read delay of 310 ps and setup of 71 ps. Every read output goes
+library cells (1.38, the mean over LVT flop clock-to-output and buffer arcs)
+and early by 10%. At the slow corner that gives an estimated read delay of
+301 ps and setup of 69 ps. Every read output goes
 straight into a register. The 50 ps hold time is longer than a flop's
 clock-to-output at FF (26 ps at the smallest slew and load for the LVT
 DFFHQNx1), so macro inputs need hold delay, and the floorplan leaves room for
