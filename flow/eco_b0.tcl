@@ -25,8 +25,13 @@ set hold_margin 5
 set slew_margin 10
 set last_slew_margin 3
 
+# Setup slack at the slow corner under which an input port's hold delay cell is swapped (ps)
+set setup_guard 60
+
 # Rounds of the router on the nets around its remaining markers
 set route_rounds 3
+set eco_holding 0
+set eco_cut_pins {}
 
 # Load the design, Liberty of one corner and layer RC. A generated clock's latency mixes the
 # corners when several are loaded, so every session times one corner only.
@@ -196,6 +201,36 @@ proc eco_swap_hold_cells {} {
   return [dict size $swapped]
 }
 
+# Swap each hold delay cell that an input port drives for a buffer of its threshold voltage where
+# setup at the slow corner has less than the guard. The flow's hold repair puts these cells on the
+# port, in front of the whole fan-out (95 ps on l1_req_ready in A0), and hold repair then adds the
+# delay that the short paths still need at their own load pins.
+proc eco_swap_port_hold_cells {guard} {
+  set swapped 0
+  set block [ord::get_db_block]
+  foreach port [get_ports -filter "direction == input"] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      set master [get_property $inst ref_name]
+      if {![regexp {^HB\dxp67_ASAP7_75t_(\w+)$} $master - flavor]} {
+        continue
+      }
+      set slack [get_property $load slack_max]
+      if {$slack eq "" || $slack >= $guard} {
+        continue
+      }
+      replace_cell $inst BUFx2_ASAP7_75t_$flavor
+      puts "eco: [get_name $inst] ($master) at port [get_name $port], setup slack [format %.1f $slack] ps, replaced by BUFx2"
+      incr swapped
+    }
+  }
+  puts "eco: $swapped hold delay cells at setup-critical input ports replaced by BUFx2"
+}
+
 # Legalize with every cell that the repair left alone held in place, so that only new and
 # resized cells move
 proc eco_legalize {cells} {
@@ -271,10 +306,24 @@ proc eco_release {cells pins label} {
 }
 
 # Route every net without wires. The router can stop at a pin that has no access point
-# (DRT-1231) on a net that the repair never touched: unroute that net too and route again.
+# (DRT-1231). With the clock nets held, a clock wire can cover every access point of a pin next
+# to it: that pin is cut from its net for the held route and joined again by route_cut_pins.
+# Without held nets, the net is unrouted and routed again.
 proc eco_detailed_route {args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
+    # With special nets in a database that holds access points already, the router stops with a
+    # segmentation fault when it writes its own. Clear them, so that it finds them again.
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        $iterm clearPrefAccessPoints
+      }
+    }
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        $master clearPinAccess 0
+      }
+    }
     utl::teeStringBegin
     set status [catch {detailed_route {*}$args} message]
     set log [utl::teeStringEnd]
@@ -282,22 +331,59 @@ proc eco_detailed_route {args} {
       return
     }
     set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt == 5 || [llength $pins] == 0} {
+    if {$attempt == 8 || [llength $pins] == 0} {
       error $message
     }
     foreach {- pin} $pins {
       set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
       if {$inst eq "NULL"} {
         error "eco: no instance for pin $pin"
       }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set net [$iterm getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      puts "eco: unrouted [$net getName], since its pin $pin had no access point"
+      if {$::eco_holding} {
+        lappend ::eco_cut_pins [list $iterm $net]
+        $iterm disconnect
+        puts "eco: pin $pin cut from [$net getName] for the held route, since it had no access point"
+      } else {
+        puts "eco: unrouted [$net getName], since its pin $pin had no access point"
+      }
     }
   }
+}
+
+# Join the pins that the held route cut off, and route their nets with the clock nets free. The
+# router may then move a clock wire, which eco_held_route's comparison of the wires catches.
+proc eco_route_cut_pins {label drc} {
+  if {![llength $::eco_cut_pins]} {
+    return
+  }
+  global_route -start_incremental
+  foreach item $::eco_cut_pins {
+    lassign $item iterm net
+    $iterm connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: $label: [llength $::eco_cut_pins] cut pins joined again, their nets routed with the clock nets free"
+  set ::eco_cut_pins {}
+  file delete -force $drc
+  eco_detailed_route -output_drc $drc -verbose 1
+  set markers [eco_markers $drc]
+  puts "eco: $label, cut pins: [lindex $markers 0] routing violations"
+  set out [open $::figures_file a]
+  puts $out [list routing "$label cut pins" 1 [lindex $markers 0]]
+  close $out
 }
 
 # Markers of the router's report, as {count nets boxes}
@@ -367,20 +453,56 @@ proc eco_wire_data {net} {
   return $data
 }
 
-# Route the released nets with the clock nets held. The router moves clock wires even when
-# they are FIXED or dont_touch, so each clock net becomes special for the route, which keeps its
-# wires as they are, and its global route is dropped. Where markers remain, the signal nets
-# around them are unrouted and routed again.
+# Copy a clock net's wire into special wires and set the wire aside. The router moves clock wires
+# even when they are FIXED or dont_touch, but it keeps a special net's shapes as they are and
+# routes around them.
+proc eco_hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  $net clearGuides
+  return $wire
+}
+
+proc eco_release_held {net wire} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+
+# Route the released nets with the clock nets held as special wires. Where markers remain, the
+# signal nets around them are unrouted and routed again.
 proc eco_held_route {label} {
   set block [ord::get_db_block]
   set held [eco_clock_nets]
   set wires {}
   foreach net $held {
-    dict set wires [$net getName] [eco_wire_data $net]
-    $net setSpecial
-    $net clearGuides
+    dict set wires [$net getName] [list [eco_wire_data $net] [eco_hold_net $net]]
   }
   puts "eco: $label: [llength $held] clock nets held"
+  set ::eco_holding 1
 
   set drc $::reports/5_eco_${label}_drc.rpt
   set route_args [list -output_drc $drc -verbose 1]
@@ -409,10 +531,16 @@ proc eco_held_route {label} {
     puts "eco: $label, round $round: [llength $nets] signal nets around the markers unrouted"
   }
 
+  set ::eco_holding 0
+  foreach net $held {
+    eco_release_held $net [lindex [dict get $wires [$net getName]] 1]
+  }
+  eco_route_cut_pins $label $drc
+
   set changed 0
   foreach net $held {
-    $net clearSpecial
-    if {[eco_wire_data $net] ne [dict get $wires [$net getName]]} {
+    set data [lindex [dict get $wires [$net getName]] 0]
+    if {[eco_wire_data $net] ne $data} {
       puts "eco: the wires of clock net [$net getName] changed"
       incr changed
     }
@@ -536,6 +664,7 @@ switch $session {
       eco_port_buffer $port
     }
     eco_swap_hold_cells
+    eco_swap_port_hold_cells $setup_guard
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
     repair_timing -hold -hold_margin $hold_margin -verbose
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
