@@ -32,6 +32,7 @@ set setup_guard 60
 set route_rounds 3
 set eco_holding 0
 set eco_cut_pins {}
+set eco_guides {}
 
 # Load the design, Liberty of one corner and layer RC. A generated clock's latency mixes the
 # corners when several are loaded, so every session times one corner only.
@@ -305,6 +306,48 @@ proc eco_release {cells pins label} {
   close $out
 }
 
+# The router routes every net that has a global route, and would route all of them again. Set
+# aside the global routes of each net that keeps its wire, so that only the nets without wires
+# are routed, and give a net its global route back when it is unrouted.
+proc eco_set_guides_aside {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      continue
+    }
+    set saved {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend saved [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
+          [$guide isConnectedToTerm]]
+    }
+    dict set ::eco_guides [$net getName] $saved
+    $net clearGuides
+  }
+}
+
+proc eco_unroute {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getGuides]] || ![dict exists $::eco_guides [$net getName]]} {
+    return
+  }
+  set tech [[ord::get_db] getTech]
+  foreach item [dict get $::eco_guides [$net getName]] {
+    lassign $item layer via x1 y1 x2 y2 congested jumper term
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
+        [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+
 # Route every net without wires. The router can stop at a pin that has no access point
 # (DRT-1231). With the clock nets held, a clock wire can cover every access point of a pin next
 # to it: that pin is cut from its net for the held route and joined again by route_cut_pins.
@@ -324,6 +367,7 @@ proc eco_detailed_route {args} {
         $master clearPinAccess 0
       }
     }
+    eco_set_guides_aside
     utl::teeStringBegin
     set status [catch {detailed_route {*}$args} message]
     set log [utl::teeStringEnd]
@@ -346,9 +390,7 @@ proc eco_detailed_route {args} {
       }
       set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
       set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      eco_unroute $net
       if {$::eco_holding} {
         lappend ::eco_cut_pins [list $iterm $net]
         $iterm disconnect
@@ -366,15 +408,11 @@ proc eco_route_cut_pins {label drc} {
   if {![llength $::eco_cut_pins]} {
     return
   }
-  global_route -start_incremental
   foreach item $::eco_cut_pins {
     lassign $item iterm net
     $iterm connect $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    eco_unroute $net
   }
-  global_route -end_incremental -allow_congestion
   puts "eco: $label: [llength $::eco_cut_pins] cut pins joined again, their nets routed with the clock nets free"
   set ::eco_cut_pins {}
   file delete -force $drc
@@ -521,13 +559,9 @@ proc eco_held_route {label} {
       break
     }
     set nets [eco_marker_nets $markers]
-    global_route -start_incremental
     foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      eco_unroute $net
     }
-    global_route -end_incremental -allow_congestion
     puts "eco: $label, round $round: [llength $nets] signal nets around the markers unrouted"
   }
 
