@@ -254,6 +254,75 @@ proc eco_legalize {cells} {
   check_placement
 }
 
+# Nets with an M1 shape or an M1 via over one of the cells, 0.1 um around it included
+proc eco_nets_over_cells {names} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] / 10}]
+  set bin [expr {[$block getDbUnitsPerMicron] * 2}]
+  set boxes {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set x [expr {[lindex $cell 0] / $bin}]} {$x <= [lindex $cell 2] / $bin} {incr x} {
+      for {set y [expr {[lindex $cell 1] / $bin}]} {$y <= [lindex $cell 3] / $bin} {incr y} {
+        dict lappend boxes $x,$y $cell
+      }
+    }
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ne "M1"} {
+          continue
+        }
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set x [expr {$x1 / $bin}]} {!$hit && $x <= $x2 / $bin} {incr x} {
+          for {set y [expr {$y1 / $bin}]} {!$hit && $y <= $y2 / $bin} {incr y} {
+            if {![dict exists $boxes $x,$y]} {
+              continue
+            }
+            foreach cell [dict get $boxes $x,$y] {
+              lassign $cell cx1 cy1 cx2 cy2
+              if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 # Unroute every net whose pins changed or moved, route them globally, and record the changes.
 # A clock net among them stops the stage, since B0 keeps A0's tree.
 proc eco_release {cells pins label} {
@@ -288,6 +357,20 @@ proc eco_release {cells pins label} {
       }
     }
   }
+  # Unroute the signal nets whose M1 wires or M1 vias cross a new or changed cell, where the
+  # router would otherwise start from a short. A clock wire there stays and is counted.
+  set crossed [eco_nets_over_cells $moved]
+  set clock_crossings 0
+  foreach name $crossed {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_crossings
+    } else {
+      dict set nets $name 1
+    }
+  }
+  puts "eco: $label: [llength $crossed] nets cross new or changed cells, $clock_crossings of them clock nets"
+
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
     if {[$net getSigType] eq "CLOCK"} {
