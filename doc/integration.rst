@@ -173,7 +173,8 @@ SPEF                            ``bianca_vlsu.spef``        One for both corners
                                                             PDK has one extraction rule set
 SDC                             ``bianca_vlsu_func.sdc``    ``func`` and ``shift`` modes      ``func`` and ``shift`` modes
                                 ``bianca_vlsu_shift.sdc``
-ECO script and its run record                               ``flow/eco.tcl``, A0 limits       ``flow/eco.tcl``, B0 limits
+ECO script and its run record                               ``flow/eco.tcl``,                 ``flow/eco_b0.tcl``,
+                                                            ``runs/signoff_a0.rst``           ``runs/eco_b0.rst``
 =============================== =========================== ================================= =================================
 
 B0 keeps A0's outline, pins, macros, clock tree and power grid, so the

@@ -626,7 +626,8 @@ proc eco_held_route {label} {
   set ::eco_holding 1
 
   set drc $::reports/5_eco_${label}_drc.rpt
-  set route_args [list -output_drc $drc -verbose 1]
+  # Write the markers after every pass too, so that a route that does not converge can be read
+  set route_args [list -output_drc $drc -drc_report_iter_step 1 -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
     lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
   }

@@ -114,3 +114,73 @@ budget of 3%. IR drop on VSS rose to 2.99% against the 3% limit, so a
 second B0 repair has almost no room for more current near
 ``clkload323``. Shift-mode hold equals the functional figures at every
 corner.
+
+B0 stage with A0's clock wiring held (runs eco-b0-2 to eco-b0-5)
+----------------------------------------------------------------
+
+Run eco-b0-1 destroyed the wires of every net before its detailed route, the
+871 clock nets included, so B0's clock routing was new although the tree's
+cells, places and sinks were kept. ``flow/eco_b0.tcl`` replaces
+``flow/eco.tcl`` for B0 (A0 keeps its script, so that its database rebuilds
+unchanged). It repairs at the slow corner on A0's extracted wires, repairs
+hold at the fast corner, routes what both repairs changed, extracts that
+route, repairs transitions once more on those parasitics and routes the nets
+of that last repair. Before each route every clock net is copied into
+special wires, its own wire is detached, and the net is made special. The
+router then keeps those shapes and routes around them. After the route the
+special wires are removed and the detached wire is attached again, and the
+stage stops if the raw data of any clock wire differs from what it was.
+
+The method was tried first on the flow's small ``gcd`` example (150 of its
+nets unrouted, its six clock nets held). From the routed database the router
+crashed while it wrote access points (``odb::dbITerm::setAccessPoint``, signal
+11), as the tool notes warn. Clearing the stored access points before the
+route cured that: the route ended with 0 violations, the six clock wires were
+unchanged and no signal shape overlapped a clock shape. Computing the access
+points with the clock nets still regular and routing with
+``-no_pin_access`` instead left 4 violations and 16 signal shapes on top of
+clock wires, so that variant was dropped.
+
+========= ========= ===================================================================================
+Run       Commit    Result
+========= ========= ===================================================================================
+eco-b0-2  60243e7   On the base route (variant ``b0x``). The router stopped with DRT-1231: the ``SE``
+                    pin of ``u_tag_tracker.entry[6][101]`` had no access point with the clock wires held
+                    beside it. Such a pin is now cut from its net for the held route and joined in a
+                    last route with the clock nets free, whose clock wires are compared too. The route
+                    then read 580,693 guides and had 19,859 violations after its first pass: the router
+                    routes every net that has a global route, so this was a full reroute. Stopped.
+eco-b0-3  3695659   On A0 (``make b0``). The same full reroute. Stopped in its first pass.
+eco-b0-4  e4dcbd1   Each net that keeps its wire has its global route set aside before the router runs
+                    (60,314 guides left). After the first pass 15,618 violations, 11,914 at 40% of the
+                    second. The wires that were kept crossed the 1,826 new cells. Stopped.
+eco-b0-5  129698a   The nets whose M1 wires or M1 vias cross a new or changed cell are unrouted too:
+                    2,618 such nets at the slow-corner repair, 174 of them clock nets, which stay held,
+                    and 5,672 nets rerouted in all (113,539 guides). After the first pass 21,573
+                    violations. Stopped.
+========= ========= ===================================================================================
+
+Every run above was stopped before its route ended, so none wrote the router's
+marker report, and the cause of the violations in the incremental routes has
+not been read. The same route on the ``gcd`` example ended clean. What
+differs here is the number of held clock shapes next to routed pins (871 nets
+over 7,942 flops) and the 174 clock nets whose M1 shapes lie on or within
+0.1 um of a new or changed cell, which no route can mend while the clock is
+held. The stage now writes the markers after every pass
+(``-drc_report_iter_step 1``), so the next run can be read at its first pass.
+Two changes follow from the counts: keep the ECO's cells off the sites under
+the clock nets' M1 shapes when they are legalized, and, if the markers show
+the special wires themselves (one box for each segment and via, read as
+separate shapes), merge them by layer before the route. Failing both, the
+fallback is a full reroute of the signal nets with the clock nets held
+(runs eco-b0-2 and eco-b0-3 began it, 19,859 violations after the first pass
+against 18,045 for A0's own full route), which takes about 70 minutes a route.
+
+The machine's memory set the order of the work: each route holds about 21 GB,
+and the A0 sign-off run beside it held up to 23 GB in its main process and
+19 GB in the mutants check's proofs, so the route was paused for 15 minutes
+while the proofs ran.
+
+No B0 database was produced, so B0's sign-off, ECO budget check and views
+were not run again. The last B0 sign-off is run signoff-b0-1 above, on a
+database whose clock wires were rerouted.
