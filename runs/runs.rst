@@ -20,6 +20,8 @@ place-a0            placement    +125.3     0        not run  not run    not run
 route-a0            routed       +37.8      0        +3.3     0          0       54,060       11,060 with macros
 eco-a0-2            A0 ECO       +37.5      0        +5.1     not run    0       54,074       11,061 with macros
 eco-b0-1            B0 ECO       +10.8      0        +4.0     not run    0       55,308       11,161 with macros
+eco-a0-3            A0 ECO       +37.5      0        +5.1     not run    0       54,074       11,061 with macros
+eco-b0-2 to -5      B0 ECO       not run    not run  not run  not run    failed  55,916       not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -33,6 +35,13 @@ The stage reroutes every net from the global routes of its database and
 does not route globally again, so it has no overflow figure of its own.
 Run eco-b0-1 is the same stage with ``STEPPING=B0`` on run eco-a0-2; its
 figures are from run signoff-b0-1, with B0's 10 ps of hold uncertainty.
+
+Run eco-a0-3 is ``make eco`` in a clean clone of commit 60243e7 with an empty
+``build/``, through every stage from synthesis; its figures are sign-off's,
+from run signoff-a0-3, and equal those of run eco-a0-2. Runs eco-b0-2 to
+eco-b0-5 are the B0 stage with A0's clock wires held; each was stopped in
+its first route with thousands of router violations, and the cell count is
+the stage's own after its repairs.
 
 Records:
 
@@ -49,6 +58,11 @@ Records:
   sign-off of their result (signoff-a0-2), and the RTL proof run alone
   (signoff-a0-rtl-1).
 - ``eco_b0.rst``: the B0 ECO stage (eco-b0-1) and its sign-off
-  (signoff-b0-1).
+  (signoff-b0-1), and the stage with A0's clock wires held (eco-b0-2 to
+  eco-b0-5).
+- ``signoff_a0.rst`` also holds the rebuild from a clean clone (eco-a0-3) and
+  its sign-off from ``make signoff-a0`` (signoff-a0-3).
+- ``ir_a0.rst``: the static IR drop map of A0 and why the grid stays.
+- ``setup_path_a0.rst``: the worst setup path of A0 and what sets it.
 - Run place-a0 is the placement of the frozen RTL (commit 8fd527b) in the
   fixed outline, made by ``make place`` at commit aa1a5b6.

@@ -251,3 +251,78 @@ item failed only because the pending row for rtl was still in place. A first
 try of the same run beside the B0 detailed route (22 GB) was stopped after 37
 minutes, when less than 1.2 GB of memory was left. The row stays for the full
 run, in which the check meets the mutants check's proofs.
+
+Rebuild and sign-off from a clean clone (runs eco-a0-3, signoff-a0-3)
+---------------------------------------------------------------------
+
+A clean clone of commit 60243e7 with an empty ``build/`` ran ``make eco``:
+synthesis, floorplan, placement, clock tree, global and detailed route of
+variant ``base``, then the A0 ECO stage and its finish. It took 3 h 20 min
+on 8 threads (peak 22.3 GB), with CI runs and B0 trials sharing the machine;
+detailed routing alone took 61 minutes and the ECO stage 89. The rebuilt A0
+has exactly the figures of run eco-a0-2 (fast corner before B0: setup
++292.4 ps, hold +0.1 ps, 173 pins over 100 ps, 54,090 instances), so the
+layout pictures of run eco-a0-2 stand.
+
+``make signoff-a0 SIGNOFF_ARGS=--record`` then ran in the same clone, started
+at commit 3695659 (later commits during the run changed only the B0 stage
+script and ``signoff/pending``), with two sign-off jobs. The project's own
+scripts passed: four-state (23 items), the halo count on the detail-placed
+database, scan shift of all 16 chains (7,942 flops), check-layout (10 items),
+the bad cases of check-layout and of scan shift (each failed as it must), and
+the views with their check. The make target took 2 h 8 min, of which
+``signoff run`` took about 1 h 50 min. Its own processes peaked at about
+36 GB (sampled: 23.5 GB in the main process during the RTL proof, 19.9 GB in
+the mutants check's proof), under the 47 GB of the machine; a B0 route of
+21 GB beside it pushed the machine into 23 GB of swap until it was paused.
+
+Every check passed, the RTL proof (6 of 6 items) and the throughput goals
+(500 segments per 1,000 cycles for 8 fields, 1,000 for 4) included. The
+verdict is still a failure, because the run read the committed
+``signoff/pending``, which listed both::
+
+    FAIL  rtl          6 of 7 items passed, 5668 s
+            fail pending/*: nothing fails under the pending row bianca_vlsu_a0:rtl: remove the row
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail pending/bench_segs_per_kcycle: nothing fails under the pending row bianca_vlsu_a0:goals:bench_segs_per_kcycle: remove the row
+    SIGNOFF FAIL bianca_vlsu_a0 (not signed off): 25 passed; failed: rtl, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's work tree;
+``signoff lock`` in the work tree passed (2 of 2 locked files unchanged). The
+two rows are removed at commit 1c65859. A full run with that file has not
+been made.
+
+=============================== ==========================
+Figure                          Run signoff-a0-3
+=============================== ==========================
+Setup slack, func, SS / TT / FF +37.5 / +201.2 / +292.4 ps
+Hold slack, func and shift      +18.7 / +10.1 / +5.1 ps
+Setup slack, shift, SS          +4,156.4 ps
+Worst transition                143.7 ps at SS (``rf_wr_beat[4]``), limit 150
+Power (workload), IR drop       69.0 mW, 2.96% (20.7 mV)
+Placed cells, cell area         54,074, 7,656 um²
+DRC, router violations, LVS     0, 0, passes
+Mutants                         29 of 30, 20 of 20 control
+=============================== ==========================
+
+====== ====== ====== ========== ===============================================================================
+Mode   Check  Corner Slack (ps) Path
+====== ====== ====== ========== ===============================================================================
+func   setup  SS     +37.5      ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]``
+func   setup  TT     +201.2     ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]``
+func   setup  FF     +292.4     ``l1_req_ready`` to ``u_address_unit.out_addr[0][41]``
+func   hold   SS     +18.7      ``u_return_buffer.seg_vd[4]`` to ``u_return_buffer.seg_lmul[2]``
+func   hold   TT     +10.1      ``u_return_buffer.seg_data[469]`` to ``u_transposer.buffer_q[1][455]``
+func   hold   FF     +5.1       ``u_return_buffer.seg_vd[4]`` to ``u_return_buffer.seg_lmul[2]``
+shift  setup  SS     +4,156.4   ``scan_en`` to ``u_return_buffer.seg_data[83]``
+shift  setup  TT     +4,647.3   ``scan_en`` to ``u_return_buffer.seg_data[83]``
+shift  setup  FF     +4,908.2   ``scan_en`` to ``u_return_buffer.seg_data[83]``
+shift  hold   SS     +18.7      ``u_return_buffer.seg_vd[4]`` to ``u_return_buffer.seg_lmul[2]``
+shift  hold   TT     +10.1      ``u_return_buffer.seg_data[469]`` to ``u_transposer.buffer_q[1][455]``
+shift  hold   FF     +5.1       ``u_return_buffer.seg_vd[4]`` to ``u_return_buffer.seg_lmul[2]``
+====== ====== ====== ========== ===============================================================================
+
+With its proofs no longer killed for memory, the mutants check proved two
+drawn mutants equivalent and replaced them, and caught 29 of 30. The one
+survivor is the inverted clock into the write clock gate of an index-queue
+SRAM (``rtl/vlsu_clock_gate.sv``, line 10), as in earlier runs.
