@@ -28,8 +28,14 @@ set last_slew_margin 3
 # Setup slack at the slow corner under which an input port's hold delay cell is swapped (ps)
 set setup_guard 60
 
-# Rounds of the router on the nets around its remaining markers
-set route_rounds 3
+# Rounds of the router on the nets around its remaining markers, and the router's passes in each
+# round. In run eco-b0-6 the first held route fell from 21,573 violations to 149 by its tenth
+# pass and stayed there to its seventeenth: the rest lay between routed nets and wires that it
+# kept, which it does not move. From its eighteenth pass it rerouted the kept nets too, and stood
+# at 423 after its twentieth, at three to four minutes a pass. The nets around the markers are
+# unrouted and routed in the next round instead.
+set route_rounds 4
+set route_passes 10
 set eco_holding 0
 set eco_cut_pins {}
 set eco_guides {}
@@ -627,7 +633,7 @@ proc eco_held_route {label} {
 
   set drc $::reports/5_eco_${label}_drc.rpt
   # Write the markers after every pass too, so that a route that does not converge can be read
-  set route_args [list -output_drc $drc -drc_report_iter_step 1 -verbose 1]
+  set route_args [list -output_drc $drc -drc_report_iter_step 1 -droute_end_iter $::route_passes -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
     lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
   }
