@@ -176,6 +176,64 @@ fallback is a full reroute of the signal nets with the clock nets held
 (runs eco-b0-2 and eco-b0-3 began it, 19,859 violations after the first pass
 against 18,045 for A0's own full route), which takes about 70 minutes a route.
 
+Held route read to its markers (run eco-b0-6)
+---------------------------------------------
+
+Run eco-b0-6 is ``make b0`` in the clean clone of run eco-a0-3 at commit
+f68aa5a (the stage of eco-b0-5 with the markers written after every pass),
+beside the A0 sign-off run signoff-a0-4. Its repairs were those of eco-b0-5:
+1,826 cells added and 175 resized at the slow corner, 98 added at the fast
+corner, 5,672 and 288 nets unrouted. The first held route (871 clock nets
+held, 113,539 guides) gave these router violations after each pass:
+
+====== ======= ====== ======= ====== ======= ====== =======
+Pass   Markers Pass   Markers Pass   Markers Pass   Markers
+====== ======= ====== ======= ====== ======= ====== =======
+0      21,573  5      165     10     149     15     149
+1      2,268   6      156     11     149     16     149
+2      1,328   7      156     12     149     17     481
+3      262     8      152     13     149     18     435
+4      178     9      149     14     149     19     423
+====== ======= ====== ======= ====== ======= ====== =======
+
+So the held route converges like A0's full route (18,339 after its first
+pass, 2,607 after its second), and runs eco-b0-4 and eco-b0-5 were stopped
+too early to show it. Each pass took three to four minutes once the first
+two were done. The markers after pass 16, sorted by what their two shapes
+belong to (a net kept with its wire from A0, a net routed by this route, a
+clock net held as special wires, the supply), were:
+
+===== ======================== =================
+Count Rule                     Shapes
+===== ======================== =================
+81    end-of-line keep-out     clock and kept
+16    end-of-line spacing      clock and kept
+39    short                    kept and routed
+6     short                    clock and routed
+6     end-of-line keep-out     kept and routed
+1     metal spacing            kept and routed
+===== ======================== =================
+
+The router does not reroute a net that has no global route, so a marker
+between a new route and a kept wire stays until its new route finds another
+way; from pass 17 the router began to reroute the kept nets themselves
+(markers between two kept nets appear), and the count rose to 481. The
+markers between clock and kept shapes are new: in A0 the same two wires
+passed both the router and sign-off's DRC. One of them (``net12403`` against
+``clknet_leaf_623_clk`` on M3 at x 50.08 um, y 57.15 um) is an end-to-end
+gap of 28 nm on one track between a via's M3 enclosure and the end of the
+clock wire, the same geometry as in A0. The likely cause, not yet confirmed
+by a test, is that the router judges the ends of special wires without the
+end-of-line context of a routed wire. Either way, only a reroute of the kept
+net next to the clock wire clears such a marker.
+
+The run was stopped after pass 19. The stage now stops the router after ten
+passes (``-droute_end_iter``) and runs up to four rounds: after each round
+the signal nets of the markers and of the cells within 1 um of one are
+unrouted, with their global routes given back, and routed in the next
+round, so that a kept net next to a marker is rerouted around the clock
+wires.
+
 The machine's memory set the order of the work: each route holds about 21 GB,
 and the A0 sign-off run beside it held up to 23 GB in its main process and
 19 GB in the mutants check's proofs, so the route was paused for 15 minutes

@@ -22,6 +22,7 @@ eco-a0-2            A0 ECO       +37.5      0        +5.1     not run    0      
 eco-b0-1            B0 ECO       +10.8      0        +4.0     not run    0       55,308       11,161 with macros
 eco-a0-3            A0 ECO       +37.5      0        +5.1     not run    0       54,074       11,061 with macros
 eco-b0-2 to -5      B0 ECO       not run    not run  not run  not run    failed  55,916       not run
+eco-b0-6            B0 ECO       not run    not run  not run  not run    failed  55,916       not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -41,7 +42,9 @@ Run eco-a0-3 is ``make eco`` in a clean clone of commit 60243e7 with an empty
 from run signoff-a0-3, and equal those of run eco-a0-2. Runs eco-b0-2 to
 eco-b0-5 are the B0 stage with A0's clock wires held; each was stopped in
 its first route with thousands of router violations, and the cell count is
-the stage's own after its repairs.
+the stage's own after its repairs. Run eco-b0-6 is the same stage at commit
+f68aa5a, whose first held route reached 149 violations and was stopped after
+its nineteenth pass (``eco_b0.rst``).
 
 Records:
 
@@ -60,8 +63,9 @@ Records:
 - ``eco_b0.rst``: the B0 ECO stage (eco-b0-1) and its sign-off
   (signoff-b0-1), and the stage with A0's clock wires held (eco-b0-2 to
   eco-b0-5).
-- ``signoff_a0.rst`` also holds the rebuild from a clean clone (eco-a0-3) and
-  its sign-off from ``make signoff-a0`` (signoff-a0-3).
+- ``signoff_a0.rst`` also holds the rebuild from a clean clone (eco-a0-3),
+  its sign-off from ``make signoff-a0`` (signoff-a0-3), and the run that
+  signs A0 off (signoff-a0-4, SIGNOFF PASS).
 - ``ir_a0.rst``: the static IR drop map of A0 and why the grid stays.
 - ``setup_path_a0.rst``: the worst setup path of A0 and what sets it.
 - Run place-a0 is the placement of the frozen RTL (commit 8fd527b) in the

@@ -326,3 +326,64 @@ With its proofs no longer killed for memory, the mutants check proved two
 drawn mutants equivalent and replaced them, and caught 29 of 30. The one
 survivor is the inverted clock into the write clock gate of an index-queue
 SRAM (``rtl/vlsu_clock_gate.sv``, line 10), as in earlier runs.
+
+Sign-off of A0 (run signoff-a0-4)
+---------------------------------
+
+``make signoff-a0 SIGNOFF_ARGS=--record`` ran again in the clean clone of run
+eco-a0-3, at commit f68aa5a, whose ``signoff/pending`` holds no A0 row. Make
+found every flow stage of A0 up to date by the content of its inputs and
+rebuilt none. The project's own scripts passed as in run signoff-a0-3:
+four-state (23 items), the halo count on the detail-placed database, scan
+shift of all 16 chains (7,942 flops), check-layout, the bad cases of
+check-layout and of scan shift (each failed as it must), and the views with
+their check. ``signoff run`` then ran at two jobs. The make target took
+2 h 6 min; its largest process held 25.9 GB, and the two proofs of the
+mutants check held 18.5 and 18.1 GB side by side (sampled). A B0 route ran
+beside it for most of the run, so the machine used up to 38 GB of swap, and
+the route was paused twice, for ten minutes in all, while the proofs ran.
+
+The verdict, with the checks' lines as printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  design       14 of 14 items passed, 109 s
+    PASS  grid         7 of 7 items passed, 128 s
+    PASS  placement    4 of 4 items passed, 158 s
+    PASS  lvs          7 of 7 items passed, 365 s
+    PASS  equiv        6 of 6 items passed, 1166 s
+    PASS  crossings    4 of 4 items passed, 1893 s
+    PASS  power        3 of 3 items passed, 2122 s
+    PASS  routing      6 of 6 items passed, 2962 s
+    PASS  macros       15 of 15 items passed, 2962 s
+    PASS  parasitics   3 of 3 items passed, 3176 s
+    PASS  electrical   13 of 13 items passed, 3176 s
+    PASS  coverage     3 of 3 items passed, 3177 s
+    PASS  slack        36 of 36 items passed, 3178 s
+    PASS  corners      11 of 11 items passed, 3178 s
+    PASS  ir           2 of 2 items passed, 4018 s
+    PASS  bench        14 of 14 items passed, 4635 s
+    PASS  exceptions   3 of 3 items passed, 5640 s
+    PASS  clocks       13 of 13 items passed, 5640 s
+    PASS  constrained  19 of 19 items passed, 5640 s
+    PASS  sdc          22 of 22 items passed, 5642 s
+    PASS  gatesim      22 of 22 items passed, 5964 s
+    PASS  rtl          6 of 6 items passed, 6128 s
+    PASS  drc          3 of 3 items passed, 6220 s
+    PASS  mutants      2 of 2 items passed, 6422 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bianca_vlsu_a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote the same 17 figures to ``runs/signoff.csv`` as run
+signoff-a0-3, and every figure of its report equals that run's: the tables
+of the section above (setup, hold, shift mode, transition, power, IR drop,
+cells, DRC, mutants) hold for run signoff-a0-4 as they stand. The lock check
+compared ``signoff/`` with the locked limits and passed. The run was not
+made with ``--release``.

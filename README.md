@@ -11,22 +11,20 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 
 ![Routed layout of A0 (run eco-a0-2)](runs/bianca_vlsu_a0_route.png)
 
-**Status: not signed off, no release.** A0 (variant `a0`, the routed design after its ECO
-stage) was rebuilt from an empty `build/` in a clean clone, through every flow stage and its ECO
-stage, and run through `make signoff-a0 SIGNOFF_ARGS=--record` at two jobs (run signoff-a0-3,
-`runs/signoff_a0.rst`). Every check of that run passed, the RTL proof and the throughput goals
-included, and the project's own scripts passed. Its verdict is nevertheless SIGNOFF FAIL, because
-the run read the committed `signoff/pending`, which still listed A0's rtl and goals rows, and a
-pending row under which nothing fails is itself a failure. The rows are removed now; a full run
-with the corrected file has not been made, so A0 is not signed off.
+**Status: A0 signed off; B0 not signed off; no release.** A0 (variant `a0`, the routed design
+after its ECO stage) was rebuilt from an empty `build/` in a clean clone, through every flow stage
+and its ECO stage (run eco-a0-3, commit 60243e7), and `make signoff-a0 SIGNOFF_ARGS=--record` at
+two jobs gave **SIGNOFF PASS** on it (run signoff-a0-4, commit f68aa5a, `runs/signoff_a0.rst`),
+with no A0 row in `signoff/pending`.
 
-B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/eco_b0.tcl`) now
+B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/eco_b0.tcl`)
 holds the clock nets as special wires while it routes, and repairs once more on the routed
-parasitics, but none of its routes on the block converged (runs eco-b0-2 to eco-b0-5,
-`runs/eco_b0.rst`), so there is no B0 database that keeps A0's clock wires. The last B0 sign-off
-(signoff-b0-1) was on a database whose clock wires were rerouted, and it ended SIGNOFF OPEN on 33
-slew misses at SS. Release 1.0 needs both steppings to pass in one `make signoff` and is not
-declared.
+parasitics. Its first held route on the block converged to 149 router violations in run
+eco-b0-6 (`runs/eco_b0.rst`); the stage now routes in rounds of ten passes and unroutes the nets
+around the markers between rounds. There is no B0 database yet that keeps A0's clock wires and
+routes clean. The last B0 sign-off (signoff-b0-1) was on a database whose clock wires were
+rerouted, and it ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to
+pass in one `make signoff` and is not declared.
 
 ## RTL freeze
 
@@ -41,33 +39,33 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 ## Targets and measured results
 
-A0 figures are those of run signoff-a0-3 (variant `a0`, rebuilt from a clean clone, commits
-60243e7 for the build and 3695659 for the sign-off run), which equal those of run signoff-a0-2
+A0 figures are those of run signoff-a0-4 (variant `a0`, rebuilt from a clean clone at commit
+60243e7, signed off at commit f68aa5a), which equal those of runs signoff-a0-3 and signoff-a0-2
 (commit d761470). B0 figures are those of run signoff-b0-1 (commit b8733a6), on the B0 database
 whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps setup uncertainty | setup slack +37.5 ps at SS, +201.2 at TT, +292.4 at FF | signoff-a0-3 |
-| Hold, A0 | 5 ps uncertainty, every corner, both modes | +18.7 / +10.1 / +5.1 ps (SS / TT / FF), the same in shift mode | signoff-a0-3 |
-| Max transition, A0 | 150 ps data, 100 ps clock | 0 pins over, worst 143.7 ps at SS | signoff-a0-3 |
-| Input buffers | every input port buffered | 0 ports unbuffered | signoff-a0-3 |
-| Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | port-register skew 19.2 ps, clock-pin slew 16.7 ps at TT | signoff-a0-3 |
-| Cells | about 48,000 (limit file: 96,000) | 46,555 synthesized, 54,074 placed | signoff-a0-3 |
+| Core clock | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps setup uncertainty | setup slack +37.5 ps at SS, +201.2 at TT, +292.4 at FF | signoff-a0-4 |
+| Hold, A0 | 5 ps uncertainty, every corner, both modes | +18.7 / +10.1 / +5.1 ps (SS / TT / FF), the same in shift mode | signoff-a0-4 |
+| Max transition, A0 | 150 ps data, 100 ps clock | 0 pins over, worst 143.7 ps at SS | signoff-a0-4 |
+| Input buffers | every input port buffered | 0 ports unbuffered | signoff-a0-4 |
+| Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | port-register skew 19.2 ps, clock-pin slew 16.7 ps at TT | signoff-a0-4 |
+| Cells | about 48,000 (limit file: 96,000) | 46,555 synthesized, 54,074 placed | signoff-a0-4 |
 | Transposer depth | 4 to 8, nearest 48,000 cells | 4 (63,331 cells at 8, 49,583 at 4) | synth-depth{8,4}-first |
-| Throughput, workload nf = 8 x 64 bits | at least 500 segments per 1,000 cycles at depth 4 | 500 | signoff-a0-3 |
-| Throughput, nf = 4 | at least 1,000 segments per 1,000 cycles | 1,000 | signoff-a0-3 |
-| First request after first index beat | at most 7 cycles | 5 | signoff-a0-3 |
-| Outline | die 22,577 to 22,579 um², height 1.4 x width | 22,578 um², core 1.4005 | signoff-a0-3 |
-| Utilization | 46% at the start | 46.0% at placement, 51.0% after routing | place-a0, signoff-a0-3 |
-| SLVT share | at most 25% of cells | 0.2% (112 cells) | check-layout in signoff-a0-3 |
-| Pins | west, east, north; south none | as planned | check-layout in signoff-a0-3 |
-| M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-3 |
-| IR drop | at most 3% | 2.96% (20.7 mV, VSS) at 69.0 mW | signoff-a0-3 |
-| DRC, LVS, routing | clean | 0 DRC, LVS passes, 0 router violations | signoff-a0-3 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-3 |
-| Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-3 |
-| RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-3 |
+| Throughput, workload nf = 8 x 64 bits | at least 500 segments per 1,000 cycles at depth 4 | 500 | signoff-a0-4 |
+| Throughput, nf = 4 | at least 1,000 segments per 1,000 cycles | 1,000 | signoff-a0-4 |
+| First request after first index beat | at most 7 cycles | 5 | signoff-a0-4 |
+| Outline | die 22,577 to 22,579 um², height 1.4 x width | 22,578 um², core 1.4005 | signoff-a0-4 |
+| Utilization | 46% at the start | 46.0% at placement, 51.0% after routing | place-a0, signoff-a0-4 |
+| SLVT share | at most 25% of cells | 0.2% (112 cells) | check-layout in signoff-a0-4 |
+| Pins | west, east, north; south none | as planned | check-layout in signoff-a0-4 |
+| M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-4 |
+| IR drop | at most 3% | 2.96% (20.7 mV, VSS) at 69.0 mW | signoff-a0-4 |
+| DRC, LVS, routing | clean | 0 DRC, LVS passes, 0 router violations | signoff-a0-4 |
+| Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-4 |
+| Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-4 |
+| RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-4 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run | CI measurement of commit b0e98d8 |
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.7 / +10.9 / +4.0 ps (SS / TT / FF) | signoff-b0-1 |
 | Setup, B0 | 850 MHz at SS | +10.8 ps at SS, +187.1 at TT, +285.7 at FF | signoff-b0-1 |
@@ -78,10 +76,9 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 
 ## What is verified
 
-- `make signoff-a0 SIGNOFF_ARGS=--record` (run signoff-a0-3, in a clean clone after every flow
+- `make signoff-a0 SIGNOFF_ARGS=--record` (run signoff-a0-4, in a clean clone after every flow
   stage was rebuilt from an empty `build/`): the project's own scripts and the full sign-off run
-  of A0 at two jobs. Every check passes; the verdict is SIGNOFF FAIL only on the two stale pending
-  rows described above.
+  of A0 at two jobs, SIGNOFF PASS with 28 checks passed and none failed or pending.
 - `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). It passes
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
@@ -105,14 +102,14 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 
 `signoff/pending` lists every check that is not met, with its figure and reason.
 
-- A0 needs one more full run of `make signoff-a0` with the corrected `signoff/pending` to give
-  SIGNOFF PASS. Run signoff-a0-3 passed every check but read the rows of rtl and goals that
-  the run itself proved stale.
-- B0: the ECO stage holds A0's clock wires as special wires for the router, but its routes on the
-  block did not converge (21,573 violations after the first pass of run eco-b0-5) and were
-  stopped before the router wrote its markers, so the cause is not read yet
-  (`runs/eco_b0.rst` gives the next steps). B0's sign-off, its ECO budget and its views were
-  not run again; `signoff/pending` keeps B0's rows and the budget check's miss.
+- A0 is signed off in a run of `make signoff-a0`, not yet in one `make signoff` of both
+  steppings, and not with `signoff run --release`.
+- B0: the ECO stage holds A0's clock wires as special wires for the router. Its first held route
+  fell from 21,573 violations after the first pass to 149 after the tenth in run eco-b0-6, and
+  then stalled on markers between new routes and the kept wires around them (`runs/eco_b0.rst`).
+  The stage now routes in rounds of ten passes, unrouting the nets around the markers between
+  rounds. B0's sign-off, its ECO budget and its views were not run again; `signoff/pending`
+  keeps B0's rows and the budget check's miss.
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
   been done, so B0's repair has about 0.04% of headroom.
