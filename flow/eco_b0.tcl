@@ -36,6 +36,11 @@ set setup_guard 60
 # unrouted and routed in the next round instead.
 set route_rounds 4
 set route_passes 10
+
+# Nets that each held route reroutes: "changed", the nets that the repairs unrouted, or "all",
+# every signal net, with the clock nets still held. The incremental first route of run eco-b0-6
+# stalled on markers between new routes and kept wires, which the router does not move.
+set route_scope [dict create first [expr {[info exists ::env(ECO_FIRST_ROUTE)] ? $::env(ECO_FIRST_ROUTE) : "changed"}] last changed]
 set eco_holding 0
 set eco_cut_pins {}
 set eco_guides {}
@@ -630,6 +635,17 @@ proc eco_held_route {label} {
   }
   puts "eco: $label: [llength $held] clock nets held"
   set ::eco_holding 1
+  if {[dict get $::route_scope $label] eq "all"} {
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      eco_unroute $net
+      incr count
+    }
+    puts "eco: $label: the wires of $count more signal nets removed, so that every signal net is routed again"
+  }
 
   set drc $::reports/5_eco_${label}_drc.rpt
   # Write the markers after every pass too, so that a route that does not converge can be read
