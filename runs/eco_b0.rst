@@ -234,6 +234,49 @@ unrouted, with their global routes given back, and routed in the next
 round, so that a kept net next to a marker is rerouted around the clock
 wires.
 
+Rounds of the incremental held route (run eco-b0-7)
+---------------------------------------------------
+
+Run eco-b0-7 is ``make b0`` in the same clone at commit 1afa2f3: rounds of
+ten router passes, with the signal nets of each round's markers and of the
+cells within 1 um of one unrouted for the next. Round 1 ran as the first ten
+passes of run eco-b0-6 and ended at 149 violations; 3,741 nets were unrouted
+around them. Round 2 began at 15,106 violations after its first pass and
+1,512 after its second, and ended at 150. Of its 150 markers, 130 have the
+same rule, nets and box as a marker of run eco-b0-6 after its pass 16, so
+rerouting the nets around them changed nothing there. The run was stopped
+when round 3 had begun.
+
+Sorted by whether one of the two nets was created by the ECO's repairs (a
+net that A0 does not have) or both are A0's, on their layer:
+
+===== ======================== ===== ==========================================
+Count Rule                     Layer Nets
+===== ======================== ===== ==========================================
+78    end-of-line keep-out     M3    both A0's, one of them a held clock net
+16    end-of-line spacing      M3    both A0's, one of them a held clock net
+42    short                    M2    one created by the ECO (seven of them
+                                     against a held clock net)
+3     short                    M2    both A0's
+11    others                   M2-M4 one created by the ECO
+===== ======================== ===== ==========================================
+
+Two causes stand out and neither is mended by another round. The 94
+end-of-line markers lie between a clock wire and an A0 wire whose pair
+passed the router and sign-off's DRC in A0; the router reports them only
+with the clock nets held as special wires; all 103 end-of-line markers of
+round 2 are also markers of run eco-b0-6. The 42 shorts on M2 each involve
+a net of a new cell and lie along one M2 track; 26 of round 2's 46 shorts
+are the same as in run eco-b0-6, after their nets were rerouted. Neither
+kind has been read further: the next step is to draw a few of them from
+the database and see whether the new cells' pins are reached only through
+a track that a kept or clock wire holds.
+
+The stage can now route every signal net again in its first held route,
+with the clock nets still held (``ECO_FIRST_ROUTE=all``), the fallback that
+the B0 issue allows once the markers of the incremental attempt are
+recorded.
+
 The machine's memory set the order of the work: each route holds about 21 GB,
 and the A0 sign-off run beside it held up to 23 GB in its main process and
 19 GB in the mutants check's proofs, so the route was paused for 15 minutes

@@ -23,6 +23,7 @@ eco-b0-1            B0 ECO       +10.8      0        +4.0     not run    0      
 eco-a0-3            A0 ECO       +37.5      0        +5.1     not run    0       54,074       11,061 with macros
 eco-b0-2 to -5      B0 ECO       not run    not run  not run  not run    failed  55,916       not run
 eco-b0-6            B0 ECO       not run    not run  not run  not run    failed  55,916       not run
+eco-b0-7            B0 ECO       not run    not run  not run  not run    failed  55,916       not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -44,7 +45,8 @@ eco-b0-5 are the B0 stage with A0's clock wires held; each was stopped in
 its first route with thousands of router violations, and the cell count is
 the stage's own after its repairs. Run eco-b0-6 is the same stage at commit
 f68aa5a, whose first held route reached 149 violations and was stopped after
-its nineteenth pass (``eco_b0.rst``).
+its nineteenth pass; run eco-b0-7 (commit 1afa2f3) routed in rounds of ten
+passes and stayed at 149 and 150 violations (``eco_b0.rst``).
 
 Records:
 
