@@ -1,7 +1,9 @@
 # Bianca-VLSU B0 hold and transition ECO
 
 # A0's stage script (eco.tcl) stays as it ran, so that make rebuilds A0's database unchanged.
-# This stage keeps A0's clock nets, wires included, and routes only the nets that it changes.
+# This stage keeps A0's clock nets, wires included. Its first route, after the hold and transition
+# repairs, routes every signal net again around the held clock wires; its last route, after the
+# repair on the routed parasitics, routes only the nets that that repair changed.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -38,9 +40,13 @@ set route_rounds 4
 set route_passes 10
 
 # Nets that each held route reroutes: "changed", the nets that the repairs unrouted, or "all",
-# every signal net, with the clock nets still held. The incremental first route of run eco-b0-6
-# stalled on markers between new routes and kept wires, which the router does not move.
-set route_scope [dict create first [expr {[info exists ::env(ECO_FIRST_ROUTE)] ? $::env(ECO_FIRST_ROUTE) : "changed"}] last changed]
+# every signal net, with the clock nets still held. The incremental first route of runs eco-b0-6
+# and eco-b0-7 stalled at 149 violations, on end-of-line markers between clock wires and A0's
+# wires and on M2 shorts on the nets of new cells, which the router does not mend while the wires
+# next to them are kept. The first route of run eco-b0-8 rerouted every signal net with the
+# clock nets held and ended at 0 violations after eight passes (70 minutes), with all 871 clock
+# wires unchanged. The last route routes only what the last repair changed.
+set route_scope [dict create first all last changed]
 set eco_holding 0
 set eco_cut_pins {}
 set eco_guides {}
