@@ -622,11 +622,17 @@ Steppings
 A0 is the routed design at the base figures. The flow repairs hold with
 ``scan_en`` held at 0, so an ECO stage on the routed database then repairs
 the shift-mode hold paths, buffers the ``scan_en`` port and mends the few
-transitions that extraction shows over the limit. B0 is the same ECO script,
-run on A0's routed database at the B0 figures, with setup still met at
-850 MHz. Both are delivered. Each ECO routes the whole design again from its
-global routes, since an incremental route of the changed nets left shorts in
-crowded areas that the router could not clear.
+transitions that extraction shows over the limit. B0 is an ECO stage of its
+own (``flow/eco_b0.tcl``), run on A0's routed database at the B0 figures,
+with setup still met at 850 MHz. Both are delivered. A0's ECO routes the
+whole design again from its global routes, since an incremental route of
+the changed nets left shorts in crowded areas that the router could not
+clear. B0 keeps A0's clock-net wires exactly: they are held as special
+wires while it routes. Its first route, after the hold and transition
+repairs, routes every signal net again around them, since an incremental
+route stalled on markers beside the kept wires; its last route, after a
+repair on the parasitics of that route, routes only the nets that the last
+repair changed.
 
 =============================== ================== =================================
 Figure                          A0                 B0

@@ -277,6 +277,37 @@ with the clock nets still held (``ECO_FIRST_ROUTE=all``), the fallback that
 the B0 issue allows once the markers of the incremental attempt are
 recorded.
 
+Full reroute of the signal nets with the clock wires held (run eco-b0-8)
+-----------------------------------------------------------------------
+
+Run eco-b0-8 ran the stage's fast-corner session alone (repair, then the
+first held route) from commit 0740387 with ``ECO_FIRST_ROUTE=all`` on 7
+threads, on the slow-corner repair database of the runs above (the
+slow-corner session is unchanged since run eco-b0-5: 1,826 cells added, 175
+resized). After holding the 871 clock nets it removed the wires of the
+other 50,432 signal nets, so that the router routed every signal net from
+its global route around the held clock wires. Router violations after each
+pass, against A0's own full route (run route-a0):
+
+======= ====== ===== ===== ===== ===== ===== ===== =====
+Pass    0      1     2     3     4     5     6     7
+======= ====== ===== ===== ===== ===== ===== ===== =====
+B0      17,980 3,053 2,686 47    12    10    10    0
+A0      18,339 2,607 2,129 40    4     4     4     0
+======= ====== ===== ===== ===== ===== ===== ===== =====
+
+The route ended at 0 violations after 1 h 10 min (peak 21.6 GB), and the
+comparison of the raw wire data found all 871 clock wires as they were in
+A0. The stage script now makes this its first route (commit eb8b73a); its
+last route stays incremental, on the nets of the last repair only.
+
+The rest of the stage was not run on this database: the extraction of the
+route, the repair on its parasitics, the last held route, the final timing
+at both corners and the finish. So there is still no complete B0 database,
+and B0's ECO budget check, views and sign-off were not run. Whether the last
+route, which keeps the other wires, meets the markers of runs eco-b0-6 and
+eco-b0-7 on a small scale is not known yet.
+
 The machine's memory set the order of the work: each route holds about 21 GB,
 and the A0 sign-off run beside it held up to 23 GB in its main process and
 19 GB in the mutants check's proofs, so the route was paused for 15 minutes

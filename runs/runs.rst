@@ -22,8 +22,9 @@ eco-a0-2            A0 ECO       +37.5      0        +5.1     not run    0      
 eco-b0-1            B0 ECO       +10.8      0        +4.0     not run    0       55,308       11,161 with macros
 eco-a0-3            A0 ECO       +37.5      0        +5.1     not run    0       54,074       11,061 with macros
 eco-b0-2 to -5      B0 ECO       not run    not run  not run  not run    failed  55,916       not run
-eco-b0-6            B0 ECO       not run    not run  not run  not run    failed  55,916       not run
-eco-b0-7            B0 ECO       not run    not run  not run  not run    failed  55,916       not run
+eco-b0-6            B0 ECO       not run    not run  not run  not run    failed  56,014       not run
+eco-b0-7            B0 ECO       not run    not run  not run  not run    failed  56,014       not run
+eco-b0-8            B0 1st route not run    not run  not run  not run    0 (DRT) 56,014       not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -43,10 +44,14 @@ Run eco-a0-3 is ``make eco`` in a clean clone of commit 60243e7 with an empty
 from run signoff-a0-3, and equal those of run eco-a0-2. Runs eco-b0-2 to
 eco-b0-5 are the B0 stage with A0's clock wires held; each was stopped in
 its first route with thousands of router violations, and the cell count is
-the stage's own after its repairs. Run eco-b0-6 is the same stage at commit
+the stage's own after its slow-corner repair (55,916; 56,014 after the
+fast-corner repair as well, in runs eco-b0-6 to eco-b0-8). Run eco-b0-6 is the same stage at commit
 f68aa5a, whose first held route reached 149 violations and was stopped after
 its nineteenth pass; run eco-b0-7 (commit 1afa2f3) routed in rounds of ten
-passes and stayed at 149 and 150 violations (``eco_b0.rst``).
+passes and stayed at 149 and 150 violations. Run eco-b0-8 (commit 0740387)
+ran the stage's fast-corner session alone with every signal net rerouted
+around the held clock wires: 0 router violations, the clock wires unchanged;
+the later sessions of the stage were not run (``eco_b0.rst``).
 
 Records:
 

@@ -19,12 +19,13 @@ with no A0 row in `signoff/pending`.
 
 B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/eco_b0.tcl`)
 holds the clock nets as special wires while it routes, and repairs once more on the routed
-parasitics. Its first held route on the block converged to 149 router violations in run
-eco-b0-6 (`runs/eco_b0.rst`); the stage now routes in rounds of ten passes and unroutes the nets
-around the markers between rounds. There is no B0 database yet that keeps A0's clock wires and
-routes clean. The last B0 sign-off (signoff-b0-1) was on a database whose clock wires were
-rerouted, and it ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to
-pass in one `make signoff` and is not declared.
+parasitics. An incremental first route stalled at 149 router violations (runs eco-b0-6 and
+eco-b0-7); rerouting every signal net around the held clock wires ended at 0 violations with all
+871 clock wires unchanged (run eco-b0-8, `runs/eco_b0.rst`), and the stage now routes so. The
+stage's later sessions (repair on that route, last route, final timing, finish) have not run, so
+there is no complete B0 database that keeps A0's clock wires. The last B0 sign-off (signoff-b0-1)
+was on a database whose clock wires were rerouted, and it ended SIGNOFF OPEN on 33 slew misses
+at SS. Release 1.0 needs both steppings to pass in one `make signoff` and is not declared.
 
 ## RTL freeze
 
@@ -70,7 +71,7 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.7 / +10.9 / +4.0 ps (SS / TT / FF) | signoff-b0-1 |
 | Setup, B0 | 850 MHz at SS | +10.8 ps at SS, +187.1 at TT, +285.7 at FF | signoff-b0-1 |
 | Max transition, B0 | 100 ps data, 100 ps clock | 33 pins over at SS (worst 107.3 ps), none at TT or FF | signoff-b0-1 |
-| B0 clock wiring | A0's clock-net wires kept exactly | not met: 557 of 871 clock nets rewired by the full reroute; the stage that holds them has not converged | eco-b0-1, eco-b0-2 to eco-b0-5 |
+| B0 clock wiring | A0's clock-net wires kept exactly | not met on a complete B0: 557 of 871 clock nets rewired in eco-b0-1; all 871 unchanged after the first held route of eco-b0-8, whose later sessions have not run | eco-b0-1, eco-b0-8 |
 | B0 ECO extent | keep clock tree, macros, pins and grid; at most 3% more cell area | `frozen` passes; 1,234 cells added, 112 resized, +100 um² (1.3%) | eco-b0-1, signoff-b0-1 |
 | IR drop, B0 | at most 3% | 2.99% (21.0 mV, VSS) at 69.1 mW | signoff-b0-1 |
 
@@ -104,12 +105,14 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 
 - A0 is signed off in a run of `make signoff-a0`, not yet in one `make signoff` of both
   steppings, and not with `signoff run --release`.
-- B0: the ECO stage holds A0's clock wires as special wires for the router. Its first held route
-  fell from 21,573 violations after the first pass to 149 after the tenth in run eco-b0-6, and
-  then stalled on markers between new routes and the kept wires around them (`runs/eco_b0.rst`).
-  The stage now routes in rounds of ten passes, unrouting the nets around the markers between
-  rounds. B0's sign-off, its ECO budget and its views were not run again; `signoff/pending`
-  keeps B0's rows and the budget check's miss.
+- B0: the ECO stage holds A0's clock wires as special wires for the router. Its incremental
+  first route stalled at 149 violations (end-of-line markers between clock wires and A0 wires
+  that passed in A0, and M2 shorts on nets of new cells); a full reroute of the signal nets with
+  the clock wires held ended clean in run eco-b0-8 and is now the stage's first route. The
+  stage's later sessions, the ECO budget check, B0's views and its sign-off have not run on it;
+  `signoff/pending` keeps B0's rows and the budget check's miss. Whether the last route, which
+  routes only the last repair's nets and keeps the other wires, meets the same markers is not
+  known.
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
   been done, so B0's repair has about 0.04% of headroom.
