@@ -272,10 +272,10 @@ kind has been read further: the next step is to draw a few of them from
 the database and see whether the new cells' pins are reached only through
 a track that a kept or clock wire holds.
 
-The stage can now route every signal net again in its first held route,
-with the clock nets still held (``ECO_FIRST_ROUTE=all``), the fallback that
-the B0 issue allows once the markers of the incremental attempt are
-recorded.
+Commit 0740387 let the stage route every signal net again in its first held
+route, with the clock nets still held (``ECO_FIRST_ROUTE=all``), as the
+fallback once the incremental attempt's markers are recorded here. Commit
+eb8b73a made that the first route and removed the setting.
 
 Full reroute of the signal nets with the clock wires held (run eco-b0-8)
 -----------------------------------------------------------------------
