@@ -301,9 +301,15 @@ comparison of the raw wire data found all 871 clock wires as they were in
 A0. The stage script now makes this its first route (commit eb8b73a); its
 last route stays incremental, on the nets of the last repair only.
 
-The rest of the stage was not run on this database: the extraction of the
-route, the repair on its parasitics, the last held route, the final timing
-at both corners and the finish. So there is still no complete B0 database,
+The stage's next two sessions were then run alone on this database, from
+commit c4b1110. The extraction of the route passed (57,319 nets). The repair
+on its parasitics stopped at once: after ``global_route -start_incremental``,
+``estimate_parasitics -global_routing`` failed with EST-0005 ("Run
+global_route before estimating parasitics for global routing"), although
+the routed database holds 781,618 guides on 56,380 nets. No earlier run of
+the stage reached this session, so this fault was not seen before; its cause
+has not been read. The last held route, the final timing at both corners
+and the finish were not run. So there is still no complete B0 database,
 and B0's ECO budget check, views and sign-off were not run. Whether the last
 route, which keeps the other wires, meets the markers of runs eco-b0-6 and
 eco-b0-7 on a small scale is not known yet.
