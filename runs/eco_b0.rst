@@ -307,8 +307,16 @@ on its parasitics stopped at once: after ``global_route -start_incremental``,
 ``estimate_parasitics -global_routing`` failed with EST-0005 ("Run
 global_route before estimating parasitics for global routing"), although
 the routed database holds 781,618 guides on 56,380 nets. No earlier run of
-the stage reached this session, so this fault was not seen before; its cause
-has not been read. The last held route, the final timing at both corners
+the stage reached this session, so this fault was not seen before. Three
+short sessions on the same databases narrowed it down: on the routed
+database, the estimate fails after ``global_route -start_incremental``,
+after ``-end_incremental`` too, and after a full ``global_route`` with every
+guide cleared (which took 6 s); on the slow-corner repair database, where
+5,960 nets have no wires, the same commands pass. So the global router
+keeps no routes when every net is detail-routed, and the session needs
+another source for the estimates of the nets that its repair adds (for
+example placement estimates, with the extracted parasitics of every routed
+net). That change has not been made or run. The last held route, the final timing at both corners
 and the finish were not run. So there is still no complete B0 database,
 and B0's ECO budget check, views and sign-off were not run. Whether the last
 route, which keeps the other wires, meets the markers of runs eco-b0-6 and
