@@ -707,7 +707,16 @@ proc eco_held_route {label} {
 proc eco_open {spef} {
   remove_fillers
   global_route -start_incremental
-  estimate_parasitics -global_routing
+  # Once every net is detail-routed, the global router keeps no routes and the estimate stops
+  # with EST-0005 (run eco-b0-8's routed database). Every net then has extracted parasitics,
+  # and the nets that the repair adds are estimated from placement.
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    if {![string match "*EST-0005*" $message]} {
+      error $message
+    }
+    puts "eco: no global routes to estimate from, so new nets are estimated from placement"
+    estimate_parasitics -placement
+  }
   read_spef $spef
   eco_constrain
   set_dont_use $::env(DONT_USE_CELLS)

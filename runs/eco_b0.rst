@@ -312,7 +312,7 @@ short sessions on the same databases narrowed it down: on the routed
 database, the estimate fails after ``global_route -start_incremental``,
 after ``-end_incremental`` too, and after a full ``global_route`` with every
 guide cleared (which took 6 s); on the slow-corner repair database, where
-5,960 nets have no wires, the same commands pass. So the global router
+5,740 signal nets have no wires, the same commands pass. So the global router
 keeps no routes when every net is detail-routed, and the session needs
 another source for the estimates of the nets that its repair adds (for
 example placement estimates, with the extracted parasitics of every routed
