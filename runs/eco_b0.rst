@@ -316,7 +316,22 @@ guide cleared (which took 6 s); on the slow-corner repair database, where
 keeps no routes when every net is detail-routed, and the session needs
 another source for the estimates of the nets that its repair adds (for
 example placement estimates, with the extracted parasitics of every routed
-net). That change has not been made or run. The last held route, the final timing at both corners
+net). Commit 982ed9f estimates from placement in that case (every routed net keeps
+its extracted parasitics), and the repair session was run again alone from
+that commit. At the slow corner, on the extracted full reroute and before
+its repair, it read::
+
+    eco: routed, slow: setup -3.2 ps (6 failing), hold 17.3 ps (0 failing, TNS 0.0 ps), transition 23, capacitance 0, cells 56014
+
+So the full reroute took the slow-corner setup slack from +37.5 ps in A0
+below zero on 6 endpoints, and left 23 pins over the transition limit less
+the margin. The last repair (transitions only) added 7 cells, resized 2 and
+unrouted 40 nets, of which one clock net has an M1 shape on or next to a new
+cell. The session's setup has no repair step, so B0 on this route would
+miss setup at SS unless the repair also recovers setup, and the held route
+cannot mend the clock net's contact with the new cell while that clock is
+held: the ECO's cells have to be kept off the sites under clock M1 shapes
+when they are legalized. Neither change has been made. The last held route, the final timing at both corners
 and the finish were not run. So there is still no complete B0 database,
 and B0's ECO budget check, views and sign-off were not run. Whether the last
 route, which keeps the other wires, meets the markers of runs eco-b0-6 and

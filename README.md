@@ -22,9 +22,9 @@ holds the clock nets as special wires while it routes, and repairs once more on 
 parasitics. An incremental first route stalled at 149 router violations (runs eco-b0-6 and
 eco-b0-7); rerouting every signal net around the held clock wires ended at 0 violations with all
 871 clock wires unchanged (run eco-b0-8, `runs/eco_b0.rst`), and the stage now routes so. The
-stage's next session, the repair on that route's parasitics, stops with EST-0005 on the routed
-database, and the last route, final timing and finish have not run, so there is no complete B0
-database that keeps A0's clock wires. The last B0 sign-off (signoff-b0-1)
+full reroute reads -3.2 ps of setup slack at SS on its extracted parasitics, and the stage's last
+route, final timing and finish have not run, so there is no complete B0 database that keeps A0's
+clock wires. The last B0 sign-off (signoff-b0-1)
 was on a database whose clock wires were rerouted, and it ended SIGNOFF OPEN on 33 slew misses
 at SS. Release 1.0 needs both steppings to pass in one `make signoff` and is not declared.
 
@@ -111,10 +111,11 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
   that passed in A0, and M2 shorts on nets of new cells); a full reroute of the signal nets with
   the clock wires held ended clean in run eco-b0-8 and is now the stage's first route. The
   stage's later sessions, the ECO budget check, B0's views and its sign-off have not run on it;
-  `signoff/pending` keeps B0's rows and the budget check's miss. The stage's repair on the
-  routed parasitics stops with EST-0005 on that database (no global routes for the estimate),
-  a fault not yet read, and whether the last route, which routes only the last repair's nets
-  and keeps the other wires, meets the same markers is not known.
+  `signoff/pending` keeps B0's rows and the budget check's miss. On the extracted full reroute
+  the slow-corner setup slack is -3.2 ps on 6 endpoints (from +37.5 ps in A0) and 23 pins are
+  over the transition limit less the margin; the last repair mends transitions only, and one
+  clock net touches a cell that it adds. So B0 needs setup recovery in its last repair and its
+  cells kept off the sites under clock M1 shapes; neither is made yet (`runs/eco_b0.rst`).
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
   been done, so B0's repair has about 0.04% of headroom.
