@@ -323,9 +323,10 @@ its repair, it read::
 
     eco: routed, slow: setup -3.2 ps (6 failing), hold 17.3 ps (0 failing, TNS 0.0 ps), transition 23, capacitance 0, cells 56014
 
-So the full reroute took the slow-corner setup slack from +37.5 ps in A0
-below zero on 6 endpoints, and left 23 pins over the transition limit less
-the margin. The last repair (transitions only) added 7 cells, resized 2 and
+So after the hold and transition repairs and the full reroute, the
+slow-corner setup slack fell from +37.5 ps in A0 below zero on 6 endpoints
+(how much each of the two took has not been measured apart), and 23 pins
+were over the transition limit less the margin. The last repair (transitions only) added 7 cells, resized 2 and
 unrouted 40 nets, of which one clock net has an M1 shape on or next to a new
 cell. The session's setup has no repair step, so B0 on this route would
 miss setup at SS unless the repair also recovers setup, and the held route
