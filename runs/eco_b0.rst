@@ -326,7 +326,24 @@ its repair, it read::
 So after the hold and transition repairs and the full reroute, the
 slow-corner setup slack fell from +37.5 ps in A0 below zero on 6 endpoints
 (how much each of the two took has not been measured apart), and 23 pins
-were over the transition limit less the margin. The last repair (transitions only) added 7 cells, resized 2 and
+were over the transition limit less the margin. A timing session on the
+same database and parasitics at SS (``func`` SDC, propagated clocks) gives
+the worst path as::
+
+    u_transposer.chunk_field[0]$_SDFFE_PP0P_/CLK  274.5
+    .../QN (SDFHx1)                   68.1   342.5
+    load_slew21910/Y (HB1xp67)        42.8   385.3
+    wire21909/Y (HB1xp67)             46.7   432.1
+    ... 21 more cells ...
+    u_transposer.buffer_q[1][855]$_DFFE_PP_/D     1375.7
+    slack                                          -3.2 (VIOLATED)
+
+Both cells after the start flop carry the names that ``repair_design`` gives
+its slew and wire buffers, yet they are HB1xp67 hold cells, 89.5 ps
+together. So the slow-corner transition repair buffers with delay cells,
+and on a path that had margin in A0 that is enough to miss setup. Keeping
+the HB cells out of ``repair_design`` (they stay free for hold repair) is
+the next change to the stage; it has not been made or run. The last repair (transitions only) added 7 cells, resized 2 and
 unrouted 40 nets, of which one clock net has an M1 shape on or next to a new
 cell. The session's setup has no repair step, so B0 on this route would
 miss setup at SS unless the repair also recovers setup, and the held route
