@@ -702,6 +702,16 @@ proc eco_held_route {label} {
   return [lindex $markers 0]
 }
 
+# Repair transitions and capacitance with buffers only. Left free, repair_design buffered with
+# HB1xp67 delay cells: two of them after a transposer flop took 89.5 ps and the path's setup
+# slack at SS to -3.2 ps on the held full reroute of run eco-b0-8. Hold repair keeps them.
+proc eco_repair_design {margin} {
+  set delay_cells [get_lib_cells */HB*]
+  set_dont_use $delay_cells
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+  unset_dont_use $delay_cells
+}
+
 # Start a repair: no fill, global routes of the database, extracted parasitics where a net is
 # routed and global-route estimates where it is not
 proc eco_open {spef} {
@@ -820,9 +830,9 @@ switch $session {
     }
     eco_swap_hold_cells
     eco_swap_port_hold_cells $setup_guard
-    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    eco_repair_design $slew_margin
     repair_timing -hold -hold_margin $hold_margin -verbose
-    repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    eco_repair_design $slew_margin
     eco_legalize $cells
     eco_release $cells $pins "slow corner repair"
     write_db $repair_odb
@@ -862,7 +872,7 @@ switch $session {
     set pins [eco_net_pins]
     check_placement
     eco_swap_hold_cells
-    repair_design -slew_margin $last_slew_margin -cap_margin $last_slew_margin -verbose
+    eco_repair_design $last_slew_margin
     eco_legalize $cells
     eco_release $cells $pins "last repair"
     eco_held_route last
