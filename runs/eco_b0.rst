@@ -341,9 +341,11 @@ the worst path as::
 Both cells after the start flop carry the names that ``repair_design`` gives
 its slew and wire buffers, yet they are HB1xp67 hold cells, 89.5 ps
 together. So the slow-corner transition repair buffers with delay cells,
-and on a path that had margin in A0 that is enough to miss setup. Keeping
-the HB cells out of ``repair_design`` (they stay free for hold repair) is
-the next change to the stage; it has not been made or run. The last repair (transitions only) added 7 cells, resized 2 and
+and on a path that had margin in A0 that is enough to miss setup. Commit
+d5c2257 keeps the HB cells out of ``repair_design`` in
+both transition repairs (they stay free for hold repair); only the
+commands themselves were tried on the repair database, and the stage has
+not been run with it. The last repair (transitions only) added 7 cells, resized 2 and
 unrouted 40 nets, of which one clock net has an M1 shape on or next to a new
 cell. The session's setup has no repair step, so B0 on this route would
 miss setup at SS unless the repair also recovers setup, and the held route

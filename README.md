@@ -115,9 +115,9 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
   the slow-corner setup slack is -3.2 ps on 6 endpoints (from +37.5 ps in A0) and 23 pins are
   over the transition limit less the margin; the last repair mends transitions only, and one
   clock net touches a cell that it adds. The worst path starts with two HB1xp67 delay cells that
-  the transition repair inserted as buffers (89.5 ps). So B0's transition repair must not buffer
-  with delay cells, and its cells must stay off the sites under clock M1 shapes; neither change
-  is made yet (`runs/eco_b0.rst`).
+  the transition repair inserted as buffers (89.5 ps). The stage's transition repairs now keep the
+  delay cells out, which has not been run yet; the ECO's cells must also stay off the sites under
+  clock M1 shapes, which is not made yet (`runs/eco_b0.rst`).
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
   been done, so B0's repair has about 0.04% of headroom.
