@@ -24,9 +24,9 @@ eco-b0-7); rerouting every signal net around the held clock wires ended at 0 vio
 871 clock wires unchanged (run eco-b0-8, `runs/eco_b0.rst`), and the stage now routes so. The
 full reroute reads -3.2 ps of setup slack at SS on its extracted parasitics, and the stage's last
 route, final timing and finish have not run, so there is no complete B0 database that keeps A0's
-clock wires. The last B0 sign-off (signoff-b0-1)
-was on a database whose clock wires were rerouted, and it ended SIGNOFF OPEN on 33 slew misses
-at SS. Release 1.0 needs both steppings to pass in one `make signoff` and is not declared.
+clock wires. The last B0 sign-off (signoff-b0-1) was on a database whose clock wires were
+rerouted, and it ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to
+pass in one `make signoff` and is not declared.
 
 ## RTL freeze
 
