@@ -347,7 +347,10 @@ both transition repairs (they stay free for hold repair); only the
 commands themselves were tried on the repair database, and the stage has
 not been run with it. The last repair (transitions only) added 7 cells, resized 2 and
 unrouted 40 nets, of which one clock net has an M1 shape on or next to a new
-cell. The session's setup has no repair step, so B0 on this route would
+cell. Its held route, which routes those 40 nets and keeps every other
+wire, had 321 violations after its first pass (about 20 minutes with pin
+access) and was stopped there at the end of the session, so the markers of
+the incremental attempts reappear even for 40 nets. The session's setup has no repair step, so B0 on this route would
 miss setup at SS unless the repair also recovers setup, and the held route
 cannot mend the clock net's contact with the new cell while that clock is
 held: the ECO's cells have to be kept off the sites under clock M1 shapes

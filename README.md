@@ -114,7 +114,8 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
   `signoff/pending` keeps B0's rows and the budget check's miss. On the extracted full reroute
   the slow-corner setup slack is -3.2 ps on 6 endpoints (from +37.5 ps in A0) and 23 pins are
   over the transition limit less the margin; the last repair mends transitions only, and one
-  clock net touches a cell that it adds. The worst path starts with two HB1xp67 delay cells that
+  clock net touches a cell that it adds; the last route of those 40 nets, with every other wire
+  kept, had 321 violations after its first pass when it was stopped. The worst path starts with two HB1xp67 delay cells that
   the transition repair inserted as buffers (89.5 ps). The stage's transition repairs now keep the
   delay cells out, which has not been run yet; the ECO's cells must also stay off the sites under
   clock M1 shapes, which is not made yet (`runs/eco_b0.rst`).
