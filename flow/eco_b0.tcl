@@ -3,7 +3,8 @@
 # A0's stage script (eco.tcl) stays as it ran, so that make rebuilds A0's database unchanged.
 # This stage keeps A0's clock nets, wires included. Its first route, after the hold and transition
 # repairs, routes every signal net again around the held clock wires; its last route, after the
-# repair on the routed parasitics, routes only the nets that that repair changed.
+# repair on the routed parasitics, routes the nets that that repair changed, and every signal net
+# only if that route does not close.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -39,14 +40,19 @@ set setup_guard 60
 set route_rounds 4
 set route_passes 10
 
-# Nets that each held route reroutes: "changed", the nets that the repairs unrouted, or "all",
-# every signal net, with the clock nets still held. The incremental first route of runs eco-b0-6
-# and eco-b0-7 stalled at 149 violations, on end-of-line markers between clock wires and A0's
-# wires and on M2 shorts on the nets of new cells, which the router does not mend while the wires
-# next to them are kept. The first route of run eco-b0-8 rerouted every signal net with the
-# clock nets held and ended at 0 violations after eight passes (70 minutes), with all 871 clock
-# wires unchanged. The last route routes only what the last repair changed.
-set route_scope [dict create first all last changed]
+# Nets that each held route reroutes, in the order of its attempts: "changed", the nets that the
+# repairs unrouted, or "all", every signal net, with the clock nets still held. The incremental
+# first route of runs eco-b0-6 and eco-b0-7 stalled at 149 violations, on end-of-line markers
+# between clock wires and A0's wires and on M2 shorts on the nets of new cells, which the router
+# does not mend while the wires next to them are kept. The first route of run eco-b0-8 rerouted
+# every signal net with the clock nets held and ended at 0 violations after eight passes
+# (70 minutes), with all 871 clock wires unchanged. Its kept wires were routed around the held
+# clock wires, so the last route tries the changed nets alone first: on run eco-b0-8's route, 40
+# nets so routed had 321 violations after the router's first pass (12.5 minutes), and that run
+# was stopped there. An incremental attempt that does not close in its passes is followed by a
+# route of every signal net.
+set route_plan [dict create first {all} last {changed all}]
+set changed_passes 8
 set eco_holding 0
 set eco_cut_pins {}
 set eco_guides {}
@@ -520,7 +526,7 @@ proc eco_route_cut_pins {label drc} {
   set markers [eco_markers $drc]
   puts "eco: $label, cut pins: [lindex $markers 0] routing violations"
   set out [open $::figures_file a]
-  puts $out [list routing "$label cut pins" 1 [lindex $markers 0]]
+  puts $out [list routing "$label cut pins" "round 1" [lindex $markers 0]]
   close $out
 }
 
@@ -641,40 +647,52 @@ proc eco_held_route {label} {
   }
   puts "eco: $label: [llength $held] clock nets held"
   set ::eco_holding 1
-  if {[dict get $::route_scope $label] eq "all"} {
-    set count 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-      }
-      eco_unroute $net
-      incr count
-    }
-    puts "eco: $label: the wires of $count more signal nets removed, so that every signal net is routed again"
-  }
-
   set drc $::reports/5_eco_${label}_drc.rpt
-  # Write the markers after every pass too, so that a route that does not converge can be read
-  set route_args [list -output_drc $drc -drc_report_iter_step 1 -droute_end_iter $::route_passes -verbose 1]
-  if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
-    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
-  }
-  for {set round 1} {1} {incr round} {
-    file delete -force $drc
-    eco_detailed_route {*}$route_args
-    set markers [eco_markers $drc]
-    puts "eco: $label, round $round: [lindex $markers 0] routing violations"
-    set out [open $::figures_file a]
-    puts $out [list routing $label $round [lindex $markers 0]]
-    close $out
-    if {[lindex $markers 0] == 0 || $round == $::route_rounds} {
+  foreach scope [dict get $::route_plan $label] {
+    if {$scope eq "all"} {
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        eco_unroute $net
+        incr count
+      }
+      puts "eco: $label: the wires of $count more signal nets removed, so that every signal net is routed again"
+      set rounds $::route_rounds
+      set passes $::route_passes
+    } else {
+      set rounds 1
+      set passes $::changed_passes
+    }
+    # Write the markers after every pass too, so that a route that does not converge can be read
+    set route_args [list -output_drc $drc -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1]
+    if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
+      lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+    }
+    for {set round 1} {1} {incr round} {
+      file delete -force $drc
+      eco_detailed_route {*}$route_args
+      set markers [eco_markers $drc]
+      puts "eco: $label, $scope nets, round $round: [lindex $markers 0] routing violations"
+      set out [open $::figures_file a]
+      puts $out [list routing $label "$scope nets, round $round" [lindex $markers 0]]
+      close $out
+      if {[lindex $markers 0] == 0 || $round == $rounds} {
+        break
+      }
+      set nets [eco_marker_nets $markers]
+      foreach net $nets {
+        eco_unroute $net
+      }
+      puts "eco: $label, round $round: [llength $nets] signal nets around the markers unrouted"
+    }
+    if {[lindex $markers 0] == 0} {
       break
     }
-    set nets [eco_marker_nets $markers]
-    foreach net $nets {
-      eco_unroute $net
+    if {$scope ne "all"} {
+      file copy -force $drc $::reports/5_eco_${label}_${scope}_drc.rpt
     }
-    puts "eco: $label, round $round: [llength $nets] signal nets around the markers unrouted"
   }
 
   set ::eco_holding 0
@@ -744,7 +762,9 @@ switch $session {
   main {
     set script [file normalize [info script]]
     set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+    # Thread count pinned, so that the router's passes repeat exactly: 12 of the machine's 15
+    # cores, with the router's peak at 21.6 GB at 7 threads (run eco-b0-8)
+    set threads 12
     puts "eco: stepping B0, from $source_odb into $results"
     if {![file exists $source_odb]} {
       error "eco: no source database $source_odb"
@@ -788,7 +808,7 @@ switch $session {
             [lindex $line 5] moved, [lindex $line 6] nets rerouted"
         set changes [lmap total $changes count [lrange $line 2 end] {expr {$total + $count}}]
       } elseif {[lindex $line 0] eq "routing"} {
-        puts "eco: route [lindex $line 1], round [lindex $line 2]: [lindex $line 3] routing violations"
+        puts "eco: route [lindex $line 1], [lindex $line 2]: [lindex $line 3] routing violations"
         dict set routing [lindex $line 1] [lindex $line 3]
       }
     }
@@ -873,6 +893,13 @@ switch $session {
     check_placement
     eco_swap_hold_cells
     eco_repair_design $last_slew_margin
+    # Setup at the slow corner, on the routed parasitics, only where it fails. Buffer removal
+    # stays off, since it would take out hold buffers.
+    if {[sta::worst_slack_cmd max] < 0} {
+      puts "eco: setup fails at the slow corner, so the last repair repairs it too"
+      repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+      eco_figures "setup repair" slow
+    }
     eco_legalize $cells
     eco_release $cells $pins "last repair"
     eco_held_route last
