@@ -584,6 +584,123 @@ proc eco_marker_nets {markers} {
   return $signal
 }
 
+# Cells that the router can reach only across a held clock wire. In run eco-b0-9 the first held
+# route ended its ten passes at one M2 short between clock net clknet_leaf_714_clk and the output
+# of slew buffer load_slew21338, which the slow-corner repair had placed under that clock's M2
+# wire next to a flop's clock pin: the router cannot move the held wire, so rerouting the nets
+# around the marker cannot mend it. Each marker between a held clock net and a signal net moves
+# the signal net's logic cells within 0.5 um of it: placement blockages over their places (and
+# over every place that an earlier round left), every other cell locked, the detailed placer
+# legalizes them elsewhere, and their nets get new global routes. Cells on a clock net (flops,
+# clock gates, clock buffers) never move. Returns the nets to route again.
+set eco_clock_blocks {}
+proc eco_move_off_clocks {drc label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![file exists $drc]} {
+    return {}
+  }
+  set fin [open $drc]
+  set text [read $fin]
+  close $fin
+  set cells {}
+  foreach {- srcs x1 y1 x2 y2} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    set held 0
+    set signal {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+        set held 1
+      } elseif {![$net isSpecial]} {
+        lappend signal $net
+      }
+    }
+    if {!$held} {
+      continue
+    }
+    lassign [lmap value [list [expr {$x1 - 0.5}] [expr {$y1 - 0.5}] [expr {$x2 + 0.5}] [expr {$y2 + 0.5}]] \
+        {expr {round($value * $dbu)}}] ax1 ay1 ax2 ay2
+    foreach net $signal {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set clocked 0
+        foreach pin [$inst getITerms] {
+          set pin_net [$pin getNet]
+          if {$pin_net ne "NULL" && [$pin_net getSigType] eq "CLOCK"} {
+            set clocked 1
+          }
+        }
+        set box [$inst getBBox]
+        if {!$clocked && [$box xMax] >= $ax1 && [$box xMin] <= $ax2 && [$box yMax] >= $ay1 && [$box yMin] <= $ay2} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    return {}
+  }
+
+  global_route -start_incremental
+  dict for {name inst} $cells {
+    set box [$inst getBBox]
+    lappend ::eco_clock_blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set blockages {}
+  foreach box $::eco_clock_blocks {
+    lappend blockages [odb::dbBlockage_create $block {*}$box]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set status [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  if {$status} {
+    error "eco: moving cells off held clock wires failed: $message"
+  }
+  # check_placement waits for eco_write: with the clock nets special, their M1 shapes over the
+  # flops read as blocked layers
+
+  set nets {}
+  dict for {name inst} $cells {
+    lassign [$inst getLocation] x y
+    puts "eco: $label: $name ([[$inst getMaster] getName]) moved off a held clock wire, to\
+        ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set out [open $::figures_file a]
+  puts $out [list changes "$label route" 0 0 0 [dict size $cells] [dict size $nets]]
+  close $out
+  return [dict values $nets]
+}
+
 # Raw data of a net's wire, to compare a held net before and after the route
 proc eco_wire_data {net} {
   set wire [$net getWire]
@@ -662,7 +779,7 @@ proc eco_held_route {label} {
       set rounds $::route_rounds
       set passes $::route_passes
     } else {
-      set rounds 1
+      set rounds 2
       set passes $::changed_passes
     }
     # Write the markers after every pass too, so that a route that does not converge can be read
@@ -682,10 +799,12 @@ proc eco_held_route {label} {
         break
       }
       set nets [eco_marker_nets $markers]
-      foreach net $nets {
+      set moved [eco_move_off_clocks $drc $label]
+      foreach net [concat $nets $moved] {
         eco_unroute $net
       }
-      puts "eco: $label, round $round: [llength $nets] signal nets around the markers unrouted"
+      puts "eco: $label, round $round: [llength $nets] signal nets around the markers and the\
+          [llength $moved] nets of cells moved off held clock wires unrouted"
     }
     if {[lindex $markers 0] == 0} {
       break
