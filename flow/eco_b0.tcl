@@ -695,6 +695,13 @@ proc eco_move_off_clocks {drc label} {
     }
   }
   global_route -end_incremental -allow_congestion
+  # The global router writes guides for the held clock nets too, which the detailed router then
+  # rejects as not connected to their special wires (DRT-0218, run eco-b0-10)
+  foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+      $net clearGuides
+    }
+  }
   set out [open $::figures_file a]
   puts $out [list changes "$label route" 0 0 0 [dict size $cells] [dict size $nets]]
   close $out
