@@ -31,28 +31,24 @@ set last_slew_margin 3
 # Setup slack at the slow corner under which an input port's hold delay cell is swapped (ps)
 set setup_guard 60
 
-# Rounds of the router on the nets around its remaining markers, and the router's passes in each
-# round. In run eco-b0-6 the first held route fell from 21,573 violations to 149 by its tenth
-# pass and stayed there to its seventeenth: the rest lay between routed nets and wires that it
-# kept, which it does not move. From its eighteenth pass it rerouted the kept nets too, and stood
-# at 423 after its twentieth, at three to four minutes a pass. The nets around the markers are
-# unrouted and routed in the next round instead.
-set route_rounds 4
+# Tries of the held route, each in a session of its own, and the router's passes in each. In run
+# eco-b0-6 the first held route fell from 21,573 violations to 149 by its tenth pass and stayed
+# there to its seventeenth; from its eighteenth pass it rerouted the kept nets too, and stood at
+# 423 after its twentieth, at three to four minutes a pass. So the router stops after ten passes,
+# and a later try, in a new session, routes again the nets around the remaining markers.
+set route_tries 4
 set route_passes 10
-
-# Nets that each held route reroutes, in the order of its attempts: "changed", the nets that the
-# repairs unrouted, or "all", every signal net, with the clock nets still held. The incremental
-# first route of runs eco-b0-6 and eco-b0-7 stalled at 149 violations, on end-of-line markers
-# between clock wires and A0's wires and on M2 shorts on the nets of new cells, which the router
-# does not mend while the wires next to them are kept. The first route of run eco-b0-8 rerouted
-# every signal net with the clock nets held and ended at 0 violations after eight passes
-# (70 minutes), with all 871 clock wires unchanged. Its kept wires were routed around the held
-# clock wires, so the last route tries the changed nets alone first: on run eco-b0-8's route, 40
-# nets so routed had 321 violations after the router's first pass (12.5 minutes), and that run
-# was stopped there. An incremental attempt that does not close in its passes is followed by a
-# route of every signal net.
-set route_plan [dict create first {all} last {changed all}]
 set changed_passes 8
+
+# The incremental first route of runs eco-b0-6 and eco-b0-7 stalled at 149 violations, on
+# end-of-line markers between clock wires and A0's wires and on M2 shorts on the nets of new
+# cells, with its later rounds in the same session. The first route of run eco-b0-8 rerouted
+# every signal net with the clock nets held and ended at 0 violations after eight passes
+# (70 minutes), with all 871 clock wires unchanged, and the first route does so. Its kept wires
+# are routed around the held clock wires, so the last route routes the nets of the last repair
+# only: on run eco-b0-8's route, 40 nets so routed had 321 violations after the router's first
+# pass (12.5 minutes), and that run was stopped there. Later tries of either route start from
+# the markers of the try before.
 set eco_holding 0
 set eco_cut_pins {}
 set eco_guides {}
@@ -508,9 +504,12 @@ proc eco_detailed_route {args} {
   }
 }
 
-# Join the pins that the held route cut off, and route their nets with the clock nets free. The
-# router may then move a clock wire, which eco_held_route's comparison of the wires catches.
-proc eco_route_cut_pins {label drc} {
+# Join the pins that the held route cut off and unroute their nets, and keep the clock nets'
+# wires in a file, so that the session cut_pins can route those nets with the clock nets free and
+# compare the clock wires after it. A second detailed route in the held route's session stopped
+# with DRT-0626 (guide loading failed) in a trial on run eco-b0-11's database, so that route
+# runs in a session of its own.
+proc eco_join_cut_pins {label wires} {
   if {![llength $::eco_cut_pins]} {
     return
   }
@@ -519,14 +518,12 @@ proc eco_route_cut_pins {label drc} {
     $iterm connect $net
     eco_unroute $net
   }
-  puts "eco: $label: [llength $::eco_cut_pins] cut pins joined again, their nets routed with the clock nets free"
+  puts "eco: $label: [llength $::eco_cut_pins] cut pins joined again, their nets left for the session cut_pins"
   set ::eco_cut_pins {}
-  file delete -force $drc
-  eco_detailed_route -output_drc $drc -verbose 1
-  set markers [eco_markers $drc]
-  puts "eco: $label, cut pins: [lindex $markers 0] routing violations"
-  set out [open $::figures_file a]
-  puts $out [list routing "$label cut pins" "round 1" [lindex $markers 0]]
+  set out [open $::results/5_eco_cut_pins_$label.txt w]
+  dict for {name data} $wires {
+    puts $out [list $name [lindex $data 0]]
+  }
   close $out
 }
 
@@ -760,9 +757,14 @@ proc eco_release_held {net wire} {
   $wire attach $net
 }
 
-# Route the released nets with the clock nets held as special wires. Where markers remain, the
-# signal nets around them are unrouted and routed again.
-proc eco_held_route {label} {
+# Route with the clock nets held as special wires: "changed", the nets that the repairs unrouted;
+# "all", every signal net; "markers", the signal nets around the markers of the route before
+# (its report in $markers_file) and the nets of the cells moved off held clock wires. Every
+# route of this kind runs in a session of its own, since the detailed router keeps its view of
+# the design from one call to the next in a session: in runs eco-b0-9 to eco-b0-11 a marker stayed
+# at the same place through four rounds in one session, while the cell whose pin it was on had
+# moved away in the database after the first.
+proc eco_held_route {label scope passes try {markers_file ""}} {
   set block [ord::get_db_block]
   set held [eco_clock_nets]
   set wires {}
@@ -771,61 +773,48 @@ proc eco_held_route {label} {
   }
   puts "eco: $label: [llength $held] clock nets held"
   set ::eco_holding 1
+  if {$scope eq "all"} {
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      eco_unroute $net
+      incr count
+    }
+    puts "eco: $label: the wires of $count more signal nets removed, so that every signal net is routed again"
+  } elseif {$scope eq "markers"} {
+    set nets [eco_marker_nets [eco_markers $markers_file]]
+    set moved [eco_move_off_clocks $markers_file $label]
+    foreach net [concat $nets $moved] {
+      eco_unroute $net
+    }
+    puts "eco: $label, try $try: [llength $nets] signal nets around the markers and the\
+        [llength $moved] nets of cells moved off held clock wires unrouted"
+  }
+
   set drc $::reports/5_eco_${label}_drc.rpt
-  foreach scope [dict get $::route_plan $label] {
-    if {$scope eq "all"} {
-      set count 0
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-          continue
-        }
-        eco_unroute $net
-        incr count
-      }
-      puts "eco: $label: the wires of $count more signal nets removed, so that every signal net is routed again"
-      set rounds $::route_rounds
-      set passes $::route_passes
-    } else {
-      set rounds 2
-      set passes $::changed_passes
-    }
-    # Write the markers after every pass too, so that a route that does not converge can be read
-    set route_args [list -output_drc $drc -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1]
-    if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
-      lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
-    }
-    for {set round 1} {1} {incr round} {
-      file delete -force $drc
-      eco_detailed_route {*}$route_args
-      set markers [eco_markers $drc]
-      puts "eco: $label, $scope nets, round $round: [lindex $markers 0] routing violations"
-      set out [open $::figures_file a]
-      puts $out [list routing $label "$scope nets, round $round" [lindex $markers 0]]
-      close $out
-      if {[lindex $markers 0] == 0 || $round == $rounds} {
-        break
-      }
-      set nets [eco_marker_nets $markers]
-      set moved [eco_move_off_clocks $drc $label]
-      foreach net [concat $nets $moved] {
-        eco_unroute $net
-      }
-      puts "eco: $label, round $round: [llength $nets] signal nets around the markers and the\
-          [llength $moved] nets of cells moved off held clock wires unrouted"
-    }
-    if {[lindex $markers 0] == 0} {
-      break
-    }
-    if {$scope ne "all"} {
-      file copy -force $drc $::reports/5_eco_${label}_${scope}_drc.rpt
-    }
+  file delete -force $drc
+  # Write the markers after every pass too, so that a route that does not converge can be read
+  set route_args [list -output_drc $drc -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
+    lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
+  }
+  eco_detailed_route {*}$route_args
+  set markers [eco_markers $drc]
+  puts "eco: $label, try $try, $scope nets: [lindex $markers 0] routing violations"
+  set out [open $::figures_file a]
+  puts $out [list routing $label "try $try, $scope nets" [lindex $markers 0]]
+  close $out
+  if {[file exists $drc]} {
+    file copy -force $drc $::reports/5_eco_${label}_try${try}_drc.rpt
   }
 
   set ::eco_holding 0
   foreach net $held {
     eco_release_held $net [lindex [dict get $wires [$net getName]] 1]
   }
-  eco_route_cut_pins $label $drc
+  eco_join_cut_pins $label $wires
 
   set changed 0
   foreach net $held {
@@ -839,7 +828,7 @@ proc eco_held_route {label} {
     error "eco: $label changed the wires of $changed clock nets"
   }
   puts "eco: $label: the wires of all [llength $held] clock nets are as before"
-  if {![design_is_routed]} {
+  if {![file exists $::results/5_eco_cut_pins_$label.txt] && ![design_is_routed]} {
     design_is_routed -verbose
     error "eco: $label left unrouted nets"
   }
@@ -897,7 +886,7 @@ switch $session {
     }
     file mkdir $results
     foreach name [list $target_odb $target_sdc $figures_file $source_spef $repair_odb $repair_spef \
-        $routed_odb $routed_spef $route_spef] {
+        $routed_odb $routed_spef $route_spef $results/5_eco_cut_pins_first.txt $results/5_eco_cut_pins_last.txt] {
       file delete -force $name
     }
 
@@ -912,7 +901,50 @@ switch $session {
     }
 
     set start [clock seconds]
-    foreach name {before repair_slow extract_repair repair_fast extract_routed repair_last after_fast after_slow} {
+    # The violations that the last try of a held route left, from the figures file
+    proc eco_route_markers {label} {
+      set markers ""
+      set fin [open $::figures_file]
+      foreach line [split [read $fin] "\n"] {
+        if {[lindex $line 0] eq "routing" && [lindex $line 1] eq $label} {
+          set markers [lindex $line 3]
+        }
+      }
+      close $fin
+      if {$markers eq ""} {
+        error "eco: no route $label in $::figures_file"
+      }
+      return $markers
+    }
+
+    # The nets of pins that a held route cut off, routed in a session of its own
+    proc eco_cut_pins {label} {
+      if {[file exists $::results/5_eco_cut_pins_$label.txt]} {
+        set ::env(ECO_ROUTE_LABEL) $label
+        eco_session cut_pins
+      }
+    }
+
+    # Later tries of a held route, each in a session of its own, while markers remain
+    proc eco_reroute {label} {
+      eco_cut_pins $label
+      for {set try 2} {$try <= $::route_tries && [eco_route_markers $label]} {incr try} {
+        set ::env(ECO_ROUTE_LABEL) $label
+        set ::env(ECO_ROUTE_TRY) $try
+        eco_session reroute
+        eco_cut_pins $label
+      }
+    }
+
+    foreach name {before repair_slow extract_repair repair_fast} {
+      eco_session $name
+    }
+    eco_reroute first
+    foreach name {extract_routed repair_last} {
+      eco_session $name
+    }
+    eco_reroute last
+    foreach name {after_fast after_slow} {
       eco_session $name
     }
 
@@ -1000,7 +1032,7 @@ switch $session {
     repair_timing -hold -hold_margin $hold_margin -verbose
     eco_legalize $cells
     eco_release $cells $pins "fast corner repair"
-    eco_held_route first
+    eco_held_route first all $route_passes 1
     eco_write $routed_odb
   }
 
@@ -1028,8 +1060,61 @@ switch $session {
     }
     eco_legalize $cells
     eco_release $cells $pins "last repair"
-    eco_held_route last
+    eco_held_route last changed $changed_passes 1
     eco_write $target_odb
+  }
+
+  reroute {
+    # A later try of a held route, on the nets around the markers of the try before
+    set label $::env(ECO_ROUTE_LABEL)
+    set odb [expr {$label eq "first" ? $routed_odb : $target_odb}]
+    read_db $odb
+    remove_fillers
+    eco_held_route $label markers $route_passes $::env(ECO_ROUTE_TRY) $reports/5_eco_${label}_drc.rpt
+    eco_write $odb
+  }
+
+  cut_pins {
+    # Route the nets of the pins that the held route cut off, with the clock nets free, and check
+    # that the clock wires are those of the file that the held route wrote
+    set label $::env(ECO_ROUTE_LABEL)
+    set odb [expr {$label eq "first" ? $routed_odb : $target_odb}]
+    set wires_file $results/5_eco_cut_pins_$label.txt
+    read_db $odb
+    set block [ord::get_db_block]
+    set drc $reports/5_eco_${label}_drc.rpt
+    file delete -force $drc
+    eco_detailed_route -output_drc $drc -verbose 1
+    set markers [eco_markers $drc]
+    puts "eco: $label, cut pins: [lindex $markers 0] routing violations"
+    set out [open $figures_file a]
+    puts $out [list routing $label "cut pins" [lindex $markers 0]]
+    close $out
+    set fin [open $wires_file]
+    set changed 0
+    set count 0
+    foreach line [split [read $fin] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      incr count
+      if {[eco_wire_data [$block findNet [lindex $line 0]]] ne [lindex $line 1]} {
+        puts "eco: the wires of clock net [lindex $line 0] changed"
+        incr changed
+      }
+    }
+    close $fin
+    if {$changed} {
+      error "eco: the route of the cut pins' nets changed the wires of $changed clock nets"
+    }
+    puts "eco: $label, cut pins: the wires of all $count clock nets are as before"
+    if {![design_is_routed]} {
+      design_is_routed -verbose
+      error "eco: the route of the cut pins' nets left unrouted nets"
+    }
+    global_connect
+    write_db $odb
+    file delete $wires_file
   }
 
   after_fast {

@@ -68,7 +68,7 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 | Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-4 |
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-4 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-4 |
-| CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a | CI measurement of commit b0e98d8; landing of f68aa5a |
+| CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a and 22.7 minutes (1,360 s) in that of commit 7dba5f9 | CI measurement of commit b0e98d8; landings of f68aa5a and 7dba5f9 |
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.7 / +10.9 / +4.0 ps (SS / TT / FF) | signoff-b0-1 |
 | Setup, B0 | 850 MHz at SS | +10.8 ps at SS, +187.1 at TT, +285.7 at FF | signoff-b0-1 |
 | Max transition, B0 | 100 ps data, 100 ps clock | 33 pins over at SS (worst 107.3 ps), none at TT or FF | signoff-b0-1 |
@@ -137,8 +137,8 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
   the scan shift simulation is zero-delay and tests no capture cycle; the Liberty models time the
   CSR ports against `clk` with one late arc for hold and up to 31 ps of output wire delay left
   out; CI took 21.3 minutes from a clean clone of commit b0e98d8, with a second eight-thread flow
-  run on the machine, and 25.0 minutes in the landing CI of commit f68aa5a, against the 20-minute
-  aim; synthesis and global placement take 15 minutes of it.
+  run on the machine, 25.0 minutes in the landing CI of commit f68aa5a and 22.7 minutes in that
+  of commit 7dba5f9, against the 20-minute aim; synthesis and global placement take 15 minutes of it.
 
 ## How to build and test
 
