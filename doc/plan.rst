@@ -632,7 +632,9 @@ wires while it routes. Its first route, after the hold and transition
 repairs, routes every signal net again around them, since an incremental
 route stalled on markers beside the kept wires; its last route, after a
 repair on the parasitics of that route, routes only the nets that the last
-repair changed.
+repair changed. Where a route leaves markers, a later try in a new
+openroad session moves the repair's cells off a held clock wire that a
+marker names and routes the nets around the markers again.
 
 =============================== ================== =================================
 Figure                          A0                 B0

@@ -368,3 +368,81 @@ while the proofs ran.
 No B0 database was produced, so B0's sign-off, ECO budget check and views
 were not run again. The last B0 sign-off is run signoff-b0-1 above, on a
 database whose clock wires were rerouted.
+
+The held route's later tries in sessions of their own (runs eco-b0-9 to eco-b0-11)
+-----------------------------------------------------------------------------------
+
+Runs eco-b0-9 to eco-b0-11 are ``make b0`` in the clean clone of run eco-a0-3
+(A0 built at commit 60243e7), with the router on 12 threads. Their first three
+sessions are the same in all three runs, and the stage's figures, in ps, were:
+
+========= ======== ============ ================= ==================== ========
+Stage     Corner   Setup        Hold              Transition misses    Cells
+========= ======== ============ ================= ==================== ========
+before    fast     292.4 (0)    0.1 (0)           173                  54,090
+before    slow     37.5 (0)     13.7 (0)          3,395                54,090
+repair    fast     328.3 (0)    -2.9 (5)          0                    55,969
+========= ======== ============ ================= ==================== ========
+
+The slow-corner repair, with the HB delay cells kept out of ``repair_design``
+(commit d5c2257), replaced 47 hold delay cells over the transition limit and
+the one at ``l1_req_ready`` by BUFx2, added 1,879 cells and resized 175
+(6,082 nets unrouted, 186 clock nets on or within 0.1 um of a new or changed
+cell) in 6 minutes. The fast-corner repair added 91 hold buffers (266 nets).
+The first held route then removed the wires of the other 50,086 signal nets
+and routed every signal net around the 871 held clock nets. Violations after
+each pass, in 45 minutes at a peak of 23.3 GB:
+
+======= ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Pass    0      1     2     3     4     5     6     7     8     9
+======= ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Markers 18,250 3,320 2,570 70    11    11    1     1     1     1
+======= ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The one marker left is an M2 short between clock net ``clknet_leaf_714_clk``
+and ``net21081``, the output of slew buffer ``load_slew21338``
+(BUFx3_ASAP7_75t_SL), at (18.247, 14.256) to (18.347, 14.274). In A0 that
+clock runs on M2 from x = 17.532 to 19.458 um in that row to the clock pin of
+flop ``u_write_packer.skid_q[278]``, over sites that were empty in A0, and
+the slow-corner repair placed the buffer under it.
+
+- eco-b0-9 (commit b6eafc8) unrouted the 51 signal nets around the marker
+  for a second round in the same session; it was stopped there, since that
+  round could not move the buffer.
+- eco-b0-10 (commit 18103c7) also moved the logic cells of a marker's signal
+  net that lie within 0.5 um of a marker against a held clock net
+  (``_65621_`` and ``load_slew21338``, by placement blockages over their
+  places, every other cell locked) and gave their nets new global routes. The
+  global router then wrote guides for the held clock nets too, and the
+  detailed router stopped with DRT-0218 on them.
+- eco-b0-11 (commit aa31bd3) cleared those guides. Rounds 2, 3 and 4 in the
+  same session each moved ``load_slew21338`` again, to (17.982, 13.77),
+  (18.306, 13.77) and (18.468, 13.5), and each ended at the same single
+  marker, at the same coordinates, after 122, 118 and 118 violations in
+  their first passes. The stage wrote the routed database with all 871
+  clock wires unchanged, and the run was stopped at its next session.
+
+In that database ``net21081`` has no M2 shape near the marker: its only wire
+there is an M3 segment at x = 18.720 to 18.738 um, and its driver is 0.5 um
+away. So the marker that the router reported in rounds 2 to 4 was not in the
+database. The router keeps its own view of the design from one
+``detailed_route`` call to the next in a session, and that view kept the old
+place of the buffer. The in-session rounds of run eco-b0-7 (149, then 150
+markers) may have met the same fault; that has not been checked.
+
+Commit 6714a1c runs each later try of a held route in an openroad session of
+its own (``reroute``: read the database, move the cells of markers against
+held clocks, unroute the nets around the markers, route, write), up to four
+tries in all. A trial of that session on eco-b0-11's routed database
+(commit 6714a1c's script before its last change, 12 threads) moved
+``load_slew21338`` once more and unrouted 53 nets; the marker was gone, and
+the route ended at 12 violations after passes of 130, 19, 15, 12, 12, 12 and
+12: four M2 and M3 shorts and eight end-of-line markers on M2, all between
+signal nets, for the next try. In that trial one flop pin
+(``u_tag_tracker.entry[6][101]/SE``) had no access point with the clocks
+held and was cut from its net for the route, and the route of that net with
+the clocks free, a second ``detailed_route`` in the same session, stopped
+with DRT-0626 (guide loading failed). Commit 6714a1c therefore routes the
+nets of cut pins in a session of their own too (``cut_pins``), and compares
+the clock wires there with those written before the held route. That session
+has not run yet.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from the commit named in its record, with
-``NUM_CORES = 8``. Setup slack is at SS, 0.63 V, 100 °C in the ``func`` mode,
+``NUM_CORES = 8`` (the B0 stage's sessions from run eco-b0-9 on: 12 threads). Setup slack is at SS, 0.63 V, 100 °C in the ``func`` mode,
 with 5% OCV, 35 ps of uncertainty and ideal clocks before the clock tree.
 Hold, global-route overflow and DRC are not measured before those stages
 exist, and the table says "not run" for them.
@@ -25,6 +25,7 @@ eco-b0-2 to -5      B0 ECO       not run    not run  not run  not run    failed 
 eco-b0-6            B0 ECO       not run    not run  not run  not run    failed  56,014       not run
 eco-b0-7            B0 ECO       not run    not run  not run  not run    failed  56,014       not run
 eco-b0-8            B0 1st route not run    not run  not run  not run    0 (DRT) 56,014       not run
+eco-b0-9 to -11     B0 1st route not run    not run  not run  not run    1 (DRT) 56,060       not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -52,6 +53,11 @@ passes and stayed at 149 and 150 violations. Run eco-b0-8 (commit 0740387)
 ran the stage's fast-corner session alone with every signal net rerouted
 around the held clock wires: 0 router violations, the clock wires unchanged;
 the later sessions of the stage were not run (``eco_b0.rst``).
+Runs eco-b0-9 to eco-b0-11 (commits b6eafc8, 18103c7 and aa31bd3, the
+router on 12 threads) are ``make b0`` in the same clone: the first held route
+of every signal net ended at one marker against a held clock wire, which
+later rounds in the same session did not clear although the database no
+longer held it (``eco_b0.rst``).
 
 Records:
 
@@ -69,7 +75,7 @@ Records:
   (signoff-a0-rtl-1).
 - ``eco_b0.rst``: the B0 ECO stage (eco-b0-1) and its sign-off
   (signoff-b0-1), and the stage with A0's clock wires held (eco-b0-2 to
-  eco-b0-5).
+  eco-b0-11).
 - ``signoff_a0.rst`` also holds the rebuild from a clean clone (eco-a0-3),
   its sign-off from ``make signoff-a0`` (signoff-a0-3), and the run that
   signs A0 off (signoff-a0-4, SIGNOFF PASS).

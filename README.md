@@ -19,14 +19,17 @@ with no A0 row in `signoff/pending`.
 
 B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/eco_b0.tcl`)
 holds the clock nets as special wires while it routes, and repairs once more on the routed
-parasitics. An incremental first route stalled at 149 router violations (runs eco-b0-6 and
-eco-b0-7); rerouting every signal net around the held clock wires ended at 0 violations with all
-871 clock wires unchanged (run eco-b0-8, `runs/eco_b0.rst`), and the stage now routes so. The
-full reroute reads -3.2 ps of setup slack at SS on its extracted parasitics, and the stage's last
-route, final timing and finish have not run, so there is no complete B0 database that keeps A0's
-clock wires. The last B0 sign-off (signoff-b0-1) was on a database whose clock wires were
-rerouted, and it ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to
-pass in one `make signoff` and is not declared.
+parasitics. Rerouting every signal net around the held clock wires ended at 0 violations in run
+eco-b0-8 and at one marker in runs eco-b0-9 to eco-b0-11, with all 871 clock wires unchanged
+(`runs/eco_b0.rst`). That marker, an M2 short between a held clock wire and a slew buffer that
+the repair had placed under it, stayed at the same place through three more rounds in the same
+session although the buffer was moved and the database no longer held the short: the router keeps
+its own view of the design between calls in a session. The stage now runs each later try of a
+held route in a session of its own, which cleared the marker in a trial; the whole stage has not
+run to its end with that change, so there is no complete B0 database that keeps A0's clock wires.
+The last B0 sign-off (signoff-b0-1) was on a database whose clock wires were rerouted, and it
+ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to pass in one
+`make signoff` and is not declared.
 
 ## RTL freeze
 
@@ -72,7 +75,7 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.7 / +10.9 / +4.0 ps (SS / TT / FF) | signoff-b0-1 |
 | Setup, B0 | 850 MHz at SS | +10.8 ps at SS, +187.1 at TT, +285.7 at FF | signoff-b0-1 |
 | Max transition, B0 | 100 ps data, 100 ps clock | 33 pins over at SS (worst 107.3 ps), none at TT or FF | signoff-b0-1 |
-| B0 clock wiring | A0's clock-net wires kept exactly | not met on a complete B0: 557 of 871 clock nets rewired in eco-b0-1; all 871 unchanged after the first held route of eco-b0-8, whose later sessions have not run | eco-b0-1, eco-b0-8 |
+| B0 clock wiring | A0's clock-net wires kept exactly | not met on a complete B0: 557 of 871 clock nets rewired in eco-b0-1; all 871 unchanged after the first held routes of eco-b0-8 and eco-b0-11, whose later sessions have not run | eco-b0-1, eco-b0-8, eco-b0-11 |
 | B0 ECO extent | keep clock tree, macros, pins and grid; at most 3% more cell area | `frozen` passes; 1,234 cells added, 112 resized, +100 um² (1.3%) | eco-b0-1, signoff-b0-1 |
 | IR drop, B0 | at most 3% | 2.99% (21.0 mV, VSS) at 69.1 mW | signoff-b0-1 |
 
@@ -106,19 +109,21 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 
 - A0 is signed off in a run of `make signoff-a0`, not yet in one `make signoff` of both
   steppings, and not with `signoff run --release`.
-- B0: the ECO stage holds A0's clock wires as special wires for the router. Its incremental
-  first route stalled at 149 violations (end-of-line markers between clock wires and A0 wires
-  that passed in A0, and M2 shorts on nets of new cells); a full reroute of the signal nets with
-  the clock wires held ended clean in run eco-b0-8 and is now the stage's first route. The
-  stage's later sessions, the ECO budget check, B0's views and its sign-off have not run on it;
-  `signoff/pending` keeps B0's rows and the budget check's miss. On the extracted full reroute
-  the slow-corner setup slack is -3.2 ps on 6 endpoints (from +37.5 ps in A0) and 23 pins are
-  over the transition limit less the margin; the last repair mends transitions only, and one
-  clock net touches a cell that it adds; the last route of those 40 nets, with every other wire
-  kept, had 321 violations after its first pass when it was stopped. The worst path starts with two HB1xp67 delay cells that
-  the transition repair inserted as buffers (89.5 ps). The stage's transition repairs now keep the
-  delay cells out, which has not been run yet; the ECO's cells must also stay off the sites under
-  clock M1 shapes, which is not made yet (`runs/eco_b0.rst`).
+- B0: the ECO stage holds A0's clock wires as special wires for the router, routes every signal
+  net around them after the hold and transition repairs, repairs transitions (and setup, where
+  it fails) on the extracted route, and routes the nets of that last repair. No run of the stage
+  has reached its end: runs eco-b0-9 to eco-b0-11 ended their first route at one marker that
+  only a new session clears (`runs/eco_b0.rst`). Each later try of a held route and the route of
+  nets whose pins had no access point with the clocks held now run in sessions of their own; the
+  first was tried once on run eco-b0-11's database (the marker cleared, 12 violations between
+  signal nets left for the next try), the second has not run. The ECO budget check, B0's views
+  and its sign-off have not run on a B0 that keeps the clock wires; `signoff/pending` keeps B0's
+  rows and the budget check's miss. On run eco-b0-8's full reroute (with the HB delay cells still
+  free in the transition repair) the slow-corner setup slack read -3.2 ps on 6 endpoints, behind
+  two HB1xp67 cells that the transition repair had used as buffers; the repairs now keep them
+  out, and whether setup holds on the new route is not known yet. A cell that the repair places
+  under a clock wire is moved when the router reports a marker against that clock; it is not
+  kept off such sites when it is first legalized.
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
   been done, so B0's repair has about 0.04% of headroom.
