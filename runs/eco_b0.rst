@@ -446,3 +446,15 @@ with DRT-0626 (guide loading failed). Commit 6714a1c therefore routes the
 nets of cut pins in a session of their own too (``cut_pins``), and compares
 the clock wires there with those written before the held route. That session
 has not run yet.
+
+A second trial on the same database, with commit 6714a1c's script on 6
+threads, repeated the ``reroute`` session's result (12 violations between
+signal nets, the one SE pin cut, all 871 clock wires unchanged) and wrote
+the database and the clock wires' file. Its ``cut_pins`` session then
+stopped with DRT-0626 too, in a session of its own: the router read 0 guides.
+So the cut pin's net reaches that session without a global route, and the
+fault is in how ``eco_join_cut_pins`` unroutes the net (its guides had been
+set aside for the held route), not in the router's state. It is not mended
+yet. Run eco-b0-12 (``make b0`` at commit 6714a1c in the same clone) was
+in its first route's second try when this record was written; it will meet
+the same stop at its ``cut_pins`` session.

@@ -116,7 +116,8 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
   only a new session clears (`runs/eco_b0.rst`). Each later try of a held route and the route of
   nets whose pins had no access point with the clocks held now run in sessions of their own; the
   first was tried once on run eco-b0-11's database (the marker cleared, 12 violations between
-  signal nets left for the next try), the second has not run. The ECO budget check, B0's views
+  signal nets left for the next try); the second stopped in a trial with DRT-0626, since the cut
+  pin's net reached it without a global route, which is not mended yet. The ECO budget check, B0's views
   and its sign-off have not run on a B0 that keeps the clock wires; `signoff/pending` keeps B0's
   rows and the budget check's miss. On run eco-b0-8's full reroute (with the HB delay cells still
   free in the transition repair) the slow-corner setup slack read -3.2 ps on 6 endpoints, behind
