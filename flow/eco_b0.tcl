@@ -433,6 +433,52 @@ proc eco_set_guides_aside {} {
   }
 }
 
+# Give back the global routes set aside, once the router has run, so that a database written
+# after a held route keeps every net's global route for the later tries in sessions of their own.
+# The trial of the first later try on run eco-b0-11's database wrote a database whose wired nets
+# had none (the in-session rounds of that run had set them aside), and the next session found a
+# net without wires and without a global route (DRT-0626, guide loading failed).
+proc eco_restore_guides {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set count 0
+  dict for {name saved} $::eco_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getGuides]]} {
+      continue
+    }
+    foreach item $saved {
+      lassign $item layer via x1 y1 x2 y2 congested jumper term
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
+          [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr count
+  }
+  set ::eco_guides {}
+  return $count
+}
+
+# Nets that the router would have to route but cannot: no wires and no global route. Stops the
+# stage before the router does, with the nets named.
+proc eco_check_guides {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]
+        || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "eco: [llength $missing] nets have neither wires nor a global route, among them\
+        [lrange $missing 0 4]"
+  }
+}
+
 proc eco_unroute {net} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -470,9 +516,11 @@ proc eco_detailed_route {args} {
       }
     }
     eco_set_guides_aside
+    eco_check_guides
     utl::teeStringBegin
     set status [catch {detailed_route {*}$args} message]
     set log [utl::teeStringEnd]
+    puts "eco: the global routes of [eco_restore_guides] routed nets given back"
     if {!$status} {
       return
     }
