@@ -458,3 +458,46 @@ set aside for the held route), not in the router's state. It is not mended
 yet. Run eco-b0-12 (``make b0`` at commit 6714a1c in the same clone) was
 in its first route's second try when this record was written; it will meet
 the same stop at its ``cut_pins`` session.
+
+Global routes lost between the sessions of a held route (A0 rebuilt, run eco-b0-13)
+-----------------------------------------------------------------------------------
+
+Before each held route the stage sets aside the global routes of every net
+that keeps its wires, so that the router routes only the nets without wires.
+Up to commit 6714a1c it gave them back only to a net that a later step
+unrouted in the same session. A database written after a held route
+therefore kept no global route on its wired nets, and a later session that
+unrouted one of them handed the router a net with neither wires nor a global
+route. A trial on a small routed design (the flow's ``gcd`` example on the
+same kit, built for this trial only; the same procedures of the stage
+script, with a cell moved under an incremental global route, one pin cut for
+the held route and joined again) showed it: the database written after the
+held route kept global routes on 1 of its 430 wired nets. With commit
+0aaa4e4, which gives back every global route set aside as soon as the router
+returns, it kept them on 424 (the other 6 are the clock nets, which are never
+routed again), and the ``cut_pins`` session on it read the cut net's 9
+global-route guides and routed. The stage now also stops before the router
+when a net to route has neither wires nor a global route; on the same small
+design that check passed on the routed database and on a net unrouted with
+its global route, and failed, naming the net, once that global route was
+cleared.
+
+The same fault bears on the trial of the later try on run eco-b0-11's
+database recorded above: that database came from a session whose earlier
+in-session rounds had set aside the global routes of its wired nets, so some
+of the 53 nets unrouted around the markers may have had none, and its
+figure of 12 violations may leave out nets that the router did not route.
+That trial's database is gone and was not read again.
+
+The machine's build folder was empty at the start of this work, so A0 was
+rebuilt: ``make eco`` in a clean clone of commit c863dc6 with an empty
+``build/`` (run eco-a0-4, 8 threads) took 3 h 17 min through every stage,
+the A0 ECO stage 84 minutes. Its stage figures equal those of runs eco-a0-2
+and eco-a0-3: setup +37.5 ps and hold +18.7 ps at SS, hold +5.1 ps at FF, no
+transition or capacitance miss, 14 cells added, 0 router violations. Run
+eco-b0-13 is ``make b0`` at commit 0aaa4e4 on that database (12 threads);
+its sessions up to the first held route repeat runs eco-b0-9 to eco-b0-11
+exactly (before the repair at SS: setup +37.5 ps, hold +13.7 ps, 3,395
+transition misses; 1,879 cells added and 175 resized at SS, 91 added at FF;
+56,060 cells; every one of 50,086 signal nets routed again around the 871
+held clock nets).

@@ -26,6 +26,7 @@ eco-b0-6            B0 ECO       not run    not run  not run  not run    failed 
 eco-b0-7            B0 ECO       not run    not run  not run  not run    failed  56,014       not run
 eco-b0-8            B0 1st route not run    not run  not run  not run    0 (DRT) 56,014       not run
 eco-b0-9 to -11     B0 1st route not run    not run  not run  not run    1 (DRT) 56,060       not run
+eco-a0-4            A0 ECO       +37.5      0        +5.1     not run    0       54,090 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -58,6 +59,13 @@ router on 12 threads) are ``make b0`` in the same clone: the first held route
 of every signal net ended at one marker against a held clock wire, which
 later rounds in the same session did not clear although the database no
 longer held it (``eco_b0.rst``).
+Run eco-b0-12 (commit 6714a1c) was stopped in its first route's second try.
+Run eco-a0-4 is ``make eco`` in a clean clone of commit c863dc6 with an
+empty ``build/``; its figures are the ECO stage's own and equal those of
+the stage in run eco-a0-3. Its cell count includes the 16 macros; sign-off
+counted 54,074 cells on run eco-a0-3, 16 fewer. Sign-off was not run on
+eco-a0-4. Run eco-b0-13 is ``make b0`` at
+commit 0aaa4e4 on run eco-a0-4 (``eco_b0.rst``).
 
 Records:
 

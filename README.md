@@ -25,8 +25,13 @@ eco-b0-8 and at one marker in runs eco-b0-9 to eco-b0-11, with all 871 clock wir
 the repair had placed under it, stayed at the same place through three more rounds in the same
 session although the buffer was moved and the database no longer held the short: the router keeps
 its own view of the design between calls in a session. The stage now runs each later try of a
-held route in a session of its own, which cleared the marker in a trial; the whole stage has not
-run to its end with that change, so there is no complete B0 database that keeps A0's clock wires.
+held route in a session of its own, which cleared the marker in a trial. A database written after
+a held route kept no global routes on its wired nets, so a later session could not route them
+again (the cut-pin route's DRT-0626); the stage now gives every global route back after each
+route and stops before the router on a net with neither (`runs/eco_b0.rst`, last section). A0 was
+rebuilt from an empty `build/` with the same stage figures (run eco-a0-4), and run eco-b0-13 of
+the B0 stage was running on it when this was written; no run of the stage has reached its end,
+so there is no complete B0 database that keeps A0's clock wires.
 The last B0 sign-off (signoff-b0-1) was on a database whose clock wires were rerouted, and it
 ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to pass in one
 `make signoff` and is not declared.
@@ -71,7 +76,7 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 | Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-4 |
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-4 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-4 |
-| CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a and 22.7 minutes (1,360 s) in that of commit 7dba5f9 | CI measurement of commit b0e98d8; landings of f68aa5a and 7dba5f9 |
+| CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.7 / +10.9 / +4.0 ps (SS / TT / FF) | signoff-b0-1 |
 | Setup, B0 | 850 MHz at SS | +10.8 ps at SS, +187.1 at TT, +285.7 at FF | signoff-b0-1 |
 | Max transition, B0 | 100 ps data, 100 ps clock | 33 pins over at SS (worst 107.3 ps), none at TT or FF | signoff-b0-1 |
@@ -117,7 +122,8 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
   nets whose pins had no access point with the clocks held now run in sessions of their own; the
   first was tried once on run eco-b0-11's database (the marker cleared, 12 violations between
   signal nets left for the next try); the second stopped in a trial with DRT-0626, since the cut
-  pin's net reached it without a global route, which is not mended yet. The ECO budget check, B0's views
+  pin's net reached it without a global route; commit 0aaa4e4 mends that (the stage gives the
+  global routes back after each route), tried on a small design and not yet on B0. The ECO budget check, B0's views
   and its sign-off have not run on a B0 that keeps the clock wires; `signoff/pending` keeps B0's
   rows and the budget check's miss. On run eco-b0-8's full reroute (with the HB delay cells still
   free in the transition repair) the slow-corner setup slack read -3.2 ps on 6 endpoints, behind
