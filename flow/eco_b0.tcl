@@ -3,8 +3,8 @@
 # A0's stage script (eco.tcl) stays as it ran, so that make rebuilds A0's database unchanged.
 # This stage keeps A0's clock nets, wires included. Its first route, after the hold and transition
 # repairs, routes every signal net again around the held clock wires; its last route, after the
-# repair on the routed parasitics, routes the nets that that repair changed, and every signal net
-# only if that route does not close.
+# repair on the routed parasitics, routes the nets that that repair changed and the nets around
+# the markers that the first route left.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -47,8 +47,9 @@ set changed_passes 8
 # (70 minutes), with all 871 clock wires unchanged, and the first route does so. Its kept wires
 # are routed around the held clock wires, so the last route routes the nets of the last repair
 # only: on run eco-b0-8's route, 40 nets so routed had 321 violations after the router's first
-# pass (12.5 minutes), and that run was stopped there. Later tries of either route start from
-# the markers of the try before.
+# pass (12.5 minutes), and that run was stopped there. The last route also takes the markers and
+# the cut pins that the first route left, and its later tries start from the markers of the try
+# before.
 set eco_holding 0
 set eco_cut_pins {}
 set eco_guides {}
@@ -806,8 +807,9 @@ proc eco_release_held {net wire} {
 }
 
 # Route with the clock nets held as special wires: "changed", the nets that the repairs unrouted;
-# "all", every signal net; "markers", the signal nets around the markers of the route before
-# (its report in $markers_file) and the nets of the cells moved off held clock wires. Every
+# "all", every signal net; "markers", none besides those below. With a router report in
+# $markers_file, the signal nets around its markers and the nets of the cells moved off held
+# clock wires are routed too. Every
 # route of this kind runs in a session of its own, since the detailed router keeps its view of
 # the design from one call to the next in a session: in runs eco-b0-9 to eco-b0-11 a marker stayed
 # at the same place through four rounds in one session, while the cell whose pin it was on had
@@ -831,14 +833,15 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
       incr count
     }
     puts "eco: $label: the wires of $count more signal nets removed, so that every signal net is routed again"
-  } elseif {$scope eq "markers"} {
+  }
+  if {$markers_file ne ""} {
     set nets [eco_marker_nets [eco_markers $markers_file]]
     set moved [eco_move_off_clocks $markers_file $label]
     foreach net [concat $nets $moved] {
       eco_unroute $net
     }
-    puts "eco: $label, try $try: [llength $nets] signal nets around the markers and the\
-        [llength $moved] nets of cells moved off held clock wires unrouted"
+    puts "eco: $label, try $try: [llength $nets] signal nets around the markers of\
+        [file tail $markers_file] and the [llength $moved] nets of cells moved off held clock wires unrouted"
   }
 
   set drc $::reports/5_eco_${label}_drc.rpt
@@ -987,7 +990,12 @@ switch $session {
     foreach name {before repair_slow extract_repair repair_fast} {
       eco_session $name
     }
-    eco_reroute first
+    # The markers and cut pins that the first route leaves go to the last route, which is a held
+    # route in a new session anyway. Each try in a session of its own cost 20 to 25 minutes in
+    # run eco-b0-13, most of it the router's start on the whole design, which the last route
+    # pays once for both.
+    puts "eco: first route: [eco_route_markers first] routing violations, taken into the last route"
+    file delete $::results/5_eco_cut_pins_first.txt
     foreach name {extract_routed repair_last} {
       eco_session $name
     }
@@ -1024,10 +1032,13 @@ switch $session {
         cells [dict get $cells before] before, [dict get $cells after] after"
     set seconds [expr {[clock seconds] - $start}]
     puts [format "eco: done in %d:%02d" [expr {$seconds / 60}] [expr {$seconds % 60}]]
-    dict for {label markers} $routing {
-      if {$markers} {
-        error "eco: route $label ended with $markers routing violations"
-      }
+    # The first route's markers were routed again by the last route, so the last route's count
+    # is the stage's
+    if {![dict exists $routing last]} {
+      error "eco: no count of the last route's routing violations"
+    }
+    if {[dict get $routing last]} {
+      error "eco: route last ended with [dict get $routing last] routing violations"
     }
   }
 
@@ -1108,7 +1119,7 @@ switch $session {
     }
     eco_legalize $cells
     eco_release $cells $pins "last repair"
-    eco_held_route last changed $changed_passes 1
+    eco_held_route last changed $changed_passes 1 $reports/5_eco_first_drc.rpt
     eco_write $target_odb
   }
 
