@@ -3,8 +3,8 @@
 # A0's stage script (eco.tcl) stays as it ran, so that make rebuilds A0's database unchanged.
 # This stage keeps A0's clock nets, wires included. Its first route, after the hold and transition
 # repairs, routes every signal net again around the held clock wires; its last route, after the
-# repair on the routed parasitics, routes the nets that that repair changed and the nets around
-# the markers that the first route left.
+# repair on the routed parasitics, routes every signal net again around them too, and moves the
+# cells of the first route's markers against held clock wires.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -23,10 +23,12 @@ set target_odb $results/5_route.odb
 set target_sdc $results/5_route.sdc
 
 # Margins of the first repair, on A0's wires and global-route estimates, and of the last one,
-# on the extracted route
+# on the extracted route. The last route reroutes every signal net, so the last repair keeps the
+# first one's margin: on the first repair's margin of 10 ps the first route left 15 transition
+# misses at SS in run eco-b0-14, on estimates that differ more from the route than a route does.
 set hold_margin 5
 set slew_margin 10
-set last_slew_margin 3
+set last_slew_margin 10
 
 # Setup slack at the slow corner under which an input port's hold delay cell is swapped (ps)
 set setup_guard 60
@@ -38,18 +40,17 @@ set setup_guard 60
 # and a later try, in a new session, routes again the nets around the remaining markers.
 set route_tries 4
 set route_passes 10
-set changed_passes 8
 
 # The incremental first route of runs eco-b0-6 and eco-b0-7 stalled at 149 violations, on
 # end-of-line markers between clock wires and A0's wires and on M2 shorts on the nets of new
 # cells, with its later rounds in the same session. The first route of run eco-b0-8 rerouted
 # every signal net with the clock nets held and ended at 0 violations after eight passes
-# (70 minutes), with all 871 clock wires unchanged, and the first route does so. Its kept wires
-# are routed around the held clock wires, so the last route routes the nets of the last repair
-# only: on run eco-b0-8's route, 40 nets so routed had 321 violations after the router's first
-# pass (12.5 minutes), and that run was stopped there. The last route also takes the markers and
-# the cut pins that the first route left, and its later tries start from the markers of the try
-# before.
+# (70 minutes), with all 871 clock wires unchanged, and the first route does so. A last route of
+# the last repair's nets only, every other wire kept, did not close: on run eco-b0-8's route 40
+# nets so routed had 321 violations after the router's first pass, and in run eco-b0-14 about a
+# hundred stood at 146 violations from the fifth pass to the eighth. So the last route reroutes
+# every signal net as well. It also takes the markers and the cut pins that the first route left,
+# and its later tries start from the markers of the try before.
 set eco_holding 0
 set eco_cut_pins {}
 set eco_guides {}
@@ -1119,7 +1120,12 @@ switch $session {
     }
     eco_legalize $cells
     eco_release $cells $pins "last repair"
-    eco_held_route last changed $changed_passes 1 $reports/5_eco_first_drc.rpt
+    # The last route routes every signal net again too. In run eco-b0-14 the route of the last
+    # repair's nets and of those around the first route's marker, every other wire kept, stood at
+    # 146 violations between signal nets from its fifth to its eighth pass, in one call, while the
+    # first route of every signal net fell to one marker. The first route's report still moves
+    # the cells of its markers against held clocks.
+    eco_held_route last all $route_passes 1 $reports/5_eco_first_drc.rpt
     eco_write $target_odb
   }
 

@@ -501,3 +501,73 @@ exactly (before the repair at SS: setup +37.5 ps, hold +13.7 ps, 3,395
 transition misses; 1,879 cells added and 175 resized at SS, 91 added at FF;
 56,060 cells; every one of 50,086 signal nets routed again around the 871
 held clock nets).
+
+The first route's markers taken into the last route (A0 rebuilt, run eco-b0-14)
+-------------------------------------------------------------------------------
+
+Each later try of a held route in a session of its own took 20 to 25 minutes
+in run eco-b0-13, most of it the router's start on the whole design. Commit
+89b72bb therefore runs no later try and no ``cut_pins`` session after the
+first route: its markers and cut pins go to the last route, a held route in
+a session of its own anyway, which unroutes the signal nets around the first
+route's markers and moves the cells of markers against held clocks off them,
+besides routing the nets of the last repair. Only the last route's violations
+decide the stage.
+
+The build folder was empty again, so A0 was rebuilt: ``make eco`` in a clean
+clone (run eco-a0-5, 8 threads; the clone was at commit 71560de for the flow
+up to routing and at 89b72bb, which changes only the B0 stage, for A0's ECO
+stage) took 171.5 minutes, and its stage figures again equal those of run
+eco-a0-2: setup +37.5 ps and hold +18.7 ps at SS, hold +5.1 ps at FF, no
+transition or capacitance miss, 14 cells added, 0 router violations.
+
+Run eco-b0-14 is ``make b0`` at commit 89b72bb on that database (12 threads),
+started as soon as A0's routed database was written. Its repairs repeat runs
+eco-b0-9 to eco-b0-13 exactly: before the repair at SS setup +37.5 ps, hold
++13.7 ps and 3,395 transition misses; 20 output-port buffers, 1,879 cells
+added and 175 resized at SS (6,082 nets unrouted, 186 clock nets crossing new
+or changed cells), in 4 minutes 54 seconds; 91 hold buffers at FF. The first
+held route then routed all 50,086 signal nets again around the 871 held clock
+nets. Its violations after each pass:
+
+======= ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Pass    0      1     2     3     4     5     6     7     8     9
+======= ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Markers 14,427 3,070 2,477 70    11    11    1     1     1     1
+======= ====== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Passes 3 to 9 equal those of runs eco-b0-9 to eco-b0-11, passes 0 to 2 do not
+(18,250, 3,320 and 2,570 there); why was not found. The one marker left is the
+same M2 short between ``clknet_leaf_714_clk`` and ``net21081`` at (18.247,
+14.256). No pin was cut in this route. The session with the repair at FF and
+the route took 41 minutes 17 seconds, and all 871 clock wires were unchanged.
+
+On the extracted first route at SS, before the last repair: setup +40.2 ps,
+hold +18.0 ps, 15 transition misses, no capacitance miss. So with the HB
+delay cells kept out of the transition repair, the held full reroute leaves
+setup met at SS (run eco-b0-8, with them free, read -3.2 ps). The last repair
+added 11 cells and resized 1 (45 nets); the last route moved ``_65621_`` and
+``load_slew21338`` off ``clknet_leaf_714_clk`` and unrouted the 51 signal
+nets around the first route's marker and the 6 nets of the moved cells, cut
+the ``SE`` pin of ``u_tag_tracker.entry[6][101]`` (no access point with the
+clocks held), and ended its eight passes at 146 violations:
+
+======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+Pass    0     1     2     3     4     5     6     7     8
+======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+Markers 514   174   157   148   147   146   146   146   146
+======= ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Of the 146, 77 are shorts, 48 end-of-line keep-out and 9 end-of-line spacing
+markers, 6 metal spacing, 4 cut spacing and 2 cut shorts, on M2 (42), M3
+(44), M4 (18), M5 (33), M6 (3) and vias (6), spread over the core. Every one
+is between two signal nets but one, an M2 short between ``clknet_leaf_93_clk``
+and ``net22428``, a net of the last repair, so a cell of that repair was again
+legalized under a clock wire. The session took 28 minutes 55 seconds, and
+all 871 clock wires were unchanged. The route held at 146 from its fifth to
+its eighth pass within one ``detailed_route`` call, so this stall is not the
+router's stale view between calls that runs eco-b0-9 to eco-b0-11 met: like
+the incremental first routes of runs eco-b0-6 and eco-b0-7 (149) and the
+last route of run eco-b0-8 (321 after its first pass), a route of about a
+hundred nets between kept wires in this density stops converging, while the
+full reroute of every signal net falls to one marker.

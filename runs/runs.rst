@@ -27,6 +27,8 @@ eco-b0-7            B0 ECO       not run    not run  not run  not run    failed 
 eco-b0-8            B0 1st route not run    not run  not run  not run    0 (DRT) 56,014       not run
 eco-b0-9 to -11     B0 1st route not run    not run  not run  not run    1 (DRT) 56,060       not run
 eco-a0-4            A0 ECO       +37.5      0        +5.1     not run    0       54,090 stage not run
+eco-a0-5            A0 ECO       +37.5      0        +5.1     not run    0       54,090 stage not run
+eco-b0-14           B0 routes    +40.2      0        +18.0    not run    146     56,071 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -65,7 +67,17 @@ empty ``build/``; its figures are the ECO stage's own and equal those of
 the stage in run eco-a0-3. Its cell count includes the 16 macros; sign-off
 counted 54,074 cells on run eco-a0-3, 16 fewer. Sign-off was not run on
 eco-a0-4. Run eco-b0-13 is ``make b0`` at
-commit 0aaa4e4 on run eco-a0-4 (``eco_b0.rst``).
+commit 0aaa4e4 on run eco-a0-4 (``eco_b0.rst``); it was ended by the end of
+its machine's session in its first route's second try, and its result is not
+known.
+Run eco-a0-5 is ``make eco`` in a clean clone with an empty ``build/`` (commit
+71560de up to routing, 89b72bb for the ECO stage, whose A0 inputs equal
+c863dc6's); its stage figures equal those of run eco-a0-4. Run eco-b0-14 is
+``make b0`` at commit 89b72bb on run eco-a0-5. Its setup and hold figures
+are the stage's own at SS on the extracted first held route, before the last
+repair (hold at SS, not FF), and its DRC figure is the router's count after
+the last held route; its cell count is the stage's after the last repair,
+macros included (``eco_b0.rst``).
 
 Records:
 
