@@ -571,3 +571,103 @@ the incremental first routes of runs eco-b0-6 and eco-b0-7 (149) and the
 last route of run eco-b0-8 (321 after its first pass), a route of about a
 hundred nets between kept wires in this density stops converging, while the
 full reroute of every signal net falls to one marker.
+
+Run eco-b0-14 was stopped in the ``cut_pins`` session that followed, and the
+stage was changed (commit 41e6cfd): the last route reroutes every signal net
+around the held clock wires, as the first route does, and the last repair
+keeps the first repair's transition margin of 10 ps, since the route after it
+changes every net's wires. A route of that kind cannot be called incremental
+any more. Run eco-b0-15 is that commit's ``repair_last``, ``after_fast`` and
+``after_slow`` sessions, started by hand in make's environment on run
+eco-b0-14's first route (``5_eco_routed.odb`` and its extraction, which
+commit 41e6cfd does not change), with the router on 12 threads.
+
+The last repair added 202 cells and resized 6 (735 nets unrouted; 456 nets,
+31 of them clock nets, cross new or changed cells). The last route moved
+``_65621_`` and ``load_slew21338`` off ``clknet_leaf_714_clk`` as before,
+removed the wires of the other 55,893 signal nets and routed them all again
+around the 871 held clock nets. Its violations after each pass:
+
+======= ====== ===== ===== ===== ===== =====
+Pass    0      1     2     3     4     5
+======= ====== ===== ===== ===== ===== =====
+Markers 14,854 3,071 2,637 89    6     0
+======= ====== ===== ===== ===== ===== =====
+
+No pin was cut, all 871 clock wires were unchanged, and the session took
+41 minutes. So no later try and no ``cut_pins`` session ran. The stage's own
+figures on the extracted route (B0's constraints: 10 ps hold uncertainty,
+100 ps transition limit on data nets):
+
+========= ======== ============ ================= ==================== ========
+Stage     Corner   Setup        Hold              Transition misses    Cells
+========= ======== ============ ================= ==================== ========
+routed    slow     40.2 (0)     18.0 (0)          15                   56,060
+after     fast     325.4 (0)    2.7 (0)           0                    56,262
+after     slow     46.2 (0)     17.8 (0)          2                    56,262
+========= ======== ============ ================= ==================== ========
+
+The two misses at SS are output ports: ``l1_req_addr[49]`` at 101.0 ps and
+``rf_wr_data[241]`` at 100.3 ps. ``rf_wr_data[241]`` (with its driver,
+``output2029/Y``) was over the limit before the last repair too, since the
+transition repair leaves the wire from the last cell to an output port alone
+and the stage puts buffers at the slow output ports in its first repair only;
+``l1_req_addr[49]`` came over with the last route. Buffering, in the last repair
+as well, the output ports whose transition lies within the margin of the limit
+is the next change; it has not been made or run.
+
+B0's finish step (ORFS's ``do-finish`` and ``do-gds`` for variant ``b0``, the
+recipe of ``make b0`` after the stage) was then run by hand on that database,
+and the ECO budget check's command (``scripts/eco_budget.py``, as ``make
+eco-budget`` calls it) on its ``6_final.odb``. The budget check, B0 of run
+eco-b0-15 against A0 of run eco-a0-5:
+
+==== ============================================= =====================================================
+Item What                                          Result
+==== ============================================= =====================================================
+1    buffers and delay cells added                 FAIL: 2,172 cells, 236.1 um², 3.08% of A0's
+                                                   7,656.2 um² (limit 3%)
+2    instances moved                               PASS: 63, 0.11% of 58,507 (limit 1%); 0 removed
+3    hold buffer area in B0                        PASS: 277.9 um² in 2,744 cells, 3.52% (under 10%)
+4    SLVT share in B0                              PASS: 214 of 56,246, 0.38% (limit 25%)
+5    clock nets unchanged                          PASS: 871 nets, 0 with other wires or pins;
+                                                   1,488 tree cells, 0 changed
+6    clock insertion delay at the port registers   FAIL: core_clk mean +7.81 ps, spread +0.14 ps;
+                                                   csr_clk mean +11.41 ps, spread +0.06 ps
+                                                   (tolerance 1.0 ps)
+==== ============================================= =====================================================
+
+Item 1 is over by 0.08% of A0's cell area: the last repair's 10 ps margin
+added 202 cells where the 3 ps margin of run eco-b0-14 had added 11. Item 6
+moves every port register by about the same amount, so it comes from the
+tree's upper levels. Their wires are A0's, but not their neighbours: in the
+stage's extraction the four root clock nets carry more capacitance in B0
+than in A0 (``clk`` 9.32 to 10.15 fF, ``clknet_0_clk`` 8.36 to 10.25 fF,
+``clknet_1_0_0_clk`` 9.61 to 12.23 fF, ``clknet_1_1_0_clk`` 11.63 to
+13.35 fF), while the total over all 872 clock nets is 2.4% lower (2.326 to
+2.270 pF). Signal wires routed next to the held trunks would give that; the
+coupling itself was not read, so the cause is not confirmed.
+
+The flow's own final report (ORFS's ``6_report``, not the sign-off IR check)
+reads worst drops of 3.17% (VDD) and 3.88% (VSS) in B0 against 3.12% and
+3.83% in A0 of run eco-a0-5, in the same analysis; sign-off's IR check read
+2.96% on A0 (run signoff-a0-4), and has its own power and method.
+
+Sign-off checks on run eco-b0-15 (runs signoff-b0-2 and signoff-b0-3)
+----------------------------------------------------------------------
+
+Two ``signoff run signoff/bianca_vlsu_b0.toml --only`` runs on that
+database, side by side (verdict SIGNOFF PARTIAL, since most checks were left
+out; ``signoff/pending`` as committed before them):
+
+- signoff-b0-2 (``--only slack,electrical,clocks,frozen,parasitics,corners``,
+  2 jobs): ``frozen`` passes 6 of 6 items against A0 of run eco-a0-5;
+  ``parasitics`` 3 of 3 and ``corners`` 11 of 11 pass; ``slack`` passes all 36
+  items, with B0's 10 ps of hold uncertainty: setup +46.2 / +244.5 /
+  +325.4 ps and hold +17.8 / +8.3 / +2.7 ps at SS / TT / FF in the ``func``
+  mode, the same hold in the ``shift`` mode. ``electrical`` passes 11 of 13
+  items and fails transition at SS in both modes on the two output ports
+  that the stage's own timing found: ``l1_req_addr[49]`` at 101.0 ps and
+  ``rf_wr_data[241]`` at 100.3 ps (limit 100 ps).
+- signoff-b0-3 (``--only power,ir``): ``power`` passes, 69.29 mW; ``ir``
+  passes, 2.995% (21.0 mV) on VSS and 2.728% (19.1 mV) on VDD, limit 3%.

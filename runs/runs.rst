@@ -29,6 +29,7 @@ eco-b0-9 to -11     B0 1st route not run    not run  not run  not run    1 (DRT)
 eco-a0-4            A0 ECO       +37.5      0        +5.1     not run    0       54,090 stage not run
 eco-a0-5            A0 ECO       +37.5      0        +5.1     not run    0       54,090 stage not run
 eco-b0-14           B0 routes    +40.2      0        +18.0    not run    146     56,071 stage not run
+eco-b0-15           B0 ECO       +46.2      0        +2.7     not run    0 (DRT) 56,262 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -78,6 +79,10 @@ are the stage's own at SS on the extracted first held route, before the last
 repair (hold at SS, not FF), and its DRC figure is the router's count after
 the last held route; its cell count is the stage's after the last repair,
 macros included (``eco_b0.rst``).
+Run eco-b0-15 is the last three sessions of the B0 stage at commit 41e6cfd,
+started by hand in make's environment on run eco-b0-14's first route, then
+B0's finish step by hand; its figures are the stage's own (SS setup, FF hold,
+B0's constraints), and its DRC figure is the router's (``eco_b0.rst``).
 
 Records:
 

@@ -18,22 +18,24 @@ two jobs gave **SIGNOFF PASS** on it (run signoff-a0-4, commit f68aa5a, `runs/si
 with no A0 row in `signoff/pending`.
 
 B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/eco_b0.tcl`)
-holds the clock nets as special wires while it routes, and repairs once more on the routed
-parasitics. Rerouting every signal net around the held clock wires ended at 0 violations in run
-eco-b0-8 and at one marker in runs eco-b0-9 to eco-b0-11, with all 871 clock wires unchanged
-(`runs/eco_b0.rst`). That marker, an M2 short between a held clock wire and a slew buffer that
-the repair had placed under it, stayed at the same place through three more rounds in the same
-session although the buffer was moved and the database no longer held the short: the router keeps
-its own view of the design between calls in a session. The stage now runs each later try of a
-held route in a session of its own, which cleared the marker in a trial. A database written after
-a held route kept no global routes on its wired nets, so a later session could not route them
-again (the cut-pin route's DRT-0626); the stage now gives every global route back after each
-route and stops before the router on a net with neither (`runs/eco_b0.rst`, last section). A0 was
-rebuilt from an empty `build/` with the same stage figures (run eco-a0-4), and run eco-b0-13 of
-the B0 stage was running on it when this was written; no run of the stage has reached its end,
-so there is no complete B0 database that keeps A0's clock wires.
-The last B0 sign-off (signoff-b0-1) was on a database whose clock wires were rerouted, and it
-ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to pass in one
+holds the clock nets as special wires while it routes: after the hold and transition repairs it
+routes every signal net again around the held clock wires, repairs transitions once more on that
+route's parasitics, and routes every signal net again, each route in an openroad session of its
+own. A route of only the last repair's nets, every other wire kept, stood at 146 violations in
+run eco-b0-14, so the last route is a full one too (commit 41e6cfd). Run eco-b0-15 (that
+commit's last sessions, started by hand on run eco-b0-14's first route, which A0 rebuilt from an
+empty `build/` fed, run eco-a0-5) gave the first complete B0 database that keeps A0's clock
+wires: 0 router violations, all 871 clock wires unchanged, setup +46.2 ps and hold +17.8 ps at
+SS, hold +2.7 ps at FF, 2 output ports over the 100 ps transition limit at SS (101.0 and
+100.3 ps), in the stage's own timing. Its ECO budget check fails on two items: buffers and
+delay cells add 3.08% of A0's cell area (limit 3%), and the clock insertion delay at the port
+registers is 7.8 ps later (core_clk) and 11.4 ps later (csr_clk) than in A0 with the same
+spread, although the clock wires and tree cells are unchanged (`runs/eco_b0.rst`, last section).
+B0 has not been signed off on it.
+Sign-off's timing, frozen and IR checks, run alone on it (runs signoff-b0-2 and signoff-b0-3),
+pass slack in every mode and corner (setup +46.2 ps at SS, hold +2.7 ps at FF) and IR (2.995%),
+and fail transition on the same two ports. The last full B0 sign-off (signoff-b0-1) was on a
+database whose clock wires were rerouted, and it ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to pass in one
 `make signoff` and is not declared.
 
 ## RTL freeze
@@ -51,8 +53,10 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 A0 figures are those of run signoff-a0-4 (variant `a0`, rebuilt from a clean clone at commit
 60243e7, signed off at commit f68aa5a), which equal those of runs signoff-a0-3 and signoff-a0-2
-(commit d761470). B0 figures are those of run signoff-b0-1 (commit b8733a6), on the B0 database
-whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
+(commit d761470). B0 figures are those of the `--only` sign-off runs signoff-b0-2 and signoff-b0-3
+on the B0 database of run eco-b0-15 (stage at commit 41e6cfd), which keeps A0's clock wires, and
+of its ECO budget check; checks that those runs left out have no B0 figure on that database.
+Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,12 +81,12 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-4 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-4 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
-| Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.7 / +10.9 / +4.0 ps (SS / TT / FF) | signoff-b0-1 |
-| Setup, B0 | 850 MHz at SS | +10.8 ps at SS, +187.1 at TT, +285.7 at FF | signoff-b0-1 |
-| Max transition, B0 | 100 ps data, 100 ps clock | 33 pins over at SS (worst 107.3 ps), none at TT or FF | signoff-b0-1 |
-| B0 clock wiring | A0's clock-net wires kept exactly | not met on a complete B0: 557 of 871 clock nets rewired in eco-b0-1; all 871 unchanged after the first held routes of eco-b0-8 and eco-b0-11, whose later sessions have not run | eco-b0-1, eco-b0-8, eco-b0-11 |
-| B0 ECO extent | keep clock tree, macros, pins and grid; at most 3% more cell area | `frozen` passes; 1,234 cells added, 112 resized, +100 um² (1.3%) | eco-b0-1, signoff-b0-1 |
-| IR drop, B0 | at most 3% | 2.99% (21.0 mV, VSS) at 69.1 mW | signoff-b0-1 |
+| Hold, B0 | 10 ps uncertainty, every corner, both modes | +17.8 / +8.3 / +2.7 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-2 (`--only`, on eco-b0-15) |
+| Setup, B0 | 850 MHz at SS | +46.2 ps at SS, +244.5 at TT, +325.4 at FF | signoff-b0-2 (`--only`, on eco-b0-15) |
+| Max transition, B0 | 100 ps data, 100 ps clock | 2 output ports over at SS in both modes (`l1_req_addr[49]` 101.0 ps, `rf_wr_data[241]` 100.3 ps); 11 of 13 electrical items pass | signoff-b0-2 (`--only`, on eco-b0-15) |
+| B0 clock wiring | A0's clock-net wires kept exactly | met on the stage's database of eco-b0-15: all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); not signed off | eco-b0-15 |
+| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1% | `frozen` passes (6 of 6); 2,172 buffers and delay cells, 236.1 um² (3.08%, over); 63 instances moved (0.11%); clock insertion delay at the port registers +7.8 ps (core_clk) and +11.4 ps (csr_clk), over the 1 ps tolerance | eco-b0-15, its ECO budget check and a `--only` sign-off run |
+| IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-3 (`--only power,ir`, on eco-b0-15) |
 
 ## What is verified
 
@@ -92,7 +96,9 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 - `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). It passes
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
-  (`make eco-budget-bad`). It has not run on a B0 that holds the clock wires, since none exists.
+  (`make eco-budget-bad`). On the B0 database of run eco-b0-15, which holds the clock wires, its
+  command (run by hand after B0's finish step, not through make) passed items 2 to 5 and failed
+  item 1 (3.08% added area) and item 6 (insertion delay at the port registers).
 - `make function` (in CI): lock, design, the 11 bench runs, coverage and mutants.
 - `make scan-shift`: a shift simulation of every scan chain of the final netlist in Icarus. It
   passes on variant `a0` (16 chains of 496 or 497 flops, no chain end on a synchronizer's first
@@ -114,26 +120,27 @@ whose clock wires were rerouted. Runs are listed in `runs/runs.rst`.
 
 - A0 is signed off in a run of `make signoff-a0`, not yet in one `make signoff` of both
   steppings, and not with `signoff run --release`.
-- B0: the ECO stage holds A0's clock wires as special wires for the router, routes every signal
-  net around them after the hold and transition repairs, repairs transitions (and setup, where
-  it fails) on the extracted route, and routes the nets of that last repair. No run of the stage
-  has reached its end: runs eco-b0-9 to eco-b0-11 ended their first route at one marker that
-  only a new session clears (`runs/eco_b0.rst`). Each later try of a held route and the route of
-  nets whose pins had no access point with the clocks held now run in sessions of their own; the
-  first was tried once on run eco-b0-11's database (the marker cleared, 12 violations between
-  signal nets left for the next try); the second stopped in a trial with DRT-0626, since the cut
-  pin's net reached it without a global route; commit 0aaa4e4 mends that (the stage gives the
-  global routes back after each route), tried on a small design and not yet on B0. The ECO budget check, B0's views
-  and its sign-off have not run on a B0 that keeps the clock wires; `signoff/pending` keeps B0's
-  rows and the budget check's miss. On run eco-b0-8's full reroute (with the HB delay cells still
-  free in the transition repair) the slow-corner setup slack read -3.2 ps on 6 endpoints, behind
-  two HB1xp67 cells that the transition repair had used as buffers; the repairs now keep them
-  out, and whether setup holds on the new route is not known yet. A cell that the repair places
+- B0: the ECO stage holds A0's clock wires as special wires for the router and routes every
+  signal net around them twice, after the first repairs and after the last repair on the routed
+  parasitics. Run eco-b0-15 gave the first complete B0 database that keeps them (0 router
+  violations), but the stage has not run through `make b0` in one go at commit 41e6cfd: its
+  last three sessions were started by hand on run eco-b0-14's first route, and B0's finish step
+  and the ECO budget check were run by hand after them (`runs/eco_b0.rst`). Open on that
+  database: two output ports over 100 ps at SS in the stage's timing (the stage buffers slow
+  output ports in its first repair only; buffering them in the last repair as well is the next
+  change, not made); buffers and delay cells at 3.08% of A0's cell area against 3% (the last
+  repair's 10 ps margin added 202 cells, where the 3 ps margin of run eco-b0-14 had added 11);
+  and the port registers' clock insertion delay 7.8 ps (core_clk) and 11.4 ps (csr_clk) later
+  than in A0 with the clock wires unchanged. The extracted capacitance of the four root clock
+  nets is 9% to 27% higher in B0 while the total over all clock nets is 2.4% lower, which
+  points at signal wires routed next to the held trunks; that cause is not confirmed. B0's
+  views, its full sign-off and `make signoff` of both steppings have not run on it, and
+  `signoff/pending` keeps B0's rows and the budget check's miss. A cell that the repair places
   under a clock wire is moved when the router reports a marker against that clock; it is not
   kept off such sites when it is first legalized.
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
-  been done, so B0's repair has about 0.04% of headroom.
+  been done. B0 of run eco-b0-15 reads 2.995% (run signoff-b0-3), 0.005% under the limit.
 - Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
   queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
   a write port whose enable is constant 0. The third inverts the clock into the write clock gate
