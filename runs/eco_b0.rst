@@ -671,3 +671,8 @@ out; ``signoff/pending`` as committed before them):
   ``rf_wr_data[241]`` at 100.3 ps (limit 100 ps).
 - signoff-b0-3 (``--only power,ir``): ``power`` passes, 69.29 mW; ``ir``
   passes, 2.995% (21.0 mV) on VSS and 2.728% (19.1 mV) on VDD, limit 3%.
+
+Not run on eco-b0-15: B0's views, its full sign-off, and ``make b0`` in one go
+at commit 41e6cfd. ``runs/bianca_vlsu_b0_route.png`` is still the picture of
+run eco-b0-1 and was not drawn again. The ``clocks`` check of run
+signoff-b0-2 had not ended when this was written, so it has no result here.

@@ -134,7 +134,8 @@ Runs are listed in `runs/runs.rst`.
   than in A0 with the clock wires unchanged. The extracted capacitance of the four root clock
   nets is 9% to 27% higher in B0 while the total over all clock nets is 2.4% lower, which
   points at signal wires routed next to the held trunks; that cause is not confirmed. B0's
-  views, its full sign-off and `make signoff` of both steppings have not run on it, and
+  views, its layout picture (`runs/bianca_vlsu_b0_route.png` is still run eco-b0-1's), sign-off's
+  clocks check, its full sign-off and `make signoff` of both steppings have not run on it, and
   `signoff/pending` keeps B0's rows and the budget check's miss. A cell that the repair places
   under a clock wire is moved when the router reports a marker against that clock; it is not
   kept off such sites when it is first legalized.
