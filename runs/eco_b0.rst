@@ -578,7 +578,7 @@ around the held clock wires, as the first route does, and the last repair
 keeps the first repair's transition margin of 10 ps, since the route after it
 changes every net's wires. A route of that kind cannot be called incremental
 any more. Run eco-b0-15 is that commit's ``repair_last``, ``after_fast`` and
-``after_slow`` sessions, started by hand in make's environment on run
+``after_slow`` sessions, started outside make, in its environment, on run
 eco-b0-14's first route (``5_eco_routed.odb`` and its extraction, which
 commit 41e6cfd does not change), with the router on 12 threads.
 
@@ -617,7 +617,7 @@ as well, the output ports whose transition lies within the margin of the limit
 is the next change; it has not been made or run.
 
 B0's finish step (ORFS's ``do-finish`` and ``do-gds`` for variant ``b0``, the
-recipe of ``make b0`` after the stage) was then run by hand on that database,
+recipe of ``make b0`` after the stage) was then run outside make on that database,
 and the ECO budget check's command (``scripts/eco_budget.py``, as ``make
 eco-budget`` calls it) on its ``6_final.odb``. The budget check, B0 of run
 eco-b0-15 against A0 of run eco-a0-5:

@@ -80,8 +80,8 @@ repair (hold at SS, not FF), and its DRC figure is the router's count after
 the last held route; its cell count is the stage's after the last repair,
 macros included (``eco_b0.rst``).
 Run eco-b0-15 is the last three sessions of the B0 stage at commit 41e6cfd,
-started by hand in make's environment on run eco-b0-14's first route, then
-B0's finish step by hand; its figures are the stage's own (SS setup, FF hold,
+started outside make, in its environment, on run eco-b0-14's first route, then
+B0's finish step outside make; its figures are the stage's own (SS setup, FF hold,
 B0's constraints), and its DRC figure is the router's (``eco_b0.rst``).
 
 Records:

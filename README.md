@@ -23,7 +23,7 @@ routes every signal net again around the held clock wires, repairs transitions o
 route's parasitics, and routes every signal net again, each route in an openroad session of its
 own. A route of only the last repair's nets, every other wire kept, stood at 146 violations in
 run eco-b0-14, so the last route is a full one too (commit 41e6cfd). Run eco-b0-15 (that
-commit's last sessions, started by hand on run eco-b0-14's first route, which A0 rebuilt from an
+commit's last sessions, started outside make on run eco-b0-14's first route, which A0 rebuilt from an
 empty `build/` fed, run eco-a0-5) gave the first complete B0 database that keeps A0's clock
 wires: 0 router violations, all 871 clock wires unchanged, setup +46.2 ps and hold +17.8 ps at
 SS, hold +2.7 ps at FF, 2 output ports over the 100 ps transition limit at SS (101.0 and
@@ -97,7 +97,7 @@ Runs are listed in `runs/runs.rst`.
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
   (`make eco-budget-bad`). On the B0 database of run eco-b0-15, which holds the clock wires, its
-  command (run by hand after B0's finish step, not through make) passed items 2 to 5 and failed
+  command (run outside make, after B0's finish step) passed items 2 to 5 and failed
   item 1 (3.08% added area) and item 6 (insertion delay at the port registers).
 - `make function` (in CI): lock, design, the 11 bench runs, coverage and mutants.
 - `make scan-shift`: a shift simulation of every scan chain of the final netlist in Icarus. It
@@ -124,8 +124,8 @@ Runs are listed in `runs/runs.rst`.
   signal net around them twice, after the first repairs and after the last repair on the routed
   parasitics. Run eco-b0-15 gave the first complete B0 database that keeps them (0 router
   violations), but the stage has not run through `make b0` in one go at commit 41e6cfd: its
-  last three sessions were started by hand on run eco-b0-14's first route, and B0's finish step
-  and the ECO budget check were run by hand after them (`runs/eco_b0.rst`). Open on that
+  last three sessions were started outside make on run eco-b0-14's first route, and B0's finish step
+  and the ECO budget check were run outside make after them (`runs/eco_b0.rst`). Open on that
   database: two output ports over 100 ps at SS in the stage's timing (the stage buffers slow
   output ports in its first repair only; buffering them in the last repair as well is the next
   change, not made); buffers and delay cells at 3.08% of A0's cell area against 3% (the last
