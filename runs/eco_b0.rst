@@ -675,4 +675,5 @@ out; ``signoff/pending`` as committed before them):
 Not run on eco-b0-15: B0's views, its full sign-off, and ``make b0`` in one go
 at commit 41e6cfd. ``runs/bianca_vlsu_b0_route.png`` is still the picture of
 run eco-b0-1 and was not drawn again. The ``clocks`` check of run
-signoff-b0-2 had not ended when this was written, so it has no result here.
+signoff-b0-2 passed 13 of 13 items (1,690 s); the run's verdict was SIGNOFF
+PARTIAL, with ``electrical`` open.

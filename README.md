@@ -32,8 +32,8 @@ delay cells add 3.08% of A0's cell area (limit 3%), and the clock insertion dela
 registers is 7.8 ps later (core_clk) and 11.4 ps later (csr_clk) than in A0 with the same
 spread, although the clock wires and tree cells are unchanged (`runs/eco_b0.rst`, last section).
 B0 has not been signed off on it.
-Sign-off's timing, frozen and IR checks, run alone on it (runs signoff-b0-2 and signoff-b0-3),
-pass slack in every mode and corner (setup +46.2 ps at SS, hold +2.7 ps at FF) and IR (2.995%),
+Sign-off's timing, clocks, frozen and IR checks, run alone on it (runs signoff-b0-2 and
+signoff-b0-3), pass slack in every mode and corner (setup +46.2 ps at SS, hold +2.7 ps at FF) and IR (2.995%),
 and fail transition on the same two ports. The last full B0 sign-off (signoff-b0-1) was on a
 database whose clock wires were rerouted, and it ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to pass in one
 `make signoff` and is not declared.
@@ -134,8 +134,8 @@ Runs are listed in `runs/runs.rst`.
   than in A0 with the clock wires unchanged. The extracted capacitance of the four root clock
   nets is 9% to 27% higher in B0 while the total over all clock nets is 2.4% lower, which
   points at signal wires routed next to the held trunks; that cause is not confirmed. B0's
-  views, its layout picture (`runs/bianca_vlsu_b0_route.png` is still run eco-b0-1's), sign-off's
-  clocks check, its full sign-off and `make signoff` of both steppings have not run on it, and
+  views, its layout picture (`runs/bianca_vlsu_b0_route.png` is still run eco-b0-1's), full
+  sign-off and `make signoff` of both steppings have not run on it, and
   `signoff/pending` keeps B0's rows and the budget check's miss. A cell that the repair places
   under a clock wire is moved when the router reports a marker against that clock; it is not
   kept off such sites when it is first legalized.
