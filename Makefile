@@ -79,21 +79,25 @@ signoff:
 	$(MAKE) --no-print-directory signoff-b0; b0=$$?; \
 	echo "signoff: A0 exit status $$a0, B0 exit status $$b0"; test $$a0 -eq 0 -a $$b0 -eq 0
 
+# Each stepping's own checks and sign-off all run, even after a failure, and the target then
+# fails with the checks that failed named.
 signoff-a0: eco
-	$(MAKE) --no-print-directory fourstate
-	$(MAKE) --no-print-directory check-floorplan-legal
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_ROOT)/a0
-	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=a0
-	$(MAKE) --no-print-directory check-layout-bad scan-shift-cut
-	$(MAKE) --no-print-directory views VIEWS_VARIANT=a0
-	signoff run $(A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/a0
+	@failed=""; \
+	for check in fourstate check-floorplan-legal "scan-shift SCAN_NETLIST=$(FLOW_ROOT)/a0" \
+	    "check-layout LAYOUT_VARIANT=a0" check-layout-bad scan-shift-cut "views VIEWS_VARIANT=a0"; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; \
+	done; \
+	signoff run $(A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/a0 || failed="$$failed [signoff run]"; \
+	if [ -n "$$failed" ]; then echo "signoff-a0: failed:$$failed"; exit 1; fi
 
 signoff-b0: b0
-	$(MAKE) --no-print-directory eco-budget eco-budget-bad
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_ROOT)/b0
-	$(MAKE) --no-print-directory check-layout LAYOUT_VARIANT=b0
-	$(MAKE) --no-print-directory views VIEWS_VARIANT=b0
-	signoff run $(B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/b0
+	@failed=""; \
+	for check in eco-budget eco-budget-bad "scan-shift SCAN_NETLIST=$(FLOW_ROOT)/b0" \
+	    "check-layout LAYOUT_VARIANT=b0" "views VIEWS_VARIANT=b0"; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; \
+	done; \
+	signoff run $(B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/b0 || failed="$$failed [signoff run]"; \
+	if [ -n "$$failed" ]; then echo "signoff-b0: failed:$$failed"; exit 1; fi
 
 # ECO budget of B0 against A0 (cell area, moves, hold buffers, SLVT share, clock wires and skew)
 ECO_BUDGET := openroad -no_init -no_splash -threads 4 -exit -python scripts/eco_budget.py \

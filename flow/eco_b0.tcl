@@ -29,6 +29,10 @@ set target_sdc $results/5_route.sdc
 set hold_margin 5
 set slew_margin 10
 set last_slew_margin 10
+# Margin of the output ports, buffered where they come within it of the transition limit. Between
+# the first and the last full route of run eco-b0-15 no output port's transition rose by more than
+# 3.4 ps (813 ports), while other pins rose by up to 8.8 ps from 85 to 90 ps.
+set port_margin 5
 
 # Setup slack at the slow corner under which an input port's hold delay cell is swapped (ps)
 set setup_guard 60
@@ -158,7 +162,7 @@ proc eco_net_pins {} {
 
 # Put a buffer on an output port's net, inside the core next to the port. repair_design leaves
 # the wire from the last cell to the port alone.
-proc eco_port_buffer {port} {
+proc eco_port_buffer {port suffix} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
@@ -169,7 +173,7 @@ proc eco_port_buffer {port} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$bterm getNet] getName] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name [regsub -all {\W} $port _]_port
+      -buffer_name [regsub -all {\W} $port _]_$suffix
   puts "eco: buffer inserted at the $port port"
 }
 
@@ -187,7 +191,11 @@ proc eco_slew_violators {} {
   return $names
 }
 
-proc eco_slow_outputs {} {
+# Output ports whose transition is within the margin (percent) of the limit. A limit on the ports
+# alone, tighter than the design's, finds them; the design's limit is then set on them again.
+proc eco_slow_outputs {{margin 0}} {
+  set outputs [all_outputs]
+  set_max_transition [expr {$::max_transition * (1 - $margin / 100.0)}] $outputs
   set ports {}
   foreach name [eco_slew_violators] {
     set port [get_ports -quiet $name]
@@ -195,7 +203,21 @@ proc eco_slow_outputs {} {
       lappend ports $name
     }
   }
+  set_max_transition $::max_transition $outputs
   return $ports
+}
+
+# Buffer each output port within the margin (percent) of the transition limit, next to the port.
+# The flow's output buffers (BUFx2) drive the port's wire and its 10 fF load, which a full
+# reroute lengthens or shortens by a few picoseconds of transition. This runs before any other
+# change in a session: once replace_cell has run, insert_buffer stops with EST-0104 (inconsistent
+# parasitics state).
+proc eco_fix_outputs {margin suffix} {
+  set ports [eco_slow_outputs $margin]
+  foreach port $ports {
+    eco_port_buffer $port $suffix
+  }
+  puts "eco: [llength $ports] output ports within $margin% of the transition limit buffered"
 }
 
 # Swap each hold delay cell whose net misses the transition limit for a buffer of its threshold
@@ -807,6 +829,103 @@ proc eco_release_held {net wire} {
   $wire attach $net
 }
 
+# Keep the spacing of the clock nets' non-default rules around their held wires. The tree's root
+# nets carry a rule of twice the layer's spacing, which the router keeps while it routes them.
+# Held as special wires, the rule no longer applies, and signal wires then come to the layer's
+# spacing: in run eco-b0-15 the extracted capacitance of these root nets was 13 to 27% above A0's
+# while that of the other clock nets was 2% below it, and the clock reached the port registers
+# 7.8 ps (core_clk) and 11.4 ps (csr_clk) later. A blockage along each side of a held segment, as
+# thick as the rule's spacing less the layer's, keeps signal wires where the rule kept them: a
+# signal wire keeps the layer's spacing from the blockage. The blockage is no thicker than the
+# layer's wire width, so that no wide-metal spacing applies to it. Only M4 and above, where the
+# root nets run; on M2 and M3 they are short stubs to the cells' pins, where a blockage could
+# cover a pin's access. A blockage that would come within the layer's spacing of a macro or
+# port pin is left out, so that no pin loses its access.
+proc eco_rule_bands {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list * [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set bands {}
+  set skipped 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] < 4} {
+          continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+          continue
+        }
+        set spacing [$layer getSpacing]
+        set thickness [expr {[$layer_rule getSpacing] - $spacing}]
+        if {$thickness <= 0} {
+          continue
+        }
+        if {$thickness > [$layer getWidth]} {
+          error "eco: the rule [$rule getName] on [$layer getName] needs a band of $thickness, wider than the layer's wire"
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+        if {$x2 - $x1 >= $y2 - $y1} {
+          set sides [list [list $x1 [expr {$y1 - $thickness}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $thickness}]]]
+        } else {
+          set sides [list [list [expr {$x1 - $thickness}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $thickness}] $y2]]
+        }
+        foreach side $sides {
+          lassign $side bx1 by1 bx2 by2
+          set clear 1
+          foreach pin $pins {
+            lassign $pin pin_layer px1 py1 px2 py2
+            if {($pin_layer eq "*" || $pin_layer eq [$layer getName])
+                && $bx1 < $px2 + $spacing && $px1 - $spacing < $bx2 && $by1 < $py2 + $spacing && $py1 - $spacing < $by2} {
+              set clear 0
+              break
+            }
+          }
+          if {!$clear} {
+            incr skipped
+            continue
+          }
+          lappend bands [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
+        }
+      }
+    }
+  }
+  puts "eco: [llength $bands] blockages keep the spacing of the clock nets' non-default rules,\
+      $skipped left out next to pins"
+  return $bands
+}
+
+proc eco_remove_bands {bands} {
+  foreach band $bands {
+    odb::dbObstruction_destroy $band
+  }
+}
+
 # Route with the clock nets held as special wires: "changed", the nets that the repairs unrouted;
 # "all", every signal net; "markers", none besides those below. With a router report in
 # $markers_file, the signal nets around its markers and the nets of the cells moved off held
@@ -823,6 +942,7 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
     dict set wires [$net getName] [list [eco_wire_data $net] [eco_hold_net $net]]
   }
   puts "eco: $label: [llength $held] clock nets held"
+  set bands [eco_rule_bands]
   set ::eco_holding 1
   if {$scope eq "all"} {
     set count 0
@@ -863,6 +983,7 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
   }
 
   set ::eco_holding 0
+  eco_remove_bands $bands
   foreach net $held {
     eco_release_held $net [lindex [dict get $wires [$net getName]] 1]
   }
@@ -902,6 +1023,13 @@ proc eco_repair_design {margin} {
 proc eco_open {spef} {
   remove_fillers
   global_route -start_incremental
+  eco_parasitics $spef
+  eco_constrain
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Parasitics: extracted where a net is routed, global-route estimates where it is not
+proc eco_parasitics {spef} {
   # Once every net is detail-routed, the global router keeps no routes and the estimate stops
   # with EST-0005 (run eco-b0-8's routed database). Every net then has extracted parasitics,
   # and the nets that the repair adds are estimated from placement.
@@ -913,8 +1041,6 @@ proc eco_open {spef} {
     estimate_parasitics -placement
   }
   read_spef $spef
-  eco_constrain
-  set_dont_use $::env(DONT_USE_CELLS)
 }
 
 # Fill, connect the supplies and write the database
@@ -1063,9 +1189,7 @@ switch $session {
     # insert_buffer stops with a floating-point exception (in dpl::Opendp::pointOffMacro) until
     # the detailed placer has read the rows, so check_placement runs first
     check_placement
-    foreach port [eco_slow_outputs] {
-      eco_port_buffer $port
-    }
+    eco_fix_outputs $port_margin port
     eco_swap_hold_cells
     eco_swap_port_hold_cells $setup_guard
     eco_repair_design $slew_margin
@@ -1109,6 +1233,7 @@ switch $session {
     set cells [eco_cells]
     set pins [eco_net_pins]
     check_placement
+    eco_fix_outputs $port_margin port_last
     eco_swap_hold_cells
     eco_repair_design $last_slew_margin
     # Setup at the slow corner, on the routed parasitics, only where it fails. Buffer removal
