@@ -677,3 +677,123 @@ at commit 41e6cfd. ``runs/bianca_vlsu_b0_route.png`` is still the picture of
 run eco-b0-1 and was not drawn again. The ``clocks`` check of run
 signoff-b0-2 passed 13 of 13 items (1,690 s); the run's verdict was SIGNOFF
 PARTIAL, with ``electrical`` open.
+
+Changes after run eco-b0-15 (commit 1139b33)
+--------------------------------------------
+
+Three readings of run eco-b0-15's databases set the next change.
+
+Transition between the two full routes. ``report_check_types -max_slew`` at
+SS, with a 60 ps limit so that every pin over 60 ps is listed, was run on the
+first route (``5_eco_routed.odb`` with its extraction) and on the last
+(``5_route.odb`` with ``5_eco_route.spef``). For the pins that both list and
+the last repair did not touch, the rise from the first route to the last:
+
+============= ====== ========= ========= ==========
+First route   Pins   99th pct. 99.9th    Largest
+============= ====== ========= ========= ==========
+60 to 70 ps   17,303 +5.0 ps   +8.2 ps   +17.7 ps
+70 to 80 ps   17,737 +5.3 ps   +8.8 ps   +13.6 ps
+80 to 85 ps    6,636 +5.4 ps   +8.2 ps   +8.4 ps
+85 to 90 ps    3,225 +5.3 ps   +6.5 ps   +8.8 ps
+============= ====== ========= ========= ==========
+
+So a full reroute moves a pin's transition by up to about 9 ps near the
+limit, and the last repair keeps its 10% (10 ps) margin: at 5 ps some pins
+would cross 100 ps. Output ports move less: of the 813 output ports, none rose
+by more than 3.4 ps (``rf_wr_data[27]``, 81.7 to 85.1 ps). The two ports over
+the limit in run eco-b0-15 were already over it after the first route
+(``l1_req_addr[49]`` 100.6 ps, ``rf_wr_data[241]`` 100.3 ps): the last repair
+did not look at ports, and ``repair_design`` does not drive a port's wire.
+Both repairs now buffer every output port within 5% of the limit, next to
+the port.
+
+Clock root nets. In A0 six clock nets carry the tree's non-default rules
+(``CTS_NDR_0`` and ``CTS_NDR_1``: twice the layer's spacing, M2 to M7):
+``clk``, ``csr_clk``, ``clknet_0_clk``, ``clknet_1_0_0_clk``,
+``clknet_1_1_0_clk`` and ``clknet_0_csr_clk``. They are the nets whose
+extracted capacitance rose in run eco-b0-15 (``clknet_1_0_0_clk`` +27%,
+``clknet_0_clk`` +23%, ``clknet_1_1_0_clk`` +15%, ``csr_clk`` +13%), while the
+872 clock nets together fell 2%. Held as special wires, these nets lose their
+rule in the router, which then routes signal wires at the layer's spacing
+beside them. The held route now puts a blockage along each side of their
+segments on M4 to M7 (where they run: ``clknet_1_0_0_clk`` has 47.7 um on M4
+and 3.8 um on M3), as thick as the rule's spacing less the layer's, which is
+one wire width, and removes the blockages after the route. On A0's database
+that is 124 blockages (74 on M4, 46 on M5, 4 on M6); 4 are left out within a
+spacing of a port or macro pin.
+
+Cell sizing before buffering, tried and left out. Sizing up the driver of a
+net over the transition target, before ``repair_design`` buffers, adds no
+cell and would lower item 1. A trial of the first repair alone, outside make,
+swapped masters with the extracted parasitics loaded. Output ports that had
+been listed over 95 ps then read 68 to 83 ps on their original drivers, after
+other drivers' masters had been swapped: the swaps disturbed the parasitics
+of nets that they did not touch, so the sizes that the trial chose cannot be
+trusted. ``insert_buffer`` after a swap also stopped with EST-0104
+(inconsistent parasitics state). The trial's database was not used, and the
+stage does not size.
+
+Run eco-b0-16: ``make b0`` in one go at commit 1139b33
+------------------------------------------------------
+
+``make b0`` in the clean clone of run eco-a0-5 (A0's database of that run,
+kept in that clone's ``build/``), at 12 threads in the stage's sessions. It
+rebuilt only the B0 stage and B0's finish step, and took 95 minutes (stage
+90:55; sessions: before 2:03, repair_slow 8:01, extract_repair 0:29,
+repair_fast with the first route 38:17, extract_routed 0:37, repair_last
+with the last route 39:25, after_fast 1:19, after_slow 0:44). Excerpts:
+``runs/eco_b0_16_excerpts.txt``.
+
+- First repair (SS): 34 output ports within 5% of the limit buffered, 47
+  hold delay cells over the limit swapped for BUFx2, 1 port hold cell
+  swapped; 1,891 cells added, 174 resized. Fast hold repair: 90 cells.
+- First route, every signal net, the 871 clock nets held and 124 blockages
+  beside the six rule-carrying nets: violations after each pass 18,221 /
+  3,193 / 2,517 / 64 / 11 / 11 / 1 / 1 / 1 / 1. Clock wires unchanged.
+- On that route at SS: setup +45.4 ps, hold +21.0 ps, 8 transition misses.
+- Last repair: 2 output ports buffered, 161 cells added, 3 resized.
+- Last route, every signal net: 18,463 / 3,306 / 2,598 / 50 / 14 / 9 / 9 /
+  0 violations. All 871 clock wires unchanged, no pin cut.
+- Result in the stage's timing: setup +43.0 ps and hold +21.0 ps at SS,
+  setup +326.7 ps and hold +4.1 ps at FF, 0 transition and capacitance
+  misses, 56,232 cells (2,142 added, 177 resized, 1 moved).
+
+The root nets' extracted capacitance (``5_eco_route.spef`` against A0's) is
+now within -0.6% and +3.8% of A0's: ``clk`` 9.32 to 9.37 fF,
+``clknet_0_clk`` 8.36 to 8.31 fF, ``clknet_1_0_0_clk`` 9.61 to 9.63 fF,
+``clknet_1_1_0_clk`` 11.63 to 12.07 fF, ``csr_clk`` 5.54 to 5.65 fF,
+``clknet_0_csr_clk`` 2.84 to 2.88 fF (run eco-b0-15: up to +27%). The 872
+clock nets together carry 2.259 pF against A0's 2.326 pF.
+
+ECO budget check, run by ``make signoff-b0`` (B0 of eco-b0-16 against A0 of
+eco-a0-5):
+
+==== ============================================= =====================================================
+Item What                                          Result
+==== ============================================= =====================================================
+1    buffers and delay cells added                 FAIL: 2,142 cells, 233.0 um², 3.04% of A0's
+                                                   7,656.2 um² (limit 3%)
+2    instances moved                               PASS: 61, 0.10% of 58,507 (limit 1%); 0 removed
+3    hold buffer area in B0                        PASS: 277.8 um² in 2,743 cells, 3.52% (under 10%)
+4    SLVT share in B0                              PASS: 212 of 56,216, 0.38% (limit 25%)
+5    clock nets unchanged                          PASS: 871 nets, 0 with other wires or pins;
+                                                   1,488 tree cells, 0 changed
+6    clock insertion delay at the port registers   FAIL: core_clk mean -0.46 ps, spread -2.63 ps
+                                                   (26.94 to 24.31 ps); csr_clk mean +1.38 ps,
+                                                   spread +0.02 ps (tolerance 1.0 ps)
+==== ============================================= =====================================================
+
+Item 6 moved from +7.8 / +11.4 ps (run eco-b0-15) to -0.5 / +1.4 ps: the
+root-net spacing was its cause. What is left is the port registers' own leaf
+and branch nets, whose neighbours the full reroutes choose again: on the
+first route of this run the same check read core_clk -0.58 ps with spread
+-2.53 ps and csr_clk +1.38 ps (run outside make on ``5_eco_routed.odb``). The
+core_clk spread is 2.6 ps smaller than A0's, which the check fails since it
+asks for the figure unchanged within 1 ps either way; the check was not
+changed. Item 1 is 3.3 um² over: the last repair's 161 cells (about
+17 um²) carry the 10% margin that the reroute needs (section above), and the
+34 port buffers about 3.4 um². Item 1 has been missed by two runs (3.08% in
+eco-b0-15, 3.04% here), and the one change aimed at it, sizing before
+buffering, was left out untried in a route; item 6 has been missed by two
+runs, the second with its cause found and removed.

@@ -30,6 +30,7 @@ eco-a0-4            A0 ECO       +37.5      0        +5.1     not run    0      
 eco-a0-5            A0 ECO       +37.5      0        +5.1     not run    0       54,090 stage not run
 eco-b0-14           B0 routes    +40.2      0        +18.0    not run    146     56,071 stage not run
 eco-b0-15           B0 ECO       +46.2      0        +2.7     not run    0 (DRT) 56,262 stage not run
+eco-b0-16           B0 ECO       +43.0      0        +4.1     not run    0 (DRT) 56,232 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -83,6 +84,10 @@ Run eco-b0-15 is the last three sessions of the B0 stage at commit 41e6cfd,
 started outside make, in its environment, on run eco-b0-14's first route, then
 B0's finish step outside make; its figures are the stage's own (SS setup, FF hold,
 B0's constraints), and its DRC figure is the router's (``eco_b0.rst``).
+Run eco-b0-16 is ``make b0`` in one go at commit 1139b33 on run eco-a0-5's
+A0 database, stage and finish step; its figures are the stage's own (SS setup,
+FF hold, B0's constraints), its DRC figure is the router's, and its sign-off
+run is signoff-b0-4 (``eco_b0.rst``).
 
 Records:
 
