@@ -21,22 +21,20 @@ B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/
 holds the clock nets as special wires while it routes: after the hold and transition repairs it
 routes every signal net again around the held clock wires, repairs transitions once more on that
 route's parasitics, and routes every signal net again, each route in an openroad session of its
-own. A route of only the last repair's nets, every other wire kept, stood at 146 violations in
-run eco-b0-14, so the last route is a full one too (commit 41e6cfd). Run eco-b0-15 (that
-commit's last sessions, started outside make on run eco-b0-14's first route, which A0 rebuilt from an
-empty `build/` fed, run eco-a0-5) gave the first complete B0 database that keeps A0's clock
-wires: 0 router violations, all 871 clock wires unchanged, setup +46.2 ps and hold +17.8 ps at
-SS, hold +2.7 ps at FF, 2 output ports over the 100 ps transition limit at SS (101.0 and
-100.3 ps), in the stage's own timing. Its ECO budget check fails on two items: buffers and
-delay cells add 3.08% of A0's cell area (limit 3%), and the clock insertion delay at the port
-registers is 7.8 ps later (core_clk) and 11.4 ps later (csr_clk) than in A0 with the same
-spread, although the clock wires and tree cells are unchanged (`runs/eco_b0.rst`, last section).
-B0 has not been signed off on it.
-Sign-off's timing, clocks, frozen and IR checks, run alone on it (runs signoff-b0-2 and
-signoff-b0-3), pass slack in every mode and corner (setup +46.2 ps at SS, hold +2.7 ps at FF) and IR (2.995%),
-and fail transition on the same two ports. The last full B0 sign-off (signoff-b0-1) was on a
-database whose clock wires were rerouted, and it ended SIGNOFF OPEN on 33 slew misses at SS. Release 1.0 needs both steppings to pass in one
-`make signoff` and is not declared.
+own. Blockages beside the clock root nets keep the double spacing of their non-default rule, and
+output ports within 5% of the transition limit are buffered in both repairs (commit 1139b33).
+Run eco-b0-16 (`make b0` in one go at that commit, on run eco-a0-5's A0 database, 95 minutes)
+gave 0 router violations by the router's own count, all 871 clock wires unchanged, setup
++43.0 ps and hold +21.0 ps at SS, hold +4.1 ps at FF and no transition miss.
+`make signoff-b0 SIGNOFF_ARGS=--record` on it (run signoff-b0-4, commit 427b728, 118 minutes)
+gave **SIGNOFF FAIL**: 26 checks pass, slack, electrical, clocks, frozen and IR among them, and
+`routing` and `drc` fail on corner-spacing and end-of-line markers between new signal wires and
+held clock wires (158 in the router's rules, 52 in the deck's 47 windows), which the router does
+not keep against special wires. Its ECO budget check fails item 1 (added buffers 3.04% of A0's
+cell area, limit 3%) and item 6 (port-register insertion delay: core_clk mean -0.5 ps but spread
+2.6 ps smaller than A0's, csr_clk +1.4 ps, tolerance 1 ps); holding the root nets' spacing took
+item 6 down from +7.8 / +11.4 ps (`runs/eco_b0.rst`, last sections). Release 1.0 needs both
+steppings to pass in one `make signoff` and is not declared.
 
 ## RTL freeze
 
@@ -53,9 +51,8 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 A0 figures are those of run signoff-a0-4 (variant `a0`, rebuilt from a clean clone at commit
 60243e7, signed off at commit f68aa5a), which equal those of runs signoff-a0-3 and signoff-a0-2
-(commit d761470). B0 figures are those of the `--only` sign-off runs signoff-b0-2 and signoff-b0-3
-on the B0 database of run eco-b0-15 (stage at commit 41e6cfd), which keeps A0's clock wires, and
-of its ECO budget check; checks that those runs left out have no B0 figure on that database.
+(commit d761470). B0 figures are those of run signoff-b0-4 (`make signoff-b0` at commit 427b728)
+on the B0 database of run eco-b0-16 (stage at commit 1139b33), and of its ECO budget check.
 Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
@@ -81,12 +78,12 @@ Runs are listed in `runs/runs.rst`.
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-4 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-4 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
-| Hold, B0 | 10 ps uncertainty, every corner, both modes | +17.8 / +8.3 / +2.7 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-2 (`--only`, on eco-b0-15) |
-| Setup, B0 | 850 MHz at SS | +46.2 ps at SS, +244.5 at TT, +325.4 at FF | signoff-b0-2 (`--only`, on eco-b0-15) |
-| Max transition, B0 | 100 ps data, 100 ps clock | 2 output ports over at SS in both modes (`l1_req_addr[49]` 101.0 ps, `rf_wr_data[241]` 100.3 ps); 11 of 13 electrical items pass | signoff-b0-2 (`--only`, on eco-b0-15) |
-| B0 clock wiring | A0's clock-net wires kept exactly | met on the stage's database of eco-b0-15: all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); not signed off | eco-b0-15 |
-| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1% | `frozen` passes (6 of 6); 2,172 buffers and delay cells, 236.1 um² (3.08%, over); 63 instances moved (0.11%); clock insertion delay at the port registers +7.8 ps (core_clk) and +11.4 ps (csr_clk), over the 1 ps tolerance | eco-b0-15, its ECO budget check and a `--only` sign-off run |
-| IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-3 (`--only power,ir`, on eco-b0-15) |
+| Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.0 / +10.7 / +4.1 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-4 |
+| Setup, B0 | 850 MHz at SS | +43.0 ps at SS, +245.0 at TT, +326.7 at FF | signoff-b0-4 |
+| Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 98.2 ps at SS (`rf_wr_beat[1]`); 13 of 13 electrical items pass | signoff-b0-4 |
+| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` fail on 158 and 52 corner-spacing and end-of-line markers between new signal wires and those clock wires | eco-b0-16, signoff-b0-4 |
+| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,142 buffers and delay cells, 233.0 um² (3.04%, over); 61 instances moved (0.10%); insertion delay at the port registers core_clk -0.46 ps with spread -2.63 ps, csr_clk +1.38 ps, over the 1 ps tolerance | eco-b0-16 and its ECO budget check in signoff-b0-4 |
+| IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-4 |
 
 ## What is verified
 
@@ -96,9 +93,12 @@ Runs are listed in `runs/runs.rst`.
 - `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). It passes
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
-  (`make eco-budget-bad`). On the B0 database of run eco-b0-15, which holds the clock wires, its
-  command (run outside make, after B0's finish step) passed items 2 to 5 and failed
-  item 1 (3.08% added area) and item 6 (insertion delay at the port registers).
+  (`make eco-budget-bad`). In `make signoff-b0` on the B0 database of run eco-b0-16 (run
+  signoff-b0-4) it passed items 2 to 5 and failed item 1 (3.04% added area) and item 6
+  (insertion delay at the port registers).
+- `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-4): B0's own scripts (ECO budget,
+  scan shift, check-layout, views) and its full sign-off run at two jobs; every step runs even
+  after a failure. SIGNOFF FAIL on `routing` and `drc`, 26 checks passed.
 - `make function` (in CI): lock, design, the 11 bench runs, coverage and mutants.
 - `make scan-shift`: a shift simulation of every scan chain of the final netlist in Icarus. It
   passes on variant `a0` (16 chains of 496 or 497 flops, no chain end on a synchronizer's first
@@ -120,28 +120,27 @@ Runs are listed in `runs/runs.rst`.
 
 - A0 is signed off in a run of `make signoff-a0`, not yet in one `make signoff` of both
   steppings, and not with `signoff run --release`.
-- B0: the ECO stage holds A0's clock wires as special wires for the router and routes every
-  signal net around them twice, after the first repairs and after the last repair on the routed
-  parasitics. Run eco-b0-15 gave the first complete B0 database that keeps them (0 router
-  violations), but the stage has not run through `make b0` in one go at commit 41e6cfd: its
-  last three sessions were started outside make on run eco-b0-14's first route, and B0's finish step
-  and the ECO budget check were run outside make after them (`runs/eco_b0.rst`). Open on that
-  database: two output ports over 100 ps at SS in the stage's timing (the stage buffers slow
-  output ports in its first repair only; buffering them in the last repair as well is the next
-  change, not made); buffers and delay cells at 3.08% of A0's cell area against 3% (the last
-  repair's 10 ps margin added 202 cells, where the 3 ps margin of run eco-b0-14 had added 11);
-  and the port registers' clock insertion delay 7.8 ps (core_clk) and 11.4 ps (csr_clk) later
-  than in A0 with the clock wires unchanged. The extracted capacitance of the four root clock
-  nets is 9% to 27% higher in B0 while the total over all clock nets is 2.4% lower, which
-  points at signal wires routed next to the held trunks; that cause is not confirmed. B0's
-  views, its layout picture (`runs/bianca_vlsu_b0_route.png` is still run eco-b0-1's), full
-  sign-off and `make signoff` of both steppings have not run on it, and
-  `signoff/pending` keeps B0's rows and the budget check's miss. A cell that the repair places
-  under a clock wire is moved when the router reports a marker against that clock; it is not
-  kept off such sites when it is first legalized.
+- B0 (run signoff-b0-4 on run eco-b0-16, SIGNOFF FAIL): the held route keeps the layer's
+  spacing from the held clock wires, and the root nets' double spacing by blockages, but not the
+  corner-spacing and end-of-line rules: `routing` reads 158 markers of the router's rules and
+  `drc` 52 corner-to-corner markers on M2 and M3 in its 47 of 234 windows, each between a new
+  signal wire and a clock wire, while the router's own count after the last route was 0. The
+  stage has no step yet that checks the spliced layout against the held wires; the next change is
+  a design-rule check with the clock nets released and a held reroute of the markers' signal
+  nets until it reads 0. Earlier held-route databases were signed off only with `--only` runs
+  that left these checks out, so the fault was first seen here.
+- B0 ECO budget (`signoff/pending`, row `eco_budget`): item 1, added buffers and delay cells at
+  3.04% of A0's cell area against 3% (the last repair's 10% transition margin, which a full
+  reroute needs since it moves a pin's transition by up to 8.8 ps, adds 161 cells; sizing
+  drivers before buffering was tried on the first repair alone and left out, since its trial
+  disturbed the loaded parasitics); item 6, port-register insertion delay within 1 ps of A0's:
+  core_clk mean -0.46 ps but spread 2.63 ps smaller, csr_clk mean +1.38 ps. Each item has been
+  missed by two runs.
+- B0's views were written and checked in run signoff-b0-4; they come from a database that fails
+  `routing` and `drc`. `runs/bianca_vlsu_b0_route.png` is run eco-b0-16's layout.
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
-  been done. B0 of run eco-b0-15 reads 2.995% (run signoff-b0-3), 0.005% under the limit.
+  been done. B0 of run eco-b0-16 reads 2.995% (run signoff-b0-4), 0.005% under the limit.
 - Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
   queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
   a write port whose enable is constant 0. The third inverts the clock into the write clock gate
