@@ -4,7 +4,8 @@
 # This stage keeps A0's clock nets, wires included. Its first route, after the hold and transition
 # repairs, routes every signal net again around the held clock wires; its last route, after the
 # repair on the routed parasitics, routes every signal net again around them too, and moves the
-# cells of the first route's markers against held clock wires.
+# cells of the first route's markers against held clock wires. The router's checker then reads
+# the routed design, and the signal nets of its markers against clock wires are routed again.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -43,6 +44,8 @@ set setup_guard 60
 # 423 after its twentieth, at three to four minutes a pass. So the router stops after ten passes,
 # and a later try, in a new session, routes again the nets around the remaining markers.
 set route_tries 4
+# Routes of the signal nets of the checker's markers against clock wires, each followed by a check
+set check_tries 3
 set route_passes 10
 
 # The incremental first route of runs eco-b0-6 and eco-b0-7 stalled at 149 violations, on
@@ -527,8 +530,9 @@ proc eco_unroute {net} {
 proc eco_detailed_route {args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    # With special nets in a database that holds access points already, the router stops with a
-    # segmentation fault when it writes its own. Clear them, so that it finds them again.
+    # With special nets in a database that holds access points already, the router stopped with a
+    # segmentation fault when it wrote its own (held routes with special clock wires, before run
+    # eco-b0-17). Clear them, so that it finds them again.
     foreach inst [$block getInsts] {
       foreach iterm [$inst getITerms] {
         $iterm clearPrefAccessPoints
@@ -682,9 +686,9 @@ proc eco_move_off_clocks {drc label} {
       if {$net eq "NULL"} {
         continue
       }
-      if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+      if {[$net getSigType] eq "CLOCK"} {
         set held 1
-      } elseif {![$net isSpecial]} {
+      } elseif {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
         lappend signal $net
       }
     }
@@ -743,8 +747,7 @@ proc eco_move_off_clocks {drc label} {
   if {$status} {
     error "eco: moving cells off held clock wires failed: $message"
   }
-  # check_placement waits for eco_write: with the clock nets special, their M1 shapes over the
-  # flops read as blocked layers
+  # check_placement waits for eco_write, which runs it once the held route is over
 
   set nets {}
   dict for {name inst} $cells {
@@ -764,12 +767,10 @@ proc eco_move_off_clocks {drc label} {
     }
   }
   global_route -end_incremental -allow_congestion
-  # The global router writes guides for the held clock nets too, which the detailed router then
-  # rejects as not connected to their special wires (DRT-0218, run eco-b0-10)
-  foreach net [$block getNets] {
-    if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
-      $net clearGuides
-    }
+  # The global router writes guides for the held clock nets too, with which the detailed router
+  # would route them again
+  foreach net [eco_clock_nets] {
+    $net clearGuides
   }
   set out [open $::figures_file a]
   puts $out [list changes "$label route" 0 0 0 [dict size $cells] [dict size $nets]]
@@ -790,12 +791,25 @@ proc eco_wire_data {net} {
   return $data
 }
 
-# Copy a clock net's wire into special wires and set the wire aside. The router moves clock wires
-# even when they are FIXED or dont_touch, but it keeps a special net's shapes as they are and
-# routes around them.
+# Hold a clock net with its wires: without a global route, the detailed router keeps a net's
+# wires as they are and routes the other nets around them under every rule of the layer. Runs
+# eco-b0-9 to eco-b0-16 held the clock nets as special wires instead, which the router keeps as
+# well, but it then keeps no corner-spacing or end-of-line rule against them: run signoff-b0-4
+# found 147 corner-spacing and 11 end-of-line markers between new signal wires and held clock
+# wires on a route whose own count was 0. A trial route on run eco-b0-16's database of 146 signal
+# nets, every other net's global route set aside, left all 56,300 other nets' wires unchanged
+# through ten passes with 281 markers against them.
 proc eco_hold_net {net} {
+  $net clearGuides
+}
+
+# Shapes of a net's wire that are not vias, as {layer x1 y1 x2 y2}
+proc eco_wire_boxes {net} {
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set boxes {}
   set paths [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
@@ -803,35 +817,17 @@ proc eco_hold_net {net} {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set box [$via getBBox]
-        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      if {![$shape isVia]} {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
-  $wire detach
-  $net setSpecial
-  $net clearGuides
-  return $wire
-}
-
-proc eco_release_held {net wire} {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  $wire attach $net
+  return $boxes
 }
 
 # Keep the spacing of the clock nets' non-default rules around their held wires. The tree's root
 # nets carry a rule of twice the layer's spacing, which the router keeps while it routes them.
-# Held as special wires, the rule no longer applies, and signal wires then come to the layer's
+# Held as special wires, the rule no longer applied, and signal wires came to the layer's
 # spacing: in run eco-b0-15 the extracted capacitance of these root nets was 13 to 27% above A0's
 # while that of the other clock nets was 2% below it, and the clock reached the port registers
 # 7.8 ps (core_clk) and 11.4 ps (csr_clk) later. A blockage along each side of a held segment, as
@@ -840,7 +836,9 @@ proc eco_release_held {net wire} {
 # layer's wire width, so that no wide-metal spacing applies to it. Only M4 and above, where the
 # root nets run; on M2 and M3 they are short stubs to the cells' pins, where a blockage could
 # cover a pin's access. A blockage that would come within the layer's spacing of a macro or
-# port pin is left out, so that no pin loses its access.
+# port pin is left out, so that no pin loses its access. Whether the router keeps a non-default
+# rule against the wires of a held net without a global route has not been tried on its own; the
+# blockages keep it either way.
 proc eco_rule_bands {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -868,50 +866,44 @@ proc eco_rule_bands {} {
     if {$rule eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia]} {
-          continue
-        }
-        set layer [$box getTechLayer]
-        if {[$layer getRoutingLevel] < 4} {
-          continue
-        }
-        set layer_rule [$rule getLayerRule $layer]
-        if {$layer_rule eq "NULL"} {
-          continue
-        }
-        set spacing [$layer getSpacing]
-        set thickness [expr {[$layer_rule getSpacing] - $spacing}]
-        if {$thickness <= 0} {
-          continue
-        }
-        if {$thickness > [$layer getWidth]} {
-          error "eco: the rule [$rule getName] on [$layer getName] needs a band of $thickness, wider than the layer's wire"
-        }
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-        if {$x2 - $x1 >= $y2 - $y1} {
-          set sides [list [list $x1 [expr {$y1 - $thickness}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $thickness}]]]
-        } else {
-          set sides [list [list [expr {$x1 - $thickness}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $thickness}] $y2]]
-        }
-        foreach side $sides {
-          lassign $side bx1 by1 bx2 by2
-          set clear 1
-          foreach pin $pins {
-            lassign $pin pin_layer px1 py1 px2 py2
-            if {($pin_layer eq "*" || $pin_layer eq [$layer getName])
-                && $bx1 < $px2 + $spacing && $px1 - $spacing < $bx2 && $by1 < $py2 + $spacing && $py1 - $spacing < $by2} {
-              set clear 0
-              break
-            }
+    foreach box [eco_wire_boxes $net] {
+      lassign $box layer x1 y1 x2 y2
+      if {[$layer getRoutingLevel] < 4} {
+        continue
+      }
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} {
+        continue
+      }
+      set spacing [$layer getSpacing]
+      set thickness [expr {[$layer_rule getSpacing] - $spacing}]
+      if {$thickness <= 0} {
+        continue
+      }
+      if {$thickness > [$layer getWidth]} {
+        error "eco: the rule [$rule getName] on [$layer getName] needs a band of $thickness, wider than the layer's wire"
+      }
+      if {$x2 - $x1 >= $y2 - $y1} {
+        set sides [list [list $x1 [expr {$y1 - $thickness}] $x2 $y1] [list $x1 $y2 $x2 [expr {$y2 + $thickness}]]]
+      } else {
+        set sides [list [list [expr {$x1 - $thickness}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + $thickness}] $y2]]
+      }
+      foreach side $sides {
+        lassign $side bx1 by1 bx2 by2
+        set clear 1
+        foreach pin $pins {
+          lassign $pin pin_layer px1 py1 px2 py2
+          if {($pin_layer eq "*" || $pin_layer eq [$layer getName])
+              && $bx1 < $px2 + $spacing && $px1 - $spacing < $bx2 && $by1 < $py2 + $spacing && $py1 - $spacing < $by2} {
+            set clear 0
+            break
           }
-          if {!$clear} {
-            incr skipped
-            continue
-          }
-          lappend bands [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
         }
+        if {!$clear} {
+          incr skipped
+          continue
+        }
+        lappend bands [odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2]
       }
     }
   }
@@ -926,10 +918,133 @@ proc eco_remove_bands {bands} {
   }
 }
 
-# Route with the clock nets held as special wires: "changed", the nets that the repairs unrouted;
-# "all", every signal net; "markers", none besides those below. With a router report in
-# $markers_file, the signal nets around its markers and the nets of the cells moved off held
-# clock wires are routed too. Every
+# The router's checker on the routed design, every net an ordinary one. The router kept no
+# corner-spacing or end-of-line rule against clock wires held as special wires: run signoff-b0-4
+# found 147 corner-spacing and 11 end-of-line markers, each between a new signal wire and a held
+# clock wire, on a route whose own count was 0, and this checker found the same 158 on that
+# database. The stage now holds the clock nets as ordinary nets, and this check shows whether
+# the router kept those rules. The checker runs in windows of the die, each with a margin around it that it
+# reads but does not report from, since one call on the whole die took 46 GB (run eco-b0-16's
+# database); a window of 34 by 46 um took 8.6 GB and 20 s. A marker belongs to the window that
+# holds its centre. Writes the markers in the router's report format and returns their count.
+proc eco_check_routes {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set columns 4
+  set rows 4
+  set margin [expr {2 * $dbu}]
+  set width [expr {([$die xMax] - [$die xMin] + $columns - 1) / $columns}]
+  set height [expr {([$die yMax] - [$die yMin] + $rows - 1) / $rows}]
+  set out [open $report w]
+  set count 0
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x1 [expr {[$die xMin] + $column * $width}]
+      set y1 [expr {[$die yMin] + $row * $height}]
+      set x2 [expr {min($x1 + $width, [$die xMax])}]
+      set y2 [expr {min($y1 + $height, [$die yMax])}]
+      set window $report.window
+      file delete -force $window
+      drt::check_drc -box [list [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
+          [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]] -output_file $window
+      if {![file exists $window]} {
+        error "eco: the router's checker wrote no report for the window ($x1 $y1 $x2 $y2)"
+      }
+      set fin [open $window]
+      set text [read $fin]
+      close $fin
+      set found [regexp -all -line {^violation type} $text]
+      set markers [regexp -all -inline \
+          {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text]
+      if {[llength $markers] != 8 * $found} {
+        error "eco: [expr {$found - [llength $markers] / 8}] markers of the router's checker could not be read"
+      }
+      foreach {- type srcs mx1 my1 mx2 my2 layer} $markers {
+        set cx [expr {($mx1 + $mx2) / 2.0 * $dbu}]
+        set cy [expr {($my1 + $my2) / 2.0 * $dbu}]
+        if {$cx < $x1 || $cx >= $x2 || $cy < $y1 || $cy >= $y2} {
+          continue
+        }
+        puts $out "violation type: $type\n\tsrcs: $srcs\n\tbbox = ($mx1, $my1) - ($mx2, $my2) on Layer $layer"
+        incr count
+      }
+    }
+  }
+  close $out
+  file delete -force $report.window
+  return $count
+}
+
+# Markers of a checker report between a clock net and a signal net, as {layer x1 y1 x2 y2
+# signal-nets}
+proc eco_clock_markers {report} {
+  set block [ord::get_db_block]
+  set fin [open $report]
+  set text [read $fin]
+  close $fin
+  set found {}
+  foreach {- srcs x1 y1 x2 y2 layer} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set clock 0
+    set signal {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name of a marker in $report"
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      } elseif {[$net getSigType] eq "SIGNAL"} {
+        lappend signal $name
+      }
+    }
+    if {$clock && [llength $signal]} {
+      lappend found [list $layer $x1 $y1 $x2 $y2 $signal]
+    }
+  }
+  return $found
+}
+
+# Blockages over the markers between held clock wires and signal wires, on the marker's layer,
+# for the route of their signal nets again. A blockage fills the gap that the marker spans, so
+# that the new signal wire keeps the layer's spacing from it, and no wire of the signal net goes
+# back to the place. Every marker of every check so far gets one, so that a later try doesn't
+# bring a wire back where an earlier one was. A zero-width marker is widened to the
+# manufacturing grid. Returns {blockages nets}.
+proc eco_marker_blocks {reports} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [expr {max(1, [$tech getManufacturingGrid])}]
+  set blocks {}
+  set nets {}
+  foreach report $reports {
+    foreach marker [eco_clock_markers $report] {
+      lassign $marker layer x1 y1 x2 y2 signal
+      lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] bx1 by1 bx2 by2
+      if {$bx2 - $bx1 < $grid} {
+        set bx2 [expr {$bx1 + $grid}]
+      }
+      if {$by2 - $by1 < $grid} {
+        set by2 [expr {$by1 + $grid}]
+      }
+      lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] $bx1 $by1 $bx2 $by2]
+      foreach name $signal {
+        dict set nets $name [$block findNet $name]
+      }
+    }
+  }
+  return [list $blocks [dict values $nets]]
+}
+
+# Route with the clock nets held (eco_hold_net): "changed", the nets that the repairs unrouted;
+# "all", every signal net; "markers", none besides those below; "clean", every signal net, around
+# blockages over the markers against clock wires in the checker reports listed in $markers_file.
+# A trial route of the 146 signal nets of such markers alone, on run eco-b0-16's database, stood
+# at 281 violations from its sixth pass to its tenth, nearly all against the kept wires of other
+# signal nets, while the full routes of that run ended at 0. With a router report in $markers_file for the other scopes, the signal nets
+# around its markers and the nets of the cells moved off held clock wires are routed too. Every
 # route of this kind runs in a session of its own, since the detailed router keeps its view of
 # the design from one call to the next in a session: in runs eco-b0-9 to eco-b0-11 a marker stayed
 # at the same place through four rounds in one session, while the cell whose pin it was on had
@@ -939,15 +1054,16 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
   set held [eco_clock_nets]
   set wires {}
   foreach net $held {
-    dict set wires [$net getName] [list [eco_wire_data $net] [eco_hold_net $net]]
+    dict set wires [$net getName] [list [eco_wire_data $net]]
+    eco_hold_net $net
   }
   puts "eco: $label: [llength $held] clock nets held"
   set bands [eco_rule_bands]
   set ::eco_holding 1
-  if {$scope eq "all"} {
+  if {$scope in {all clean}} {
     set count 0
     foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
         continue
       }
       eco_unroute $net
@@ -955,7 +1071,12 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
     }
     puts "eco: $label: the wires of $count more signal nets removed, so that every signal net is routed again"
   }
-  if {$markers_file ne ""} {
+  set blocks {}
+  if {$scope eq "clean"} {
+    lassign [eco_marker_blocks $markers_file] blocks nets
+    puts "eco: $label, try $try: [llength $nets] signal nets of markers against held clock wires among them,\
+        [llength $blocks] blockages over the markers of [llength $markers_file] checks"
+  } elseif {$markers_file ne ""} {
     set nets [eco_marker_nets [eco_markers $markers_file]]
     set moved [eco_move_off_clocks $markers_file $label]
     foreach net [concat $nets $moved] {
@@ -983,10 +1104,7 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
   }
 
   set ::eco_holding 0
-  eco_remove_bands $bands
-  foreach net $held {
-    eco_release_held $net [lindex [dict get $wires [$net getName]] 1]
-  }
+  eco_remove_bands [concat $bands $blocks]
   eco_join_cut_pins $label $wires
 
   set changed 0
@@ -1064,7 +1182,8 @@ switch $session {
     }
     file mkdir $results
     foreach name [list $target_odb $target_sdc $figures_file $source_spef $repair_odb $repair_spef \
-        $routed_odb $routed_spef $route_spef $results/5_eco_cut_pins_first.txt $results/5_eco_cut_pins_last.txt] {
+        $routed_odb $routed_spef $route_spef $results/5_eco_cut_pins_first.txt $results/5_eco_cut_pins_last.txt \
+        {*}[glob -nocomplain $reports/5_eco_check_try*.rpt]] {
       file delete -force $name
     }
 
@@ -1079,6 +1198,19 @@ switch $session {
     }
 
     set start [clock seconds]
+    # The markers against clock wires that a check found, from the figures file
+    proc eco_check_markers {try} {
+      set fin [open $::figures_file]
+      set text [read $fin]
+      close $fin
+      foreach line [split $text "\n"] {
+        if {[lindex $line 0] eq "check" && [lindex $line 1] eq "try $try"} {
+          return [lindex $line 3]
+        }
+      }
+      error "eco: no check try $try in $::figures_file"
+    }
+
     # The violations that the last try of a held route left, from the figures file
     proc eco_route_markers {label} {
       set markers ""
@@ -1127,6 +1259,17 @@ switch $session {
       eco_session $name
     }
     eco_reroute last
+    # The router's checker with the clock nets ordinary again, and routes of the signal nets of
+    # its markers against clock wires, until none is left
+    for {set try 1} {1} {incr try} {
+      set ::env(ECO_CHECK_TRY) $try
+      eco_session check
+      if {![eco_check_markers $try] || $try > $check_tries} {
+        break
+      }
+      eco_session clean
+      eco_reroute last
+    }
     foreach name {after_fast after_slow} {
       eco_session $name
     }
@@ -1151,6 +1294,10 @@ switch $session {
       } elseif {[lindex $line 0] eq "routing"} {
         puts "eco: route [lindex $line 1], [lindex $line 2]: [lindex $line 3] routing violations"
         dict set routing [lindex $line 1] [lindex $line 3]
+      } elseif {[lindex $line 0] eq "check"} {
+        puts "eco: check, [lindex $line 1]: [lindex $line 2] markers of the router's checker,\
+            [lindex $line 3] of them against clock wires"
+        set check_markers [lindex $line 3]
       }
     }
     close $fin
@@ -1166,6 +1313,12 @@ switch $session {
     }
     if {[dict get $routing last]} {
       error "eco: route last ended with [dict get $routing last] routing violations"
+    }
+    if {![info exists check_markers]} {
+      error "eco: no count of the router's checker"
+    }
+    if {$check_markers} {
+      error "eco: the router's checker found $check_markers markers against clock wires after the last clean route"
     }
   }
 
@@ -1262,6 +1415,34 @@ switch $session {
     remove_fillers
     eco_held_route $label markers $route_passes $::env(ECO_ROUTE_TRY) $reports/5_eco_${label}_drc.rpt
     eco_write $odb
+  }
+
+  check {
+    # The router's checker on the routed design, the clock nets ordinary ones
+    set try $::env(ECO_CHECK_TRY)
+    read_db $target_odb
+    set report $reports/5_eco_check_try$try.rpt
+    set count [eco_check_routes $report]
+    set clock [llength [eco_clock_markers $report]]
+    puts "eco: check, try $try: $count markers of the router's checker, $clock of them between a clock wire and\
+        a signal wire"
+    set out [open $figures_file a]
+    puts $out [list check "try $try" $count $clock]
+    close $out
+  }
+
+  clean {
+    # Route the signal nets of the checks' markers against clock wires again, the clock nets held,
+    # with blockages over every marker of the checks so far
+    set try $::env(ECO_CHECK_TRY)
+    read_db $target_odb
+    remove_fillers
+    set checks {}
+    for {set index 1} {$index <= $try} {incr index} {
+      lappend checks $reports/5_eco_check_try$index.rpt
+    }
+    eco_held_route last clean $route_passes clean$try $checks
+    eco_write $target_odb
   }
 
   cut_pins {
