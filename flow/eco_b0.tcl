@@ -530,9 +530,8 @@ proc eco_unroute {net} {
 proc eco_detailed_route {args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    # With special nets in a database that holds access points already, the router stopped with a
-    # segmentation fault when it wrote its own (held routes with special clock wires, before run
-    # eco-b0-17). Clear them, so that it finds them again.
+    # With special nets in a database that holds access points already, the router stops with a
+    # segmentation fault when it writes its own. Clear them, so that it finds them again.
     foreach inst [$block getInsts] {
       foreach iterm [$inst getITerms] {
         $iterm clearPrefAccessPoints
@@ -791,16 +790,57 @@ proc eco_wire_data {net} {
   return $data
 }
 
-# Hold a clock net with its wires: without a global route, the detailed router keeps a net's
-# wires as they are and routes the other nets around them under every rule of the layer. Runs
-# eco-b0-9 to eco-b0-16 held the clock nets as special wires instead, which the router keeps as
-# well, but it then keeps no corner-spacing or end-of-line rule against them: run signoff-b0-4
-# found 147 corner-spacing and 11 end-of-line markers between new signal wires and held clock
-# wires on a route whose own count was 0. A trial route on run eco-b0-16's database of 146 signal
-# nets, every other net's global route set aside, left all 56,300 other nets' wires unchanged
-# through ten passes with 281 markers against them.
+# Hold a clock net with its wires. A clock net without a non-default rule is held as an ordinary
+# net without a global route: the detailed router keeps such a net's wires and routes the other
+# nets around them under every rule of the layer. Runs eco-b0-9 to eco-b0-16 held every clock
+# net as special wires instead, which the router keeps as well, but then keeps no corner-spacing
+# or end-of-line rule against them: run signoff-b0-4 found 147 corner-spacing and 11 end-of-line
+# markers between new signal wires and held clock wires on a route whose own count was 0, none
+# of them on a root net. The six root nets, which carry the tree's double-spacing rule, stay
+# special wires: held as ordinary nets in run eco-b0-17, the router applied their rule against
+# the supply rails at their drivers and against the blockages beside them (eco_rule_bands), stood
+# at 397 markers on them from its fourth pass to its tenth, and changed their wires, while the
+# other 865 clock nets kept theirs. Returns the wire set aside, or NULL.
 proc eco_hold_net {net} {
   $net clearGuides
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    return NULL
+  }
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return $wire
+}
+
+proc eco_release_held {net wire} {
+  if {$wire eq "NULL"} {
+    return
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
 }
 
 # Shapes of a net's wire that are not vias, as {layer x1 y1 x2 y2}
@@ -827,7 +867,7 @@ proc eco_wire_boxes {net} {
 
 # Keep the spacing of the clock nets' non-default rules around their held wires. The tree's root
 # nets carry a rule of twice the layer's spacing, which the router keeps while it routes them.
-# Held as special wires, the rule no longer applied, and signal wires came to the layer's
+# Held as special wires, the rule no longer applies, and signal wires then come to the layer's
 # spacing: in run eco-b0-15 the extracted capacitance of these root nets was 13 to 27% above A0's
 # while that of the other clock nets was 2% below it, and the clock reached the port registers
 # 7.8 ps (core_clk) and 11.4 ps (csr_clk) later. A blockage along each side of a held segment, as
@@ -836,9 +876,7 @@ proc eco_wire_boxes {net} {
 # layer's wire width, so that no wide-metal spacing applies to it. Only M4 and above, where the
 # root nets run; on M2 and M3 they are short stubs to the cells' pins, where a blockage could
 # cover a pin's access. A blockage that would come within the layer's spacing of a macro or
-# port pin is left out, so that no pin loses its access. Whether the router keeps a non-default
-# rule against the wires of a held net without a global route has not been tried on its own; the
-# blockages keep it either way.
+# port pin is left out, so that no pin loses its access.
 proc eco_rule_bands {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -922,8 +960,8 @@ proc eco_remove_bands {bands} {
 # corner-spacing or end-of-line rule against clock wires held as special wires: run signoff-b0-4
 # found 147 corner-spacing and 11 end-of-line markers, each between a new signal wire and a held
 # clock wire, on a route whose own count was 0, and this checker found the same 158 on that
-# database. The stage now holds the clock nets as ordinary nets, and this check shows whether
-# the router kept those rules. The checker runs in windows of the die, each with a margin around it that it
+# database. The stage now holds the clock nets other than the root nets as ordinary nets
+# (eco_hold_net), and this check shows whether the router kept those rules. The checker runs in windows of the die, each with a margin around it that it
 # reads but does not report from, since one call on the whole die took 46 GB (run eco-b0-16's
 # database); a window of 34 by 46 um took 8.6 GB and 20 s. A marker belongs to the window that
 # holds its centre. Writes the markers in the router's report format and returns their count.
@@ -1052,13 +1090,17 @@ proc eco_marker_blocks {reports} {
 proc eco_held_route {label scope passes try {markers_file ""}} {
   set block [ord::get_db_block]
   set held [eco_clock_nets]
-  set wires {}
-  foreach net $held {
-    dict set wires [$net getName] [list [eco_wire_data $net]]
-    eco_hold_net $net
-  }
-  puts "eco: $label: [llength $held] clock nets held"
+  # The blockages come from the wires before the root nets become special wires
   set bands [eco_rule_bands]
+  set wires {}
+  set special 0
+  foreach net $held {
+    dict set wires [$net getName] [list [eco_wire_data $net] [set wire [eco_hold_net $net]]]
+    if {$wire ne "NULL"} {
+      incr special
+    }
+  }
+  puts "eco: $label: [llength $held] clock nets held, $special of them as special wires"
   set ::eco_holding 1
   if {$scope in {all clean}} {
     set count 0
@@ -1105,6 +1147,9 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
 
   set ::eco_holding 0
   eco_remove_bands [concat $bands $blocks]
+  foreach net $held {
+    eco_release_held $net [lindex [dict get $wires [$net getName]] 1]
+  }
   eco_join_cut_pins $label $wires
 
   set changed 0
