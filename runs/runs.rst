@@ -31,6 +31,8 @@ eco-a0-5            A0 ECO       +37.5      0        +5.1     not run    0      
 eco-b0-14           B0 routes    +40.2      0        +18.0    not run    146     56,071 stage not run
 eco-b0-15           B0 ECO       +46.2      0        +2.7     not run    0 (DRT) 56,262 stage not run
 eco-b0-16           B0 ECO       +43.0      0        +4.1     not run    0 (DRT) 56,232 stage not run
+eco-b0-17           B0 1st route not run    not run  not run  not run    397     56,071 stage not run
+eco-b0-18           B0 ECO       +51.5      0        +19.2    not run    5       56,207 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -88,6 +90,14 @@ Run eco-b0-16 is ``make b0`` in one go at commit 1139b33 on run eco-a0-5's
 A0 database, stage and finish step; its figures are the stage's own (SS setup,
 FF hold, B0's constraints), its DRC figure is the router's, and its sign-off
 run is signoff-b0-4 (``eco_b0.rst``).
+Run eco-b0-17 is ``make b0`` at commit b0fe84e on the same A0 database; the
+stage stopped after its first route, whose router count is its DRC figure,
+since the router had changed the six root nets' wires (``eco_b0.rst``).
+Run eco-b0-18 is ``make b0`` at commit b72013f on the same A0 database
+(``eco_b0.rst``). The stage had not ended when
+this record was written: its WNS and hold are those at SS on the first
+route, its DRC figure the router's count after the second try that followed
+the clean-up route, and its cell count the stage's after the last repair.
 
 Records:
 

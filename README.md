@@ -18,23 +18,32 @@ two jobs gave **SIGNOFF PASS** on it (run signoff-a0-4, commit f68aa5a, `runs/si
 with no A0 row in `signoff/pending`.
 
 B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/eco_b0.tcl`)
-holds the clock nets as special wires while it routes: after the hold and transition repairs it
-routes every signal net again around the held clock wires, repairs transitions once more on that
-route's parasitics, and routes every signal net again, each route in an openroad session of its
-own. Blockages beside the clock root nets keep the double spacing of their non-default rule, and
-output ports within 5% of the transition limit are buffered in both repairs (commit 1139b33).
-Run eco-b0-16 (`make b0` in one go at that commit, on run eco-a0-5's A0 database, 95 minutes)
-gave 0 router violations by the router's own count, all 871 clock wires unchanged, setup
-+43.0 ps and hold +21.0 ps at SS, hold +4.1 ps at FF and no transition miss.
-`make signoff-b0 SIGNOFF_ARGS=--record` on it (run signoff-b0-4, commit 427b728, 118 minutes)
-gave **SIGNOFF FAIL**: 26 checks pass, slack, electrical, clocks, frozen and IR among them, and
-`routing` and `drc` fail on corner-spacing and end-of-line markers between new signal wires and
-held clock wires (158 in the router's rules, 52 in the deck's 47 windows), which the router does
-not keep against special wires. Its ECO budget check fails item 1 (added buffers 3.04% of A0's
-cell area, limit 3%) and item 6 (port-register insertion delay: core_clk mean -0.5 ps but spread
-2.6 ps smaller than A0's, csr_clk +1.4 ps, tolerance 1 ps); holding the root nets' spacing took
-item 6 down from +7.8 / +11.4 ps (`runs/eco_b0.rst`, last sections). Release 1.0 needs both
-steppings to pass in one `make signoff` and is not declared.
+holds the clock nets while it routes (commit b72013f): the six root nets, which carry the tree's
+double-spacing rule, as special wires with blockages beside them that keep that spacing, and the
+other 865 clock nets as ordinary nets without a global route, which the router keeps and routes
+around under every rule of the layer. After the hold and transition repairs it routes every
+signal net again around the held clock wires, repairs transitions once more on that route's
+parasitics, and routes every signal net again, each route in an openroad session of its own. The
+router's checker then reads the routed design in windows, and while it finds markers between a
+clock wire and a signal wire, every signal net is routed again around blockages over them.
+Output ports within 5% of the transition limit are buffered in both repairs.
+
+The last sign-off of B0 is run signoff-b0-4 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit
+427b728, 118 minutes) on run eco-b0-16, which the stage built at commit 1139b33 with every clock
+net held as special wires: **SIGNOFF FAIL**. 26 checks pass, slack, electrical, clocks, frozen
+and IR among them; `routing` and `drc` fail on corner-spacing and end-of-line markers between new
+signal wires and held clock wires (158 in the router's rules, 52 in the deck's 47 windows), which
+the router does not keep against special wires. Its ECO budget check fails item 1 (added buffers
+3.04% of A0's cell area, limit 3%) and item 6 (port-register insertion delay: core_clk mean
+-0.5 ps but spread 2.6 ps smaller than A0's, csr_clk +1.4 ps, tolerance 1 ps).
+
+Run eco-b0-18 (`make b0` at commit b72013f) routed with the new holding: 0 router violations after
+the last route, all 871 clock wires unchanged, and the router's checker found 6 markers between a
+clock wire and a signal wire where run eco-b0-16's database had 158 (`runs/eco_b0.rst`, last
+section). Its clean-up route (every signal net again, around blockages over
+those 6 markers) ended at 14 router violations and the next try on the nets around them at 5; a
+third try was running at 10:26 UTC when this was written, and the stage had not ended. It has no sign-off run. Release 1.0 needs both steppings to pass in
+one `make signoff` and is not declared.
 
 ## RTL freeze
 
@@ -52,7 +61,9 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 A0 figures are those of run signoff-a0-4 (variant `a0`, rebuilt from a clean clone at commit
 60243e7, signed off at commit f68aa5a), which equal those of runs signoff-a0-3 and signoff-a0-2
 (commit d761470). B0 figures are those of run signoff-b0-4 (`make signoff-b0` at commit 427b728)
-on the B0 database of run eco-b0-16 (stage at commit 1139b33), and of its ECO budget check.
+on the B0 database of run eco-b0-16 (stage at commit 1139b33), and of its ECO budget check. The
+stage has changed since (commits b0fe84e and b72013f), and its database of run eco-b0-18 has not
+been signed off; the B0 clock wiring row gives that run's checker count too.
 Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
@@ -81,7 +92,7 @@ Runs are listed in `runs/runs.rst`.
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.0 / +10.7 / +4.1 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-4 |
 | Setup, B0 | 850 MHz at SS | +43.0 ps at SS, +245.0 at TT, +326.7 at FF | signoff-b0-4 |
 | Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 98.2 ps at SS (`rf_wr_beat[1]`); 13 of 13 electrical items pass | signoff-b0-4 |
-| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` fail on 158 and 52 corner-spacing and end-of-line markers between new signal wires and those clock wires | eco-b0-16, signoff-b0-4 |
+| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` fail on 158 and 52 corner-spacing and end-of-line markers between new signal wires and those clock wires; with the new holding, the router's checker in the stage reads 6 such markers after the last route of run eco-b0-18, which has no sign-off run | eco-b0-16, signoff-b0-4; eco-b0-18 |
 | B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,142 buffers and delay cells, 233.0 um² (3.04%, over); 61 instances moved (0.10%); insertion delay at the port registers core_clk -0.46 ps with spread -2.63 ps, csr_clk +1.38 ps, over the 1 ps tolerance | eco-b0-16 and its ECO budget check in signoff-b0-4 |
 | IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-4 |
 
@@ -120,15 +131,21 @@ Runs are listed in `runs/runs.rst`.
 
 - A0 is signed off in a run of `make signoff-a0`, not yet in one `make signoff` of both
   steppings, and not with `signoff run --release`.
-- B0 (run signoff-b0-4 on run eco-b0-16, SIGNOFF FAIL): the held route keeps the layer's
-  spacing from the held clock wires, and the root nets' double spacing by blockages, but not the
-  corner-spacing and end-of-line rules: `routing` reads 158 markers of the router's rules and
-  `drc` 52 corner-to-corner markers on M2 and M3 in its 47 of 234 windows, each between a new
-  signal wire and a clock wire, while the router's own count after the last route was 0. The
-  stage has no step yet that checks the spliced layout against the held wires; the next change is
-  a design-rule check with the clock nets released and a held reroute of the markers' signal
-  nets until it reads 0. Earlier held-route databases were signed off only with `--only` runs
-  that left these checks out, so the fault was first seen here.
+- B0 (run signoff-b0-4 on run eco-b0-16, SIGNOFF FAIL): with every clock net held as special
+  wires, the router kept the layer's spacing from them, and the root nets' double spacing by
+  blockages, but not the corner-spacing and end-of-line rules: `routing` read 158 markers of the
+  router's rules and `drc` 52 corner-to-corner markers on M2 and M3 in its 47 of 234 windows,
+  each between a new signal wire and a clock wire, while the router's own count after the last
+  route was 0. The stage now holds the 865 clock nets without the rule as ordinary nets and runs
+  the router's checker after the last route (commits b0fe84e and b72013f). Run eco-b0-18 of that
+  stage reads 6 such markers after its last route (the clean-up route then left 14 router
+  violations, the next try 5, and the stage had not ended when this was written). Holding every clock net as
+  an ordinary net (run eco-b0-17) failed: the router changed the six root nets' wires to meet
+  their rule against the rails and the blockages. The router's checker also reports about 600
+  markers without a clock net on each of these databases (649 after run eco-b0-18's last
+  route), which sign-off's routing check did not report on run eco-b0-16; they were not
+  examined beyond two at via enclosures next to cell pins. The held routes take longer with the
+  ordinary clock nets: 49 minutes each against 38 to 39 in run eco-b0-16.
 - B0 ECO budget (`signoff/pending`, row `eco_budget`): item 1, added buffers and delay cells at
   3.04% of A0's cell area against 3% (the last repair's 10% transition margin, which a full
   reroute needs since it moves a pin's transition by up to 8.8 ps, adds 161 cells; sizing
