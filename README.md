@@ -41,8 +41,9 @@ Run eco-b0-18 (`make b0` at commit b72013f) routed with the new holding: 0 route
 the last route, all 871 clock wires unchanged, and the router's checker found 6 markers between a
 clock wire and a signal wire where run eco-b0-16's database had 158 (`runs/eco_b0.rst`, last
 section). Its clean-up route (every signal net again, around blockages over
-those 6 markers) ended at 14 router violations and the next try on the nets around them at 5; a
-third try was running at 10:26 UTC when this was written, and the stage had not ended. It has no sign-off run. Release 1.0 needs both steppings to pass in
+those 6 markers) ended at 14 router violations, and two later tries on the nets around them took that to 0;
+the second check then read 1 marker against a clock wire. A second clean-up route was running at
+11:01 UTC when this was written, and the stage had not ended. It has no sign-off run. Release 1.0 needs both steppings to pass in
 one `make signoff` and is not declared.
 
 ## RTL freeze
@@ -138,8 +139,8 @@ Runs are listed in `runs/runs.rst`.
   each between a new signal wire and a clock wire, while the router's own count after the last
   route was 0. The stage now holds the 865 clock nets without the rule as ordinary nets and runs
   the router's checker after the last route (commits b0fe84e and b72013f). Run eco-b0-18 of that
-  stage reads 6 such markers after its last route (the clean-up route then left 14 router
-  violations, the next try 5, and the stage had not ended when this was written). Holding every clock net as
+  stage reads 6 such markers after its last route and 1 after its first clean-up route and two
+  later tries (0 router violations); the stage had not ended when this was written. Holding every clock net as
   an ordinary net (run eco-b0-17) failed: the router changed the six root nets' wires to meet
   their rule against the rails and the blockages. The router's checker also reports about 600
   markers without a clock net on each of these databases (649 after run eco-b0-18's last
