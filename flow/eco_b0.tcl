@@ -1044,30 +1044,135 @@ proc eco_clock_markers {report} {
   return $found
 }
 
-# Blockages over the markers between held clock wires and signal wires, on the marker's layer,
-# for the route of their signal nets again. A blockage fills the gap that the marker spans, so
-# that the new signal wire keeps the layer's spacing from it, and no wire of the signal net goes
-# back to the place. Every marker of every check so far gets one, so that a later try doesn't
-# bring a wire back where an earlier one was. A zero-width marker is widened to the
-# manufacturing grid. Returns {blockages nets}.
+# The shapes of a via on a layer, the via placed with its outline's lower left corner at (x, y),
+# as {x1 y1 x2 y2}
+proc eco_via_boxes {via x y layer} {
+  set outline [$via getBBox]
+  set dx [expr {$x - [$outline xMin]}]
+  set dy [expr {$y - [$outline yMin]}]
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set box_layer [$box getTechLayer]
+    if {$box_layer ne "NULL" && [$box_layer getName] eq $layer} {
+      lappend boxes [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+  }
+  return $boxes
+}
+
+# Shapes of a held clock net on a layer, its vias' shapes on the layer included, as {x1 y1 x2 y2}: from its
+# wire, or from its special wires when it is held as one
+proc eco_clock_boxes {net layer} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend boxes {*}[eco_via_boxes $via [$shape xMin] [$shape yMin] $layer]
+        } elseif {[[$shape getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lappend boxes {*}[eco_via_boxes $via [$sbox xMin] [$sbox yMin] $layer]
+      } elseif {[[$sbox getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A box less the boxes that overlap it, as a list of boxes: each overlap splits a box into the
+# parts left, right, below and above it
+proc eco_box_minus {box cuts} {
+  set pieces [list $box]
+  foreach cut $cuts {
+    lassign $cut cx1 cy1 cx2 cy2
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {$cx2 <= $x1 || $cx1 >= $x2 || $cy2 <= $y1 || $cy1 >= $y2} {
+        lappend next $piece
+        continue
+      }
+      set ox1 [expr {max($x1, $cx1)}]
+      set ox2 [expr {min($x2, $cx2)}]
+      foreach part [list [list $x1 $y1 $ox1 $y2] [list $ox2 $y1 $x2 $y2] \
+          [list $ox1 $y1 $ox2 [expr {max($y1, $cy1)}]] [list $ox1 [expr {min($y2, $cy2)}] $ox2 $y2]] {
+        lassign $part px1 py1 px2 py2
+        if {$px2 > $px1 && $py2 > $py1} {
+          lappend next $part
+        }
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+# Blockages around the markers between held clock wires and signal wires, on the marker's layer,
+# for the route of their signal nets again. A marker spans only the gap between the two wires,
+# often as a line of no width: the end-of-line marker of run eco-b0-18's second check lay on
+# the top edge of a clock net's M3 line end, between it and the next track, and a blockage
+# one grid thick there (as in that run's first clean-up route) left the next track open, so that
+# the route put another signal net's wire on it at the same place. The blockage now covers the
+# marker grown by the layer's pitch on every side, which holds the layer's end-of-line keep-out
+# (31 nm on M2 and M3) and its corner spacing (20 nm), less the shapes of the held clock nets on
+# that layer, which the blockage must not overlap. Every marker of every check so far gets
+# blockages, so that a later try doesn't bring a wire back where an earlier one was. Returns
+# {blockages nets}.
 proc eco_marker_blocks {reports} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
-  set grid [expr {max(1, [$tech getManufacturingGrid])}]
+  set clocks [eco_clock_nets]
+  set clock_boxes {}
   set blocks {}
   set nets {}
   foreach report $reports {
     foreach marker [eco_clock_markers $report] {
       lassign $marker layer x1 y1 x2 y2 signal
+      set tech_layer [$tech findLayer $layer]
+      set grow [$tech_layer getPitch]
       lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] bx1 by1 bx2 by2
-      if {$bx2 - $bx1 < $grid} {
-        set bx2 [expr {$bx1 + $grid}]
+      set box [list [expr {$bx1 - $grow}] [expr {$by1 - $grow}] [expr {$bx2 + $grow}] [expr {$by2 + $grow}]]
+      if {![dict exists $clock_boxes $layer]} {
+        set boxes {}
+        foreach net $clocks {
+          lappend boxes {*}[eco_clock_boxes $net $layer]
+        }
+        dict set clock_boxes $layer $boxes
       }
-      if {$by2 - $by1 < $grid} {
-        set by2 [expr {$by1 + $grid}]
+      set cuts {}
+      foreach clock_box [dict get $clock_boxes $layer] {
+        lassign $clock_box cx1 cy1 cx2 cy2
+        if {$cx2 > [lindex $box 0] && $cx1 < [lindex $box 2] && $cy2 > [lindex $box 1] && $cy1 < [lindex $box 3]} {
+          lappend cuts $clock_box
+        }
       }
-      lappend blocks [odb::dbObstruction_create $block [$tech findLayer $layer] $bx1 $by1 $bx2 $by2]
+      foreach piece [eco_box_minus $box $cuts] {
+        lappend blocks [odb::dbObstruction_create $block $tech_layer {*}$piece]
+      }
       foreach name $signal {
         dict set nets $name [$block findNet $name]
       }
