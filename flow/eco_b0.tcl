@@ -1181,6 +1181,69 @@ proc eco_marker_blocks {reports} {
   return [list $blocks [dict values $nets]]
 }
 
+# The router's markers between the clean-up route's blockages over checker markers and held clock
+# wires: a blockage of eco_marker_blocks abuts the clock wire whose marker it covers, and the
+# router counts that as a short or an end-of-line marker between the blockage and the clock net
+# (30 of the 30 markers after run eco-b0-18's second clean-up route, at commit 24816f7). Neither
+# shape is the route's, and the blockages are removed after it, so such a marker is left out of
+# the route's report and count, and the later check reads the design without them. A marker stays
+# when any of its sources is a signal net, or when no blockage of the list touches it. Rewrites
+# the report and returns the number left out.
+proc eco_drop_block_markers {report blocks} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach blockage $blocks {
+    set box [$blockage getBBox]
+    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set fin [open $report]
+  set text [read $fin]
+  close $fin
+  set found [regexp -all -line {^violation type} $text]
+  set markers [regexp -all -inline \
+      {(violation type: [^\n]*\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)[^\n]*\n?)} $text]
+  if {[llength $markers] != 8 * $found} {
+    error "eco: [expr {$found - [llength $markers] / 8}] markers of $report could not be read"
+  }
+  set kept {}
+  set dropped 0
+  foreach {- marker srcs x1 y1 x2 y2 layer} $markers {
+    set held 1
+    foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        set held 0
+      }
+    }
+    set touched 0
+    if {$held} {
+      lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] mx1 my1 mx2 my2
+      foreach box $boxes {
+        lassign $box box_layer bx1 by1 bx2 by2
+        if {$box_layer eq $layer && $mx1 <= $bx2 && $bx1 <= $mx2 && $my1 <= $by2 && $by1 <= $my2} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$held && $touched} {
+      incr dropped
+    } else {
+      append kept $marker
+    }
+  }
+  set out [open $report w]
+  puts -nonewline $out $kept
+  close $out
+  puts "eco: $dropped markers between blockages over checker markers and held clock wires left out of\
+      [file tail $report]"
+  return $dropped
+}
+
 # Route with the clock nets held (eco_hold_net): "changed", the nets that the repairs unrouted;
 # "all", every signal net; "markers", none besides those below; "clean", every signal net, around
 # blockages over the markers against clock wires in the checker reports listed in $markers_file.
@@ -1241,6 +1304,9 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
     lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
   }
   eco_detailed_route {*}$route_args
+  if {[llength $blocks]} {
+    eco_drop_block_markers $drc $blocks
+  }
   set markers [eco_markers $drc]
   puts "eco: $label, try $try, $scope nets: [lindex $markers 0] routing violations"
   set out [open $::figures_file a]
