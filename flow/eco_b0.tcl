@@ -46,6 +46,11 @@ set setup_guard 60
 set route_tries 4
 # Routes of the signal nets of the checker's markers against clock wires, each followed by a check
 set check_tries 3
+# Rounds of the final repair (eco_size_drivers) after the checks, while the timing after them
+# finds transition or capacitance misses at a corner
+set final_rounds 2
+# Margin of the final repair (%): the route of its own nets alone follows it
+set final_margin 5
 set route_passes 10
 
 # The incremental first route of runs eco-b0-6 and eco-b0-7 stalled at 149 violations, on
@@ -1342,6 +1347,107 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
   return [lindex $markers 0]
 }
 
+# Whether a cell is on the flow's don't-use list
+proc eco_dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The pins and ports of a net over a transition limit tighter than the constraints', or over
+# their capacitance limit
+proc eco_net_misses {net limit} {
+  set names {}
+  foreach pin [get_pins -of_objects $net] {
+    dict set names [get_full_name $pin] 1
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    dict set names [get_full_name $port] 1
+  }
+  set_max_transition $limit [current_design]
+  set_max_transition $limit [all_outputs]
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators -max_count 100000
+  set report [utl::redirectStringEnd]
+  set_max_transition $::max_transition [current_design]
+  set_max_transition $::max_transition [all_outputs]
+  set count 0
+  foreach line [split $report "\n"] {
+    if {[lindex $line end] eq "(VIOLATED)" && [dict exists $names [lindex $line 0]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The final repair: each transition or capacitance miss of the routed design is mended by sizing
+# its net's driver up within its family (BUF or INV of the same threshold voltage), to the
+# smallest size that keeps every pin of the net within the margin (%) of its limit on the loaded
+# parasitics. No cell is added, and only the sized cells may move. A miss whose driver is not a
+# buffer or an inverter, or that no size mends, stops the stage.
+proc eco_size_drivers {margin} {
+  set limit [expr {$::max_transition * (1 - $margin / 100.0)}]
+  set nets {}
+  foreach name [eco_slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+    } else {
+      set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators -max_count 100000
+  set report [utl::redirectStringEnd]
+  foreach line [split $report "\n"] {
+    if {[lindex $line end] eq "(VIOLATED)"} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {[llength $pin]} {
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  set sized 0
+  dict for {name net} $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "eco: final repair: net $name has [llength $driver] driver pins"
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $master - kind size - vt]} {
+      error "eco: final repair: the driver [get_full_name $inst] of net $name is a $master, not a buffer or an inverter"
+    }
+    set candidates {}
+    foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+      set cell_name [get_name $cell]
+      if {[regexp {^(BUF|INV)x([0-9]+)(f?)_} $cell_name - - cell_size] && $cell_size > $size
+          && ![eco_dont_use $cell_name]} {
+        lappend candidates [list $cell_size $cell_name]
+      }
+    }
+    set done 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      replace_cell $inst [lindex $candidate 1]
+      if {![eco_net_misses $net $limit]} {
+        puts "eco: final repair: [get_full_name $inst] $master to [lindex $candidate 1], net $name within $limit ps"
+        set done 1
+        incr sized
+        break
+      }
+    }
+    if {!$done} {
+      error "eco: final repair: no size of $master mends net $name"
+    }
+  }
+  puts "eco: final repair: [dict size $nets] nets with misses, $sized drivers sized"
+}
+
 # Repair transitions and capacitance with buffers only. Left free, repair_design buffered with
 # HB1xp67 delay cells: two of them after a transposer flop took 89.5 ps and the path's setup
 # slack at SS to -3.2 ps on the held full reroute of run eco-b0-8. Hold repair keeps them.
@@ -1427,6 +1533,23 @@ switch $session {
       error "eco: no check try $try in $::figures_file"
     }
 
+    # Transition and capacitance misses of the last timing after the routes, both corners
+    proc eco_after_misses {} {
+      set fin [open $::figures_file]
+      set text [read $fin]
+      close $fin
+      set misses {}
+      foreach line [split $text "\n"] {
+        if {[lindex $line 0] eq "figures" && [lindex $line 1] eq "after"} {
+          dict set misses [lindex $line 2] [expr {[lindex $line 8] + [lindex $line 9]}]
+        }
+      }
+      if {[dict size $misses] != 2} {
+        error "eco: no timing after the routes at both corners in $::figures_file"
+      }
+      return [tcl::mathop::+ {*}[dict values $misses]]
+    }
+
     # The violations that the last try of a held route left, from the figures file
     proc eco_route_markers {label} {
       set markers ""
@@ -1477,17 +1600,32 @@ switch $session {
     eco_reroute last
     # The router's checker with the clock nets ordinary again, and routes of the signal nets of
     # its markers against clock wires, until none is left
-    for {set try 1} {1} {incr try} {
-      set ::env(ECO_CHECK_TRY) $try
-      eco_session check
-      if {![eco_check_markers $try] || $try > $check_tries} {
+    # The clean-up routes reroute every signal net after the last repair, so the timing after
+    # them is checked, and a final repair sizes the drivers of any transition miss in place and
+    # routes their nets alone, followed by the checks again: run eco-b0-18 ended its second
+    # clean-up route with output port l1_req_addr[45] at 100.39 ps at SS, where the last route
+    # had left it under 95 ps.
+    set check_try 0
+    for {set round 0} {1} {incr round} {
+      for {set tries 1} {1} {incr tries} {
+        incr check_try
+        set ::env(ECO_CHECK_TRY) $check_try
+        eco_session check
+        if {![eco_check_markers $check_try] || $tries > $check_tries} {
+          break
+        }
+        eco_session clean
+        eco_reroute last
+      }
+      foreach name {after_fast after_slow} {
+        eco_session $name
+      }
+      if {![eco_after_misses] || $round >= $final_rounds} {
         break
       }
-      eco_session clean
+      set ::env(ECO_FINAL_ROUND) [expr {$round + 1}]
+      eco_session repair_final
       eco_reroute last
-    }
-    foreach name {after_fast after_slow} {
-      eco_session $name
     }
 
     # Summary
@@ -1535,6 +1673,9 @@ switch $session {
     }
     if {$check_markers} {
       error "eco: the router's checker found $check_markers markers against clock wires after the last clean route"
+    }
+    if {[set misses [eco_after_misses]]} {
+      error "eco: $misses transition or capacitance misses remain after the final repair"
     }
   }
 
@@ -1645,6 +1786,20 @@ switch $session {
     set out [open $figures_file a]
     puts $out [list check "try $try" $count $clock]
     close $out
+  }
+
+  repair_final {
+    # Size the drivers of the transition and capacitance misses of the routed design in place, and
+    # route their nets alone, the clock nets held
+    eco_load $target_odb slow
+    eco_open $route_spef
+    set cells [eco_cells]
+    set pins [eco_net_pins]
+    eco_size_drivers $final_margin
+    eco_legalize $cells
+    eco_release $cells $pins "final repair $::env(ECO_FINAL_ROUND)"
+    eco_held_route last changed $route_passes final$::env(ECO_FINAL_ROUND)
+    eco_write $target_odb
   }
 
   clean {
