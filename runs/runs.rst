@@ -32,7 +32,7 @@ eco-b0-14           B0 routes    +40.2      0        +18.0    not run    146    
 eco-b0-15           B0 ECO       +46.2      0        +2.7     not run    0 (DRT) 56,262 stage not run
 eco-b0-16           B0 ECO       +43.0      0        +4.1     not run    0 (DRT) 56,232 stage not run
 eco-b0-17           B0 1st route not run    not run  not run  not run    397     56,071 stage not run
-eco-b0-18           B0 ECO       +51.5      0        +19.2    not run    5       56,207 stage not run
+eco-b0-18           B0 ECO       +54.9      0        +4.1     not run    0 (DRT) 56,207 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -94,10 +94,13 @@ Run eco-b0-17 is ``make b0`` at commit b0fe84e on the same A0 database; the
 stage stopped after its first route, whose router count is its DRC figure,
 since the router had changed the six root nets' wires (``eco_b0.rst``).
 Run eco-b0-18 is ``make b0`` at commit b72013f on the same A0 database
-(``eco_b0.rst``). The stage had not ended when
-this record was written: its WNS and hold are those at SS on the first
-route, its DRC figure the router's count after the second try that followed
-the clean-up route, and its cell count the stage's after the last repair.
+(``eco_b0.rst``). The stage's process ended with the session in its second
+clean-up route; that route, the later checks, the final repair (commits
+24816f7 and 2a1ac08) and the timing after them were run by hand on the
+database of its third try, session by session, and ``make b0`` then ran the
+finish and GDS only. Its WNS (SS) and hold (FF) are the stage's own timing
+after the final repair, and its DRC figure the router's count, with 0
+markers between clock and signal wires in the router's checker.
 
 Records:
 

@@ -18,33 +18,29 @@ two jobs gave **SIGNOFF PASS** on it (run signoff-a0-4, commit f68aa5a, `runs/si
 with no A0 row in `signoff/pending`.
 
 B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/eco_b0.tcl`)
-holds the clock nets while it routes (commit b72013f): the six root nets, which carry the tree's
-double-spacing rule, as special wires with blockages beside them that keep that spacing, and the
-other 865 clock nets as ordinary nets without a global route, which the router keeps and routes
-around under every rule of the layer. After the hold and transition repairs it routes every
-signal net again around the held clock wires, repairs transitions once more on that route's
-parasitics, and routes every signal net again, each route in an openroad session of its own. The
-router's checker then reads the routed design in windows, and while it finds markers between a
-clock wire and a signal wire, every signal net is routed again around blockages over them.
-Output ports within 5% of the transition limit are buffered in both repairs.
+holds the clock nets while it routes: the six root nets, which carry the tree's double-spacing
+rule, as special wires with blockages beside them that keep that spacing, and the other 865
+clock nets as ordinary nets without a global route, which the router keeps and routes around
+under every rule of the layer. After the hold and transition repairs it routes every signal net
+again around the held clock wires, repairs transitions once more on that route's parasitics, and
+routes every signal net again, each route in an openroad session of its own. The router's
+checker then reads the routed design in windows, and while it finds markers between a clock wire
+and a signal wire, every signal net is routed again around blockages over them. The timing after
+these routes is checked, and a transition miss is mended by sizing its driver in place and
+routing its nets alone, followed by the checks again (commit 2a1ac08). Output ports within 5% of
+the transition limit are buffered in both repairs.
 
-The last sign-off of B0 is run signoff-b0-4 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit
-427b728, 118 minutes) on run eco-b0-16, which the stage built at commit 1139b33 with every clock
-net held as special wires: **SIGNOFF FAIL**. 26 checks pass, slack, electrical, clocks, frozen
-and IR among them; `routing` and `drc` fail on corner-spacing and end-of-line markers between new
-signal wires and held clock wires (158 in the router's rules, 52 in the deck's 47 windows), which
-the router does not keep against special wires. Its ECO budget check fails item 1 (added buffers
-3.04% of A0's cell area, limit 3%) and item 6 (port-register insertion delay: core_clk mean
--0.5 ps but spread 2.6 ps smaller than A0's, csr_clk +1.4 ps, tolerance 1 ps).
+B0's database is that of run eco-b0-18 (`runs/eco_b0.rst`): `make b0` at commit b72013f, whose
+process ended with the session in its second clean-up route, completed by hand session by
+session at commits 24816f7 and 2a1ac08. No single commit has built it in one go. It has 0 router
+violations, 0 markers between a clock wire and a signal wire in the router's checker, all 871
+clock nets with A0's wires, and in the stage's timing setup +54.9 ps and hold +19.8 ps at SS,
+hold +4.1 ps at FF, no transition miss. Its ECO budget check passes items 1 to 5 and fails item
+6 (port-register insertion delay, see Open items).
 
-Run eco-b0-18 (`make b0` at commit b72013f) routed with the new holding: 0 router violations after
-the last route, all 871 clock wires unchanged, and the router's checker found 6 markers between a
-clock wire and a signal wire where run eco-b0-16's database had 158 (`runs/eco_b0.rst`, last
-section). Its clean-up route (every signal net again, around blockages over
-those 6 markers) ended at 14 router violations, and two later tries on the nets around them took that to 0;
-the second check then read 1 marker against a clock wire. A second clean-up route was running at
-11:01 UTC when this was written, and the stage had not ended. It has no sign-off run. Release 1.0 needs both steppings to pass in
-one `make signoff` and is not declared.
+SIGNOFF_B0_RESULT
+
+Release 1.0 needs both steppings to pass in one `make signoff` and is not declared.
 
 ## RTL freeze
 
@@ -132,33 +128,30 @@ Runs are listed in `runs/runs.rst`.
 
 - A0 is signed off in a run of `make signoff-a0`, not yet in one `make signoff` of both
   steppings, and not with `signoff run --release`.
-- B0 (run signoff-b0-4 on run eco-b0-16, SIGNOFF FAIL): with every clock net held as special
-  wires, the router kept the layer's spacing from them, and the root nets' double spacing by
-  blockages, but not the corner-spacing and end-of-line rules: `routing` read 158 markers of the
-  router's rules and `drc` 52 corner-to-corner markers on M2 and M3 in its 47 of 234 windows,
-  each between a new signal wire and a clock wire, while the router's own count after the last
-  route was 0. The stage now holds the 865 clock nets without the rule as ordinary nets and runs
-  the router's checker after the last route (commits b0fe84e and b72013f). Run eco-b0-18 of that
-  stage reads 6 such markers after its last route and 1 after its first clean-up route and two
-  later tries (0 router violations); the stage had not ended when this was written. Holding every clock net as
-  an ordinary net (run eco-b0-17) failed: the router changed the six root nets' wires to meet
-  their rule against the rails and the blockages. The router's checker also reports about 600
-  markers without a clock net on each of these databases (649 after run eco-b0-18's last
-  route), which sign-off's routing check did not report on run eco-b0-16; they were not
-  examined beyond two at via enclosures next to cell pins. The held routes take longer with the
-  ordinary clock nets: 49 minutes each against 38 to 39 in run eco-b0-16.
-- B0 ECO budget (`signoff/pending`, row `eco_budget`): item 1, added buffers and delay cells at
-  3.04% of A0's cell area against 3% (the last repair's 10% transition margin, which a full
-  reroute needs since it moves a pin's transition by up to 8.8 ps, adds 161 cells; sizing
-  drivers before buffering was tried on the first repair alone and left out, since its trial
-  disturbed the loaded parasitics); item 6, port-register insertion delay within 1 ps of A0's:
-  core_clk mean -0.46 ps but spread 2.63 ps smaller, csr_clk mean +1.38 ps. Each item has been
-  missed by two runs.
-- B0's views were written and checked in run signoff-b0-4; they come from a database that fails
-  `routing` and `drc`. `runs/bianca_vlsu_b0_route.png` is run eco-b0-16's layout.
+- B0's database (run eco-b0-18) was completed by hand from the stage's second clean-up route on,
+  at two later commits of the stage (`runs/eco_b0.rst`), so the stage at commit 2a1ac08 has not
+  run through `make b0` in one go. Each held route takes 49 to 55 minutes, and a clean-up route
+  with its later tries about 75; by these times the whole stage would take about 3.5 hours with
+  one clean-up route and 5 with two.
+- B0 held routes: with every clock net held as special wires (runs eco-b0-9 to eco-b0-16), the
+  router kept the layer's spacing from them but not the corner-spacing and end-of-line rules, and
+  run signoff-b0-4 failed `routing` (158 markers) and `drc` (52). Holding every clock net as an
+  ordinary net (run eco-b0-17) failed too: the router changed the six root nets' wires to meet
+  their rule against the rails and the blockages. The router's checker also reports 649 to 670
+  markers without a clock net on each of these databases, which sign-off's routing check did not
+  report on run eco-b0-16; they were not examined beyond two at via enclosures next to cell pins.
+- B0 ECO budget (`signoff/pending`, row `eco_budget`): item 6, port-register insertion delay
+  within 1 ps of A0's, is missed by three stages that held the clock wires in different ways
+  (runs eco-b0-15, eco-b0-16 and eco-b0-18): in run eco-b0-18 core_clk's mean is +0.23 ps but
+  its spread 1.62 ps smaller, and csr_clk's mean +1.49 ps. Every clock cell, place and wire is
+  A0's, so only the extracted parasitics of the new signal wires around them can move these
+  figures; in run eco-b0-18 the CSR tree's root net `clknet_0_csr_clk` extracts 6.6% more
+  capacitance than in A0, and the core clock's leaf nets -13.5% to +25.4%. Item 1
+  (added buffers and delay cells) passes at 2.99% against 3%, with little room.
+VIEWS_B0
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
-  been done. B0 of run eco-b0-16 reads 2.995% (run signoff-b0-4), 0.005% under the limit.
+  been done. B0_IR_SENTENCE
 - Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
   queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
   a write port whose enable is constant 0. The third inverts the clock into the write clock gate
