@@ -146,7 +146,7 @@ Runs are listed in `runs/runs.rst`.
   its spread 1.62 ps smaller, and csr_clk's mean +1.49 ps. Every clock cell, place and wire is
   A0's, so only the extracted parasitics of the new signal wires around them can move these
   figures; in run eco-b0-18 the CSR tree's root net `clknet_0_csr_clk` extracts 6.6% more
-  capacitance than in A0, and the core clock's leaf nets -13.5% to +25.4%. Item 1
+  capacitance than in A0, and the core clock's other nets -16.6% to +25.4% (`scripts/clock_caps.py`). Item 1
   (added buffers and delay cells) passes at 2.99% against 3%, with little room.
 VIEWS_B0
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
