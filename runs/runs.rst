@@ -101,6 +101,11 @@ database of its third try, session by session, and ``make b0`` then ran the
 finish and GDS only. Its WNS (SS) and hold (FF) are the stage's own timing
 after the final repair, and its DRC figure the router's count, with 0
 markers between clock and signal wires in the router's checker.
+Run signoff-b0-5 (``make signoff-b0 SIGNOFF_ARGS=--record`` at commit
+2a1ac08, two jobs, 104 minutes) on that database gave SIGNOFF PASS with 28
+checks passed: setup +54.9 ps at SS, hold +19.8 / +10.1 / +4.1 ps, worst
+transition 95.5 ps, DRC 0, IR 2.995%. Its ECO budget check failed item 6
+(``runs/signoff_b0_5_excerpts.txt``).
 
 Records:
 

@@ -21,15 +21,15 @@ bianca_vlsu_b0,bench_segs_per_kcycle,500
 bianca_vlsu_b0,bench_short_segs_per_kcycle,500
 bianca_vlsu_b0,bench_short_segs_per_kcycle_nf4,1000
 bianca_vlsu_b0,bench_short_segs_per_kcycle_nf5,502
-bianca_vlsu_b0,cell_area_um2,7891.48
+bianca_vlsu_b0,cell_area_um2,7887.44
 bianca_vlsu_b0,core_area_um2,21924.4
 bianca_vlsu_b0,die_area_um2,22577.8
 bianca_vlsu_b0,excepted_endpoints,0
 bianca_vlsu_b0,exceptions,1
-bianca_vlsu_b0,hold_slack_ns,0.004094
+bianca_vlsu_b0,hold_slack_ns,0.004059
 bianca_vlsu_b0,period_ns,1.176
-bianca_vlsu_b0,power_mw,69.284
-bianca_vlsu_b0,setup_slack_ns,0.042999
+bianca_vlsu_b0,power_mw,69.2876
+bianca_vlsu_b0,setup_slack_ns,0.054943
 bianca_vlsu_b0,synth_cells,46555
 bianca_vlsu_b0,timed_endpoints,43791
-bianca_vlsu_b0,wire_length_um,398681
+bianca_vlsu_b0,wire_length_um,397056

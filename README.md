@@ -11,7 +11,7 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 
 ![Routed layout of A0 (run eco-a0-2)](runs/bianca_vlsu_a0_route.png)
 
-**Status: A0 signed off; B0 not signed off; no release.** A0 (variant `a0`, the routed design
+**Status: A0 signed off; B0 SIGNOFF PASS in its sign-off run, with its ECO budget check failing one item; no release.** A0 (variant `a0`, the routed design
 after its ECO stage) was rebuilt from an empty `build/` in a clean clone, through every flow stage
 and its ECO stage (run eco-a0-3, commit 60243e7), and `make signoff-a0 SIGNOFF_ARGS=--record` at
 two jobs gave **SIGNOFF PASS** on it (run signoff-a0-4, commit f68aa5a, `runs/signoff_a0.rst`),
@@ -38,7 +38,11 @@ clock nets with A0's wires, and in the stage's timing setup +54.9 ps and hold +1
 hold +4.1 ps at FF, no transition miss. Its ECO budget check passes items 1 to 5 and fails item
 6 (port-register insertion delay, see Open items).
 
-SIGNOFF_B0_RESULT
+Run signoff-b0-5 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit 2a1ac08 on that database, two
+jobs, 104 minutes) gave **SIGNOFF PASS**: 28 checks passed, `routing` and `drc` among them, none
+failed. The target `make signoff-b0` itself failed, on its own ECO budget check (item 6); the
+scan shift, check-layout and views steps passed. Sign-off had no A0 lock to compare in that
+clone (`lock` N/A); CI's run compares it.
 
 Release 1.0 needs both steppings to pass in one `make signoff` and is not declared.
 
@@ -57,10 +61,8 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 A0 figures are those of run signoff-a0-4 (variant `a0`, rebuilt from a clean clone at commit
 60243e7, signed off at commit f68aa5a), which equal those of runs signoff-a0-3 and signoff-a0-2
-(commit d761470). B0 figures are those of run signoff-b0-4 (`make signoff-b0` at commit 427b728)
-on the B0 database of run eco-b0-16 (stage at commit 1139b33), and of its ECO budget check. The
-stage has changed since (commits b0fe84e and b72013f), and its database of run eco-b0-18 has not
-been signed off; the B0 clock wiring row gives that run's checker count too.
+(commit d761470). B0 figures are those of run signoff-b0-5 (`make signoff-b0` at commit 2a1ac08) on the B0 database
+of run eco-b0-18, and of its ECO budget check.
 Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
@@ -86,12 +88,12 @@ Runs are listed in `runs/runs.rst`.
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-4 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-4 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
-| Hold, B0 | 10 ps uncertainty, every corner, both modes | +21.0 / +10.7 / +4.1 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-4 |
-| Setup, B0 | 850 MHz at SS | +43.0 ps at SS, +245.0 at TT, +326.7 at FF | signoff-b0-4 |
-| Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 98.2 ps at SS (`rf_wr_beat[1]`); 13 of 13 electrical items pass | signoff-b0-4 |
-| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` fail on 158 and 52 corner-spacing and end-of-line markers between new signal wires and those clock wires; with the new holding, the router's checker in the stage reads 6 such markers after the last route of run eco-b0-18, which has no sign-off run | eco-b0-16, signoff-b0-4; eco-b0-18 |
-| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,142 buffers and delay cells, 233.0 um² (3.04%, over); 61 instances moved (0.10%); insertion delay at the port registers core_clk -0.46 ps with spread -2.63 ps, csr_clk +1.38 ps, over the 1 ps tolerance | eco-b0-16 and its ECO budget check in signoff-b0-4 |
-| IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-4 |
+| Hold, B0 | 10 ps uncertainty, every corner, both modes | +19.8 / +10.1 / +4.1 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-5 |
+| Setup, B0 | 850 MHz at SS | +54.9 ps at SS, +245.4 at TT, +326.5 at FF | signoff-b0-5 |
+| Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 95.5 ps at SS (`_76993_/A1`); 13 of 13 electrical items pass | signoff-b0-5 |
+| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` pass (0 router violations, 0 DRC) | eco-b0-18, signoff-b0-5 |
+| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,117 buffers and delay cells, 229.0 um² (2.99%); 61 instances moved (0.10%); insertion delay at the port registers core_clk +0.23 ps with spread -1.62 ps, csr_clk +1.49 ps, over the 1 ps tolerance (item 6 fails) | eco-b0-18 and its ECO budget check in signoff-b0-5 |
+| IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-5 |
 
 ## What is verified
 
@@ -102,11 +104,11 @@ Runs are listed in `runs/runs.rst`.
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
   (`make eco-budget-bad`). In `make signoff-b0` on the B0 database of run eco-b0-16 (run
-  signoff-b0-4) it passed items 2 to 5 and failed item 1 (3.04% added area) and item 6
-  (insertion delay at the port registers).
-- `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-4): B0's own scripts (ECO budget,
-  scan shift, check-layout, views) and its full sign-off run at two jobs; every step runs even
-  after a failure. SIGNOFF FAIL on `routing` and `drc`, 26 checks passed.
+  signoff-b0-5) it passed items 1 to 5 and failed item 6 (insertion delay at the port
+  registers).
+- `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-5, on run eco-b0-18): B0's own scripts
+  (ECO budget, scan shift, check-layout, views) and its full sign-off run at two jobs; every step
+  runs even after a failure. SIGNOFF PASS with 28 checks passed; the ECO budget check failed item 6.
 - `make function` (in CI): lock, design, the 11 bench runs, coverage and mutants.
 - `make scan-shift`: a shift simulation of every scan chain of the final netlist in Icarus. It
   passes on variant `a0` (16 chains of 496 or 497 flops, no chain end on a synchronizer's first
@@ -148,10 +150,10 @@ Runs are listed in `runs/runs.rst`.
   figures; in run eco-b0-18 the CSR tree's root net `clknet_0_csr_clk` extracts 6.6% more
   capacitance than in A0, and the core clock's other nets -16.6% to +25.4% (`scripts/clock_caps.py`). Item 1
   (added buffers and delay cells) passes at 2.99% against 3%, with little room.
-VIEWS_B0
+- B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database.
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
-  been done. B0_IR_SENTENCE
+  been done. B0 of run eco-b0-18 reads 2.995% on VSS (run signoff-b0-5), 0.005% under the limit.
 - Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
   queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
   a write port whose enable is constant 0. The third inverts the clock into the write clock gate
