@@ -156,12 +156,12 @@ not empty, the LEF's size equals the die, the LEF and both Liberty cells have
 every port of the netlist, each Liberty cell has setup and hold arcs on every
 timed input and a clock-to-output arc on every timed output, and the LEF leaves
 the M7 bands open. The timing models hold the ``func`` mode only. The views of
-both steppings were written and passed the check in runs signoff-a0-2 and
+both steppings were first written and passed the check in runs signoff-a0-2 and
 signoff-b0-1, whose models had no arcs on the CSR ports yet and whose check did
-not look for them. B0's views were written again in run signoff-b0-4, from the
-database of run eco-b0-16, and passed the check with clock arcs on every timed
-port (1,798 bits in each model); that database fails sign-off's ``routing``
-and ``drc`` checks.
+not look for them. A0's views were written again in runs signoff-a0-3 and
+signoff-a0-4, and B0's in run signoff-b0-5 from the database of run eco-b0-18,
+which sign-off passes; each passed the check with clock arcs on every timed
+port (1,798 bits in each of B0's models).
 
 =============================== =========================== ================================= =================================
 View                            File                        A0                                B0

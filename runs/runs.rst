@@ -33,6 +33,7 @@ eco-b0-15           B0 ECO       +46.2      0        +2.7     not run    0 (DRT)
 eco-b0-16           B0 ECO       +43.0      0        +4.1     not run    0 (DRT) 56,232 stage not run
 eco-b0-17           B0 1st route not run    not run  not run  not run    397     56,071 stage not run
 eco-b0-18           B0 ECO       +54.9      0        +4.1     not run    0 (DRT) 56,207 stage not run
+eco-b0-19           B0 ECO       +55.0      0        +4.1     not run    0 (DRT) 56,207 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -106,6 +107,16 @@ Run signoff-b0-5 (``make signoff-b0 SIGNOFF_ARGS=--record`` at commit
 checks passed: setup +54.9 ps at SS, hold +19.8 / +10.1 / +4.1 ps, worst
 transition 95.5 ps, DRC 0, IR 2.995%. Its ECO budget check failed item 6
 (``runs/signoff_b0_5_excerpts.txt``).
+Run eco-b0-19 is ``make b0`` in one go at commit 1043e4b (stage script of
+commit 2a1ac08), in a new clone whose ``build/`` held variants ``base`` and
+``a0`` copied from run eco-a0-5's clone, so that only the B0 stage and its
+finish ran (3 h 59 min, 12 threads, beside a sign-off run for its first two
+hours). Its WNS (SS) and hold (FF) are the stage's own timing after its final
+repair, its DRC figure the router's count, with 0 markers between clock and
+signal wires in the router's checker (``eco_b0.rst``,
+``runs/eco_b0_19_excerpts.txt``). Its ECO budget check, in ``make
+signoff-b0`` (run signoff-b0-6), passed items 1 to 5 and failed item 6
+(core_clk mean +0.27 ps, spread -1.67 ps; csr_clk mean +1.48 ps).
 
 Records:
 

@@ -30,21 +30,24 @@ these routes is checked, and a transition miss is mended by sizing its driver in
 routing its nets alone, followed by the checks again (commit 2a1ac08). Output ports within 5% of
 the transition limit are buffered in both repairs.
 
-B0's database is that of run eco-b0-18 (`runs/eco_b0.rst`): `make b0` at commit b72013f, whose
-process ended with the session in its second clean-up route, completed by hand session by
-session at commits 24816f7 and 2a1ac08. No single commit has built it in one go. It has 0 router
-violations, 0 markers between a clock wire and a signal wire in the router's checker, all 871
-clock nets with A0's wires, and in the stage's timing setup +54.9 ps and hold +19.8 ps at SS,
-hold +4.1 ps at FF, no transition miss. Its ECO budget check passes items 1 to 5 and fails item
-6 (port-register insertion delay, see Open items).
+B0's database is that of run eco-b0-19 (`runs/eco_b0.rst`): `make b0` in one go at commit
+1043e4b on A0's database, 3 h 59 min. It has 0 router violations, 0 markers between a clock wire
+and a signal wire in the router's checker, all 871 clock nets with A0's wires, and in the stage's
+timing setup +55.0 ps and hold +19.7 ps at SS, hold +4.1 ps at FF, no transition miss. Its ECO
+budget check passes items 1 to 5 and fails item 6 (port-register insertion delay, see Open
+items). The earlier database of run eco-b0-18, from the same stage script but completed by hand
+session by session, differs from it only from the clean-up route on (setup +54.9 ps, hold +19.8
+ps at SS).
 
-Run signoff-b0-5 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit 2a1ac08 on that database, two
-jobs, 104 minutes) gave **SIGNOFF PASS**: 28 checks passed, `routing` and `drc` among them, none
+Run signoff-b0-5 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit 2a1ac08 on run eco-b0-18's
+database, two jobs, 104 minutes) gave **SIGNOFF PASS**: 28 checks passed, `routing` and `drc` among them, none
 failed. The target `make signoff-b0` itself failed, on its own ECO budget check (item 6); the
 scan shift, check-layout and views steps passed. Sign-off had no A0 lock to compare in that
 clone (`lock` N/A); CI's run compares it.
 
-Release 1.0 needs both steppings to pass in one `make signoff` and is not declared.
+Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone and is not
+declared: by the runs' times that takes about 10.5 hours, more than one session of this machine
+allows (see Open items), and it has not been run.
 
 ## RTL freeze
 
@@ -103,9 +106,9 @@ Runs are listed in `runs/runs.rst`.
 - `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). It passes
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
-  (`make eco-budget-bad`). In `make signoff-b0` on the B0 database of run eco-b0-16 (run
-  signoff-b0-5) it passed items 1 to 5 and failed item 6 (insertion delay at the port
-  registers).
+  (`make eco-budget-bad`). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
+  eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6
+  (insertion delay at the port registers).
 - `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-5, on run eco-b0-18): B0's own scripts
   (ECO budget, scan shift, check-layout, views) and its full sign-off run at two jobs; every step
   runs even after a failure. SIGNOFF PASS with 28 checks passed; the ECO budget check failed item 6.
@@ -128,24 +131,29 @@ Runs are listed in `runs/runs.rst`.
 
 `signoff/pending` lists every check that is not met, with its figure and reason.
 
-- A0 is signed off in a run of `make signoff-a0`, not yet in one `make signoff` of both
-  steppings, and not with `signoff run --release`.
-- B0's database (run eco-b0-18) was completed by hand from the stage's second clean-up route on,
-  at two later commits of the stage (`runs/eco_b0.rst`), so the stage at commit 2a1ac08 has not
-  run through `make b0` in one go. Each held route takes 49 to 55 minutes, and a clean-up route
-  with its later tries about 75; by these times the whole stage would take about 3.5 hours with
-  one clean-up route and 5 with two.
+- One `make signoff` of both steppings from a clean clone has not been run. By the runs' times it
+  takes about 10.5 hours: A0's stages 2 h 51 min (run eco-a0-5) to 3 h 20 min (eco-a0-3), `make
+  signoff-a0` 2 h 6 min (signoff-a0-4), `make b0` 3 h 59 min (eco-b0-19) and `make signoff-b0`
+  1 h 44 min (signoff-b0-5). A machine session here lasts at most 8 hours and ends every run,
+  and the steps cannot run side by side in its 47 GB: a release run beside the B0 stage used up
+  memory and swap and was stopped (run release-b0-1, `runs/eco_b0.rst`). Each stepping has passed
+  its own `make signoff-a0` or `make signoff-b0` run instead.
+- `signoff run --release` has not given a verdict on either stepping (run release-b0-1 was stopped
+  after 16 passed checks).
 - B0 held routes: with every clock net held as special wires (runs eco-b0-9 to eco-b0-16), the
   router kept the layer's spacing from them but not the corner-spacing and end-of-line rules, and
   run signoff-b0-4 failed `routing` (158 markers) and `drc` (52). Holding every clock net as an
   ordinary net (run eco-b0-17) failed too: the router changed the six root nets' wires to meet
-  their rule against the rails and the blockages. The router's checker also reports 649 to 670
-  markers without a clock net on each of these databases, which sign-off's routing check did not
-  report on run eco-b0-16; they were not examined beyond two at via enclosures next to cell pins.
+  their rule against the rails and the blockages. The router's checker also reports 648 to 670
+  markers without a clock net on each of these databases, which sign-off's routing check does not
+  report. The same checker reads 585 markers of the same kinds on A0's signed-off database, six of
+  them between a clock wire and a signal wire (`runs/eco_b0.rst`); they were not traced one by
+  one.
 - B0 ECO budget (`signoff/pending`, row `eco_budget`): item 6, port-register insertion delay
   within 1 ps of A0's, is missed by three stages that held the clock wires in different ways
   (runs eco-b0-15, eco-b0-16 and eco-b0-18): in run eco-b0-18 core_clk's mean is +0.23 ps but
-  its spread 1.62 ps smaller, and csr_clk's mean +1.49 ps. Every clock cell, place and wire is
+  its spread 1.62 ps smaller, and csr_clk's mean +1.49 ps; in run eco-b0-19, the same stage in
+  one go, +0.27 ps, -1.67 ps and +1.48 ps. Every clock cell, place and wire is
   A0's, so only the extracted parasitics of the new signal wires around them can move these
   figures; in run eco-b0-18 the CSR tree's root net `clknet_0_csr_clk` extracts 6.6% more
   capacitance than in A0, and the core clock's other nets -16.6% to +25.4% (`scripts/clock_caps.py`). Item 1
