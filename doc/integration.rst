@@ -159,9 +159,10 @@ the M7 bands open. The timing models hold the ``func`` mode only. The views of
 both steppings were first written and passed the check in runs signoff-a0-2 and
 signoff-b0-1, whose models had no arcs on the CSR ports yet and whose check did
 not look for them. A0's views were written again in runs signoff-a0-3 and
-signoff-a0-4, and B0's in run signoff-b0-5 from the database of run eco-b0-18,
-which sign-off passes; each passed the check with clock arcs on every timed
-port (1,798 bits in each of B0's models).
+signoff-a0-4, B0's in run signoff-b0-5 from the database of run eco-b0-18,
+which sign-off passes, and again in run signoff-b0-6 from the database of
+run eco-b0-19, which ``make b0`` built in one go; each passed the check with
+clock arcs on every timed port (1,798 bits in each of B0's models).
 
 =============================== =========================== ================================= =================================
 View                            File                        A0                                B0

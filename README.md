@@ -11,7 +11,7 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 
 ![Routed layout of A0 (run eco-a0-2)](runs/bianca_vlsu_a0_route.png)
 
-**Status: A0 signed off; B0 SIGNOFF PASS in its sign-off run, with its ECO budget check failing one item; no release.** A0 (variant `a0`, the routed design
+**Status: A0 signed off; B0 SIGNOFF PASS in its sign-off run (run eco-b0-18's database), with its ECO budget check failing one item; B0 rebuilt by `make b0` in one go (run eco-b0-19), whose sign-off run had not ended when this was written; no release.** A0 (variant `a0`, the routed design
 after its ECO stage) was rebuilt from an empty `build/` in a clean clone, through every flow stage
 and its ECO stage (run eco-a0-3, commit 60243e7), and `make signoff-a0 SIGNOFF_ARGS=--record` at
 two jobs gave **SIGNOFF PASS** on it (run signoff-a0-4, commit f68aa5a, `runs/signoff_a0.rst`),
@@ -45,6 +45,12 @@ failed. The target `make signoff-b0` itself failed, on its own ECO budget check 
 scan shift, check-layout and views steps passed. Sign-off had no A0 lock to compare in that
 clone (`lock` N/A); CI's run compares it.
 
+Run signoff-b0-6 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit 1043e4b on run eco-b0-19's
+database, two jobs, in a clone where the lock can be compared) had passed its own scripts up to
+the views when this was written: the ECO budget check with items 1 to 5 passing and item 6
+failing, the bad case of that check, scan shift, check-layout and the views with their check.
+Its `signoff run` had not ended.
+
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone and is not
 declared: by the runs' times that takes about 10.5 hours, more than one session of this machine
 allows (see Open items), and it has not been run.
@@ -65,7 +71,9 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 A0 figures are those of run signoff-a0-4 (variant `a0`, rebuilt from a clean clone at commit
 60243e7, signed off at commit f68aa5a), which equal those of runs signoff-a0-3 and signoff-a0-2
 (commit d761470). B0 figures are those of run signoff-b0-5 (`make signoff-b0` at commit 2a1ac08) on the B0 database
-of run eco-b0-18, and of its ECO budget check.
+of run eco-b0-18, and of its ECO budget check. Run eco-b0-19's database differs from it by 0.1 ps
+in the stage's setup and hold at SS; its sign-off run (signoff-b0-6) had not ended when this was
+written, so none of the table's B0 figures comes from it.
 Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
@@ -158,7 +166,8 @@ Runs are listed in `runs/runs.rst`.
   figures; in run eco-b0-18 the CSR tree's root net `clknet_0_csr_clk` extracts 6.6% more
   capacitance than in A0, and the core clock's other nets -16.6% to +25.4% (`scripts/clock_caps.py`). Item 1
   (added buffers and delay cells) passes at 2.99% against 3%, with little room.
-- B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database.
+- B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database, and again
+  in run signoff-b0-6 on run eco-b0-19's (1,798 bits with clock arcs in each model).
 - IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
   section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
   been done. B0 of run eco-b0-18 reads 2.995% on VSS (run signoff-b0-5), 0.005% under the limit.
