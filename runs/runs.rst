@@ -117,6 +117,11 @@ signal wires in the router's checker (``eco_b0.rst``,
 ``runs/eco_b0_19_excerpts.txt``). Its ECO budget check, in ``make
 signoff-b0`` (run signoff-b0-6), passed items 1 to 5 and failed item 6
 (core_clk mean +0.27 ps, spread -1.67 ps; csr_clk mean +1.48 ps).
+Run signoff-b0-6 (``make signoff-b0 SIGNOFF_ARGS=--record`` at commit
+1043e4b, two jobs, 2 h 13 min, in a clone where the lock is compared) on that
+database gave SIGNOFF PASS with 29 checks passed, ``lock`` among them: setup
++55.0 ps at SS, hold +19.7 / +10.1 / +4.1 ps, DRC 0, IR 2.995%; the target
+failed only on its ECO budget check (``runs/signoff_b0_6_excerpts.txt``).
 
 Records:
 

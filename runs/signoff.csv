@@ -26,10 +26,10 @@ bianca_vlsu_b0,core_area_um2,21924.4
 bianca_vlsu_b0,die_area_um2,22577.8
 bianca_vlsu_b0,excepted_endpoints,0
 bianca_vlsu_b0,exceptions,1
-bianca_vlsu_b0,hold_slack_ns,0.004059
+bianca_vlsu_b0,hold_slack_ns,0.004062
 bianca_vlsu_b0,period_ns,1.176
-bianca_vlsu_b0,power_mw,69.2876
-bianca_vlsu_b0,setup_slack_ns,0.054943
+bianca_vlsu_b0,power_mw,69.2883
+bianca_vlsu_b0,setup_slack_ns,0.054957
 bianca_vlsu_b0,synth_cells,46555
 bianca_vlsu_b0,timed_endpoints,43791
-bianca_vlsu_b0,wire_length_um,397056
+bianca_vlsu_b0,wire_length_um,397046

@@ -11,7 +11,7 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 
 ![Routed layout of A0 (run eco-a0-2)](runs/bianca_vlsu_a0_route.png)
 
-**Status: A0 signed off; B0 SIGNOFF PASS in its sign-off run (run eco-b0-18's database), with its ECO budget check failing one item; B0 rebuilt by `make b0` in one go (run eco-b0-19), whose sign-off run had not ended when this was written; no release.** A0 (variant `a0`, the routed design
+**Status: A0 signed off; B0 built by `make b0` in one go (run eco-b0-19) and SIGNOFF PASS in its sign-off run (signoff-b0-6, lock compared), with its ECO budget check failing one item; no release.** A0 (variant `a0`, the routed design
 after its ECO stage) was rebuilt from an empty `build/` in a clean clone, through every flow stage
 and its ECO stage (run eco-a0-3, commit 60243e7), and `make signoff-a0 SIGNOFF_ARGS=--record` at
 two jobs gave **SIGNOFF PASS** on it (run signoff-a0-4, commit f68aa5a, `runs/signoff_a0.rst`),
@@ -46,10 +46,11 @@ scan shift, check-layout and views steps passed. Sign-off had no A0 lock to comp
 clone (`lock` N/A); CI's run compares it.
 
 Run signoff-b0-6 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit 1043e4b on run eco-b0-19's
-database, two jobs, in a clone where the lock can be compared) had passed its own scripts up to
-the views when this was written: the ECO budget check with items 1 to 5 passing and item 6
-failing, the bad case of that check, scan shift, check-layout and the views with their check.
-Its `signoff run` had not ended.
+database, two jobs, 2 h 13 min, in a clone where the lock is compared) gave **SIGNOFF PASS**: 29
+checks passed, `lock`, `routing` and `drc` among them, none failed; setup +55.0 ps at SS, hold
++19.7 / +10.1 / +4.1 ps, IR 2.995%, 0 DRC and 0 router violations. Its own scripts passed except the
+ECO budget check, which failed item 6 again, so `make signoff-b0` failed on it (exit status 2).
+`runs/signoff.csv` holds this run's figures.
 
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone and is not
 declared: by the runs' times that takes about 10.5 hours, more than one session of this machine
@@ -71,9 +72,9 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 A0 figures are those of run signoff-a0-4 (variant `a0`, rebuilt from a clean clone at commit
 60243e7, signed off at commit f68aa5a), which equal those of runs signoff-a0-3 and signoff-a0-2
 (commit d761470). B0 figures are those of run signoff-b0-5 (`make signoff-b0` at commit 2a1ac08) on the B0 database
-of run eco-b0-18, and of its ECO budget check. Run eco-b0-19's database differs from it by 0.1 ps
-in the stage's setup and hold at SS; its sign-off run (signoff-b0-6) had not ended when this was
-written, so none of the table's B0 figures comes from it.
+of run eco-b0-18, and of its ECO budget check. Run signoff-b0-6 on run eco-b0-19's database (built
+in one go) gave setup +55.0 ps at SS and hold +19.7 / +10.1 / +4.1 ps, IR 2.995%, 0 DRC, within
+0.1 ps of them (`runs/signoff_b0_6_excerpts.txt`); the table keeps signoff-b0-5's.
 Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
