@@ -25,13 +25,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# One M7 pair in each period, between the top level's bands, so that no power via lands on
-# M7 inside a band. Straps under a band are fed through M6 from outside it.
-set m7_offset [expr {$period / 6.0 - 0.672}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $period -offset $m7_offset
+# Two M7 pairs in each period, one on each side of the top level's band, so that no power via
+# lands on M7 inside a band. Straps under a band are fed through M6 from outside it. The second
+# pairs also feed the free strip east of the last band, whose channel between the east macro
+# column and the east pins was fed through M6 alone. M7 takes only the widths of its width
+# table, up to 0.544 um, so the straps are doubled rather than widened.
+set m7_span [expr {2 * 0.544 + 0.256}]
+foreach position {1 5} {
+  set m7_offset [expr {$period * $position / 6.0 - $m7_span / 2.0}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $period -offset $m7_offset
+}
 
-# Mesh on M8 and M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# Mesh on M8 and M9, with M8 at half the pitch of M9. M8 is at most 2 um wide.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 
 # Vias. V6 and V8 arrays need wider cut pitches than pdngen's default to meet the rules.
