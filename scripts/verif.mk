@@ -47,7 +47,10 @@ verif-selftest: scan-shift-case
 	grep -E "^FAIL +synchronizers +chain3_flop0 \(sync_in\) is the first flop of chain 3" build/verif/scan_bad.log
 	$(MAKE) --no-print-directory -f scripts/verif.mk fourstate-bad > build/verif/fourstate_bad.log 2>&1; test $$? -ne 0
 	grep -E "^FAIL +retire_valid " build/verif/fourstate_bad.log
-	echo "verif-selftest: both bad inputs failed as they must"
+	python3 scripts/step_times.py --logs tests/cases/step_times --steps tests/cases/step_times/steps base \
+	    > build/verif/step_times_bad.log 2>&1; test $$? -ne 0
+	grep -E "^step_times: FAIL no time line in .*/base/3_3_place_gp.log$$" build/verif/step_times_bad.log
+	echo "verif-selftest: the three bad inputs failed as they must"
 
 # Layout targets that sign-off does not measure, on the final database by default
 LAYOUT_VARIANT ?= $(or $(FLOW_VARIANT),base)
