@@ -18,8 +18,15 @@ set figures_file $results/5_eco_figures.txt
 set target_odb $results/5_route.odb
 set target_sdc $results/5_route.sdc
 
+set moved_file $results/5_eco_moved.txt
+
 set hold_margin 5
 set slew_margin 5
+
+# Margin around each new or moved cell in which the ECO route frees the signal nets too (um)
+set window_margin 1.0
+
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 
 # Design, Liberty of one corner and layer RC. A generated clock's latency mixes the corners
 # when several are loaded, so every session times one corner only.
@@ -226,6 +233,12 @@ proc eco_release {cells pins label} {
   }
   global_route -end_incremental -allow_congestion -verbose
 
+  set out [open $::moved_file a]
+  foreach name $moved {
+    puts $out $name
+  }
+  close $out
+
   set moved_only [expr {[llength $moved] - $added - $resized}]
   puts "eco: $label: $added cells added, $removed removed, $resized resized, $moved_only moved, [dict size $nets] nets rerouted"
   set out [open $::figures_file a]
@@ -233,14 +246,18 @@ proc eco_release {cells pins label} {
   close $out
 }
 
-# Route every net without wires. The router can stop at a pin that has no access point
-# (DRT-1231) on a net that the repair never touched: unroute that net too and route again.
+# Route every net without wires, every other net keeping its wires. The router can stop at a
+# pin that has no access point (DRT-1231) on a net that the repair never touched: unroute that
+# net too and route again.
 proc eco_route {args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
+    eco_set_guides_aside
+    eco_check_guides
     utl::teeStringBegin
     set status [catch {detailed_route {*}$args} message]
     set log [utl::teeStringEnd]
+    puts "eco: the global routes of [eco_restore_guides] routed nets given back"
     if {!$status} {
       return
     }
@@ -255,9 +272,7 @@ proc eco_route {args} {
         error "eco: no instance for pin $pin"
       }
       set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      eco_unroute $net
       puts "eco: unrouted [$net getName], since its pin $pin had no access point"
     }
   }
@@ -284,7 +299,7 @@ switch $session {
       error "eco: no source database $source_odb"
     }
     file mkdir $results
-    foreach name [list $target_odb $target_sdc $figures_file $source_spef $design_odb $design_spef $route_spef \
+    foreach name [list $target_odb $target_sdc $figures_file $moved_file $source_spef $design_odb $design_spef $route_spef \
         $reports/5_eco_route_drc.rpt] {
       file delete -force $name
     }
@@ -322,6 +337,9 @@ switch $session {
         set changes [lmap total $changes count [lrange $line 2 end] {expr {$total + $count}}]
       } elseif {[lindex $line 0] eq "routing"} {
         set markers [lindex $line 1]
+      } elseif {[lindex $line 0] eq "route"} {
+        lassign $line - mode cells nets route_markers
+        puts "eco: $mode route: $cells cells new or moved, $nets more nets unrouted, $route_markers routing violations"
       }
     }
     close $fin
@@ -330,6 +348,9 @@ switch $session {
         cells [dict get $cells before] before, [dict get $cells after] after; $markers routing violations"
     set seconds [expr {[clock seconds] - $start}]
     puts [format "eco: done in %d:%02d" [expr {$seconds / 60}] [expr {$seconds % 60}]]
+    if {$markers} {
+      error "eco: the route ended with $markers routing violations"
+    }
   }
 
   before {
@@ -385,27 +406,75 @@ switch $session {
     eco_legalize $cells
     eco_release $cells $pins "fast corner repair"
 
-    # Route every net again from its global route. An incremental detailed route of only the
-    # released nets (run eco-a0-1) stayed at 66 shorts for 60 iterations around the new slew
-    # buffers, in crowded space that the router could not open while every other wire stayed;
-    # the full route of the same guides had converged clean in the flow. Then repair antennas
-    # as the flow's routing step does.
+    # Route the nets that the repairs changed, and the signal nets around the new and moved cells,
+    # every other wire kept. An incremental route of only the changed nets (run eco-a0-1) stayed
+    # at 66 shorts for 60 iterations around the new slew buffers, in space that the router could
+    # not open while every other wire stayed. Where this route still ends with violations, every
+    # net is routed again from its global route, as the flow's route converged.
     set route_args [list -output_drc $reports/5_eco_route_drc.rpt -verbose 1]
     if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
       lappend route_args {*}$::env(DETAILED_ROUTE_ARGS)
     }
+    set moved {}
+    if {[file exists $moved_file]} {
+      set fin [open $moved_file]
+      set moved [lsort -unique [split [string trim [read $fin]] "\n"]]
+      close $fin
+    }
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         incr unrouted
       }
     }
-    puts "eco: wires of $unrouted nets removed for a full detailed route"
-    eco_route {*}$route_args
+    set route_mode none
+    if {$unrouted || [llength $moved]} {
+      set window [eco_window_nets [eco_cell_boxes $moved] $window_margin]
+      foreach net $window {
+        eco_unroute $net
+      }
+      puts "eco: [llength $moved] cells new or moved, $unrouted nets changed, [llength $window] signal nets\
+          within $window_margin um of the cells unrouted too"
+      set route_mode window
+      eco_route {*}$route_args
+      set markers [lindex [eco_markers $reports/5_eco_route_drc.rpt] 0]
+      puts "eco: window route: $markers routing violations"
+      set out [open $figures_file a]
+      puts $out [list route window [llength $moved] [llength $window] $markers]
+      close $out
+      if {$markers} {
+        set route_mode full
+        set count 0
+        foreach net [[ord::get_db_block] getNets] {
+          if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+          }
+        }
+        puts "eco: the window route ended with $markers violations, so the wires of all $count nets are removed\
+            for a full route"
+        eco_route {*}$route_args
+        set out [open $figures_file a]
+        puts $out [list route full 0 $count [lindex [eco_markers $reports/5_eco_route_drc.rpt] 0]]
+        close $out
+      }
+    } else {
+      puts "eco: the repairs changed no cell and no net, so every wire stays"
+    }
     set iterations [expr {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 5}]
     for {set iteration 0} {$iteration < $iterations && [check_antennas]} {incr iteration} {
+      set cells [eco_cells]
       repair_antennas
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $cells [$inst getName]]} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+              eco_unroute [$iterm getNet]
+            }
+          }
+        }
+      }
       eco_route {*}$route_args
     }
     check_antennas -report_file $reports/5_eco_antennas.log

@@ -1,11 +1,12 @@
 # Bianca-VLSU B0 hold and transition ECO
 
-# A0's stage script (eco.tcl) stays as it ran, so that make rebuilds A0's database unchanged.
 # This stage keeps A0's clock nets, wires included. Its first route, after the hold and transition
-# repairs, routes every signal net again around the held clock wires; its last route, after the
-# repair on the routed parasitics, routes every signal net again around them too, and moves the
-# cells of the first route's markers against held clock wires. The router's checker then reads
-# the routed design, and the signal nets of its markers against clock wires are routed again.
+# repairs, routes the changed nets and the signal nets around the new and moved cells again, every
+# other wire kept and the clock wires held; its last route, after the repair on the routed
+# parasitics, does the same for that repair, takes the first route's markers, and moves the cells
+# of markers against held clock wires. Where a route's tries end with violations, every signal net
+# is routed again. The router's checker then reads the routed design, and the signal nets around
+# its markers against clock wires are routed again.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -24,9 +25,10 @@ set target_odb $results/5_route.odb
 set target_sdc $results/5_route.sdc
 
 # Margins of the first repair, on A0's wires and global-route estimates, and of the last one,
-# on the extracted route. The last route reroutes every signal net, so the last repair keeps the
-# first one's margin: on the first repair's margin of 10 ps the first route left 15 transition
-# misses at SS in run eco-b0-14, on estimates that differ more from the route than a route does.
+# on the extracted route. On the first repair's margin of 10 ps the first full route left 15
+# transition misses at SS in run eco-b0-14, on estimates that differ more from the route than a
+# route does. The last repair keeps that margin, which was set while the last route rerouted
+# every signal net.
 set hold_margin 5
 set slew_margin 10
 set last_slew_margin 10
@@ -53,19 +55,25 @@ set final_rounds 2
 set final_margin 5
 set route_passes 10
 
+# Margin around each new or moved cell, and around each checker marker, in which a held route
+# frees the signal nets too (um)
+set window_margin 1.0
+# Cells that each route's repairs added, resized or moved, one name a line
+set moved_file ""
+
 # The incremental first route of runs eco-b0-6 and eco-b0-7 stalled at 149 violations, on
 # end-of-line markers between clock wires and A0's wires and on M2 shorts on the nets of new
-# cells, with its later rounds in the same session. The first route of run eco-b0-8 rerouted
-# every signal net with the clock nets held and ended at 0 violations after eight passes
-# (70 minutes), with all 871 clock wires unchanged, and the first route does so. A last route of
-# the last repair's nets only, every other wire kept, did not close: on run eco-b0-8's route 40
-# nets so routed had 321 violations after the router's first pass, and in run eco-b0-14 about a
-# hundred stood at 146 violations from the fifth pass to the eighth. So the last route reroutes
-# every signal net as well. It also takes the markers and the cut pins that the first route left,
-# and its later tries start from the markers of the try before.
+# cells, with its later rounds in the same session. A last route of the last repair's nets only,
+# every other wire kept, did not close either: on run eco-b0-8's route 40 nets so routed had 321
+# violations after the router's first pass, and in run eco-b0-14 about a hundred stood at 146
+# violations from the fifth pass to the eighth. Runs eco-b0-8 to eco-b0-19 therefore rerouted
+# every signal net in each route, at 55 to 59 minutes a route. The routes now free the signal
+# nets in a window around each new and moved cell as well, so that the router can move the
+# neighbours' wires that blocked those routes.
 set eco_holding 0
 set eco_cut_pins {}
-set eco_guides {}
+
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 
 # Load the design, Liberty of one corner and layer RC. A generated clock's latency mixes the
 # corners when several are loaded, so every session times one corner only.
@@ -432,100 +440,19 @@ proc eco_release {cells pins label} {
     }
   }
   global_route -end_incremental -allow_congestion -verbose
+  if {$::moved_file ne ""} {
+    set out [open $::moved_file a]
+    foreach name $moved {
+      puts $out $name
+    }
+    close $out
+  }
 
   set moved_only [expr {[llength $moved] - $added - $resized}]
   puts "eco: $label: $added cells added, $removed removed, $resized resized, $moved_only moved, [dict size $nets] nets rerouted"
   set out [open $::figures_file a]
   puts $out [list changes $label $added $removed $resized $moved_only [dict size $nets]]
   close $out
-}
-
-# The router routes every net that has a global route, and would route all of them again. Set
-# aside the global routes of each net that keeps its wire, so that only the nets without wires
-# are routed, and give a net its global route back when it is unrouted.
-proc eco_set_guides_aside {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set guides [$net getGuides]
-    if {![llength $guides]} {
-      continue
-    }
-    set saved {}
-    foreach guide $guides {
-      set box [$guide getBox]
-      set via [$guide getViaLayer]
-      lappend saved [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
-          [$guide isConnectedToTerm]]
-    }
-    dict set ::eco_guides [$net getName] $saved
-    $net clearGuides
-  }
-}
-
-# Give back the global routes set aside, once the router has run, so that a database written
-# after a held route keeps every net's global route for the later tries in sessions of their own.
-# The trial of the first later try on run eco-b0-11's database wrote a database whose wired nets
-# had none (the in-session rounds of that run had set them aside), and the next session found a
-# net without wires and without a global route (DRT-0626, guide loading failed).
-proc eco_restore_guides {} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set count 0
-  dict for {name saved} $::eco_guides {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [$net getGuides]]} {
-      continue
-    }
-    foreach item $saved {
-      lassign $item layer via x1 y1 x2 y2 congested jumper term
-      set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
-          [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $term
-    }
-    incr count
-  }
-  set ::eco_guides {}
-  return $count
-}
-
-# Nets that the router would have to route but cannot: no wires and no global route. Stops the
-# stage before the router does, with the nets named.
-proc eco_check_guides {} {
-  set missing {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]
-        || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend missing [$net getName]
-    }
-  }
-  if {[llength $missing]} {
-    error "eco: [llength $missing] nets have neither wires nor a global route, among them\
-        [lrange $missing 0 4]"
-  }
-}
-
-proc eco_unroute {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {[llength [$net getGuides]] || ![dict exists $::eco_guides [$net getName]]} {
-    return
-  }
-  set tech [[ord::get_db] getTech]
-  foreach item [dict get $::eco_guides [$net getName]] {
-    lassign $item layer via x1 y1 x2 y2 congested jumper term
-    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
-        [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-  }
 }
 
 # Route every net without wires. The router can stop at a pin that has no access point
@@ -605,22 +532,6 @@ proc eco_join_cut_pins {label wires} {
     puts $out [list $name [lindex $data 0]]
   }
   close $out
-}
-
-# Markers of the router's report, as {count nets boxes}
-proc eco_markers {report} {
-  if {![file exists $report]} {
-    return {0 {} {}}
-  }
-  set fin [open $report]
-  set text [read $fin]
-  close $fin
-  set nets {}
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    dict set nets $name 1
-  }
-  set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
-  return [list [regexp -all -line {^violation type} $text] [dict keys $nets] $boxes]
 }
 
 # Signal nets of the markers and of every cell within 1 um of one, which the next round may move
@@ -961,64 +872,6 @@ proc eco_remove_bands {bands} {
   }
 }
 
-# The router's checker on the routed design, every net an ordinary one. The router kept no
-# corner-spacing or end-of-line rule against clock wires held as special wires: run signoff-b0-4
-# found 147 corner-spacing and 11 end-of-line markers, each between a new signal wire and a held
-# clock wire, on a route whose own count was 0, and this checker found the same 158 on that
-# database. The stage now holds the clock nets other than the root nets as ordinary nets
-# (eco_hold_net), and this check shows whether the router kept those rules. The checker runs in windows of the die, each with a margin around it that it
-# reads but does not report from, since one call on the whole die took 46 GB (run eco-b0-16's
-# database); a window of 34 by 46 um took 8.6 GB and 20 s. A marker belongs to the window that
-# holds its centre. Writes the markers in the router's report format and returns their count.
-proc eco_check_routes {report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set columns 4
-  set rows 4
-  set margin [expr {2 * $dbu}]
-  set width [expr {([$die xMax] - [$die xMin] + $columns - 1) / $columns}]
-  set height [expr {([$die yMax] - [$die yMin] + $rows - 1) / $rows}]
-  set out [open $report w]
-  set count 0
-  for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
-      set x1 [expr {[$die xMin] + $column * $width}]
-      set y1 [expr {[$die yMin] + $row * $height}]
-      set x2 [expr {min($x1 + $width, [$die xMax])}]
-      set y2 [expr {min($y1 + $height, [$die yMax])}]
-      set window $report.window
-      file delete -force $window
-      drt::check_drc -box [list [expr {max($x1 - $margin, [$die xMin])}] [expr {max($y1 - $margin, [$die yMin])}] \
-          [expr {min($x2 + $margin, [$die xMax])}] [expr {min($y2 + $margin, [$die yMax])}]] -output_file $window
-      if {![file exists $window]} {
-        error "eco: the router's checker wrote no report for the window ($x1 $y1 $x2 $y2)"
-      }
-      set fin [open $window]
-      set text [read $fin]
-      close $fin
-      set found [regexp -all -line {^violation type} $text]
-      set markers [regexp -all -inline \
-          {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text]
-      if {[llength $markers] != 8 * $found} {
-        error "eco: [expr {$found - [llength $markers] / 8}] markers of the router's checker could not be read"
-      }
-      foreach {- type srcs mx1 my1 mx2 my2 layer} $markers {
-        set cx [expr {($mx1 + $mx2) / 2.0 * $dbu}]
-        set cy [expr {($my1 + $my2) / 2.0 * $dbu}]
-        if {$cx < $x1 || $cx >= $x2 || $cy < $y1 || $cy >= $y2} {
-          continue
-        }
-        puts $out "violation type: $type\n\tsrcs: $srcs\n\tbbox = ($mx1, $my1) - ($mx2, $my2) on Layer $layer"
-        incr count
-      }
-    }
-  }
-  close $out
-  file delete -force $report.window
-  return $count
-}
-
 # Markers of a checker report between a clock net and a signal net, as {layer x1 y1 x2 y2
 # signal-nets}
 proc eco_clock_markers {report} {
@@ -1250,8 +1103,11 @@ proc eco_drop_block_markers {report blocks} {
 }
 
 # Route with the clock nets held (eco_hold_net): "changed", the nets that the repairs unrouted;
-# "all", every signal net; "markers", none besides those below; "clean", every signal net, around
-# blockages over the markers against clock wires in the checker reports listed in $markers_file.
+# "window", those and the signal nets within the window margin of the cells that the repairs of
+# this route added, resized or moved; "all", every signal net; "markers", none besides those
+# below; "clean", the signal nets of the markers against clock wires in the checker reports listed
+# in $markers_file and the signal nets within the window margin of them, around blockages over
+# those markers.
 # A trial route of the 146 signal nets of such markers alone, on run eco-b0-16's database, stood
 # at 281 violations from its sixth pass to its tenth, nearly all against the kept wires of other
 # signal nets, while the full routes of that run ended at 0. With a router report in $markers_file for the other scopes, the signal nets
@@ -1275,7 +1131,7 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
   }
   puts "eco: $label: [llength $held] clock nets held, $special of them as special wires"
   set ::eco_holding 1
-  if {$scope in {all clean}} {
+  if {$scope eq "all"} {
     set count 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
@@ -1286,10 +1142,36 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
     }
     puts "eco: $label: the wires of $count more signal nets removed, so that every signal net is routed again"
   }
+  if {$scope eq "window"} {
+    set moved {}
+    if {[file exists $::moved_file]} {
+      set fin [open $::moved_file]
+      set moved [lsort -unique [split [string trim [read $fin]] "\n"]]
+      close $fin
+    }
+    set window [eco_window_nets [eco_cell_boxes $moved] $::window_margin]
+    foreach net $window {
+      eco_unroute $net
+    }
+    puts "eco: $label: [llength $moved] cells new or moved, [llength $window] signal nets within\
+        $::window_margin um of them unrouted"
+  }
   set blocks {}
   if {$scope eq "clean"} {
     lassign [eco_marker_blocks $markers_file] blocks nets
-    puts "eco: $label, try $try: [llength $nets] signal nets of markers against held clock wires among them,\
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach report $markers_file {
+      foreach marker [eco_clock_markers $report] {
+        lappend boxes [lmap value [lrange $marker 1 4] {expr {round($value * $dbu)}}]
+      }
+    }
+    set window [eco_window_nets $boxes $::window_margin]
+    foreach net [concat $nets $window] {
+      eco_unroute $net
+    }
+    puts "eco: $label, try $try: [llength $nets] signal nets of markers against held clock wires and\
+        [llength $window] signal nets within $::window_margin um of the markers unrouted,\
         [llength $blocks] blockages over the markers of [llength $markers_file] checks"
   } elseif {$markers_file ne ""} {
     set nets [eco_marker_nets [eco_markers $markers_file]]
@@ -1505,6 +1387,7 @@ switch $session {
     file mkdir $results
     foreach name [list $target_odb $target_sdc $figures_file $source_spef $repair_odb $repair_spef \
         $routed_odb $routed_spef $route_spef $results/5_eco_cut_pins_first.txt $results/5_eco_cut_pins_last.txt \
+        $results/5_eco_moved_first.txt $results/5_eco_moved_last.txt \
         {*}[glob -nocomplain $reports/5_eco_check_try*.rpt]] {
       file delete -force $name
     }
@@ -1598,6 +1481,18 @@ switch $session {
       eco_session $name
     }
     eco_reroute last
+    # Where the window routes and their later tries leave violations, every signal net is routed
+    # again, as the stage did before the window routes
+    if {[eco_route_markers last]} {
+      puts "eco: last route: [eco_route_markers last] routing violations after $route_tries tries, so every\
+          signal net is routed again"
+      set ::env(ECO_ROUTE_LABEL) last
+      set ::env(ECO_ROUTE_TRY) full
+      set ::env(ECO_ROUTE_SCOPE) all
+      eco_session reroute
+      unset ::env(ECO_ROUTE_SCOPE)
+      eco_reroute last
+    }
     # The router's checker with the clock nets ordinary again, and routes of the signal nets of
     # its markers against clock wires, until none is left
     # The clean-up routes reroute every signal net after the last repair, so the timing after
@@ -1690,6 +1585,7 @@ switch $session {
 
   repair_slow {
     # Repair transitions, capacitance and hold at the slow corner
+    set moved_file $results/5_eco_moved_first.txt
     eco_load $source_odb slow
     eco_open $source_spef
     eco_figures before slow
@@ -1718,6 +1614,7 @@ switch $session {
 
   repair_fast {
     # Repair hold at the fast corner, then route what both repairs changed
+    set moved_file $results/5_eco_moved_first.txt
     eco_load $repair_odb fast
     eco_open $repair_spef
     eco_figures repair fast
@@ -1726,7 +1623,7 @@ switch $session {
     repair_timing -hold -hold_margin $hold_margin -verbose
     eco_legalize $cells
     eco_release $cells $pins "fast corner repair"
-    eco_held_route first all $route_passes 1
+    eco_held_route first window $route_passes 1
     eco_write $routed_odb
   }
 
@@ -1737,6 +1634,7 @@ switch $session {
 
   repair_last {
     # Repair transitions on the extracted route, and route the nets of that repair
+    set moved_file $results/5_eco_moved_last.txt
     eco_load $routed_odb slow
     eco_open $routed_spef
     eco_figures routed slow
@@ -1760,17 +1658,19 @@ switch $session {
     # 146 violations between signal nets from its fifth to its eighth pass, in one call, while the
     # first route of every signal net fell to one marker. The first route's report still moves
     # the cells of its markers against held clocks.
-    eco_held_route last all $route_passes 1 $reports/5_eco_first_drc.rpt
+    eco_held_route last window $route_passes 1 $reports/5_eco_first_drc.rpt
     eco_write $target_odb
   }
 
   reroute {
-    # A later try of a held route, on the nets around the markers of the try before
+    # A later try of a held route, on the nets around the markers of the try before, or on every
+    # signal net
     set label $::env(ECO_ROUTE_LABEL)
+    set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "markers"}]
     set odb [expr {$label eq "first" ? $routed_odb : $target_odb}]
     read_db $odb
     remove_fillers
-    eco_held_route $label markers $route_passes $::env(ECO_ROUTE_TRY) $reports/5_eco_${label}_drc.rpt
+    eco_held_route $label $scope $route_passes $::env(ECO_ROUTE_TRY) $reports/5_eco_${label}_drc.rpt
     eco_write $odb
   }
 

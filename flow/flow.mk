@@ -36,7 +36,7 @@ FLOW_PLACE := $(FLOW_SOURCE)/place.mk $(FLOW_SOURCE)/global_place_post.tcl $(FLO
     $(FLOW_SOURCE)/detail_place_post.tcl \
     $(FLOW_SOURCE)/check.tcl $(FLOW_SOURCE)/report_place.tcl
 FLOW_CTS := $(FLOW_SOURCE)/cts.mk $(FLOW_SOURCE)/cts_pre.tcl $(FLOW_SOURCE)/cts_post.tcl $(FLOW_SOURCE)/clock_tree.tcl
-FLOW_ROUTE := $(FLOW_SOURCE)/route.mk
+FLOW_ROUTE := $(FLOW_SOURCE)/route.mk $(FLOW_SOURCE)/global_route_post.tcl
 FLOW_FINAL := $(FLOW_SOURCE)/final.mk
 
 .PHONY: synth floorplan place-global place cts route final synth-count congestion FORCE
@@ -82,7 +82,7 @@ $(FLOW_STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_stamp,$(FLOW_RESULTS)/3_place.odb $(FLOW_CTS) $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc,$(FLOW_LATE_SETTINGS))
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call flow_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE) $(FLOW_COMMON),$(FLOW_LATE_SETTINGS))
+	$(call flow_stamp,$(FLOW_RESULTS)/4_cts.odb $(FLOW_ROUTE) $(FLOW_COMMON),$(FLOW_LATE_SETTINGS) route_cores=$(FLOW_ROUTE_CORES))
 
 $(FLOW_STAMPS)/final.sha: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_stamp,$(FLOW_RESULTS)/5_route.odb $(FLOW_FINAL) $(FLOW_COMMON),$(FLOW_LATE_SETTINGS))
@@ -135,9 +135,13 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha
 	$(ORFS_LATE) do-cts
 	$(call flow_check,cts,$@)
 
+# The router runs alone, on the threads that it can use
+FLOW_ROUTE_CORES ?= 14
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha
 	$(ORFS_LATE) clean_route
-	$(ORFS_LATE) do-route
+	$(ORFS_LATE) do-5_1_grt
+	$(ORFS_LATE) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sha
 	$(ORFS_LATE) clean_finish
@@ -157,8 +161,8 @@ synth-count: synth
 # Hold and transition ECO of a routed variant into a variant of its own: stepping A0 from base
 # (eco.tcl, kept as A0 was built), B0 from A0 (eco_b0.tcl). ORFS's finish step then reads only 5_route.odb and 5_route.sdc of the variant.
 FLOW_ROOT := $(FLOW_WORK)/results/asap7/bianca_vlsu
-FLOW_ECO := $(FLOW_SOURCE)/eco.tcl $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc
-FLOW_ECO_B0 := $(FLOW_SOURCE)/eco_b0.tcl $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc
+FLOW_ECO := $(FLOW_SOURCE)/eco.tcl $(FLOW_SOURCE)/eco_route.tcl $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc
+FLOW_ECO_B0 := $(FLOW_SOURCE)/eco_b0.tcl $(FLOW_SOURCE)/eco_route.tcl $(FLOW_COMMON) $(FLOW_PROJECT)/constraints/func.sdc
 
 .PHONY: eco b0 route-image
 
@@ -168,7 +172,7 @@ b0: $(FLOW_ROOT)/b0/6_final.gds
 # ECO of variant $(1) from variant $(2) at stepping $(3), by script $(4)
 define flow_eco
 	env ECO_SOURCE=$(FLOW_ROOT)/$(2)/5_route.odb ECO_RESULTS=$(FLOW_ROOT)/$(1) STEPPING=$(3) \
-	    $(ORFS_LATE) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(FLOW_SOURCE)/$(4) RUN_LOG_NAME_STEM=5_eco
+	    $(ORFS_LATE) FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(FLOW_SOURCE)/$(4) RUN_LOG_NAME_STEM=5_eco
 endef
 
 define flow_eco_finish
@@ -178,7 +182,7 @@ define flow_eco_finish
 endef
 
 $(FLOW_WORK)/stamps/a0/eco.sha: $(FLOW_ROOT)/base/5_route.odb FORCE
-	$(call flow_stamp,$(FLOW_ROOT)/base/5_route.odb $(FLOW_ECO),depth=$(FLOW_DEPTH) variant=a0 source=base stepping=A0 dont_use=$(FLOW_LATE_DONT_USE))
+	$(call flow_stamp,$(FLOW_ROOT)/base/5_route.odb $(FLOW_ECO),depth=$(FLOW_DEPTH) variant=a0 source=base stepping=A0 dont_use=$(FLOW_LATE_DONT_USE) route_cores=$(FLOW_ROUTE_CORES))
 
 $(FLOW_ROOT)/a0/5_route.odb: $(FLOW_WORK)/stamps/a0/eco.sha
 	$(call flow_eco,a0,base,A0,eco.tcl)
@@ -210,6 +214,17 @@ route-image: $(FLOW_ROOT)/$(IMAGE_VARIANT)/6_final.gds
 	    $(FLOW_CHECK) $(FLOW_SOURCE)/image.tcl > $(FLOW_WORK)/route_image_$(IMAGE_VARIANT).log 2>&1
 	convert $(FLOW_PROJECT)/runs/bianca_vlsu_$(IMAGE_VARIANT)_route.png -colors 64 \
 	    PNG8:$(FLOW_PROJECT)/runs/bianca_vlsu_$(IMAGE_VARIANT)_route.png
+
+# Markers of the router's checker on a routed variant, in classes of rule, layer and source kinds
+MARKERS_VARIANT ?= a0
+
+.PHONY: markers
+
+markers:
+	mkdir -p $(FLOW_PROJECT)/build/markers/$(MARKERS_VARIANT)
+	env MARKERS_ODB=$(FLOW_ROOT)/$(MARKERS_VARIANT)/6_final.odb MARKERS_OUTPUT=$(FLOW_PROJECT)/build/markers/$(MARKERS_VARIANT) \
+	    $(FLOW_CHECK) $(FLOW_SOURCE)/markers.tcl 2>&1 | tee $(FLOW_PROJECT)/build/markers/$(MARKERS_VARIANT).log; \
+	    test $${PIPESTATUS[0]} -eq 0
 
 # Hand-off views of a routed variant
 include $(FLOW_SOURCE)/views.mk

@@ -15,13 +15,16 @@ STEPS = os.path.join(ROOT, "build/steps")
 FLOW_LINE = re.compile(r"^Elapsed time: (?:(\d+):)?(\d+):([\d.]+)\[h:\]min:sec\. .* Peak memory: (\d+)KB\.$", re.M)
 STEP_LINE = re.compile(r"^([\d.]+) s, (\d+) kB$")
 
+# The project's own reports after placement, which run in seconds and write no time line
+UNTIMED = {"3_image", "3_report", "3_congestion"}
+
 
 def flow_steps(logs, variant):
     """(name, seconds, peak MB) of each flow log of a variant, in the order of their names"""
     steps = []
     for path in sorted(glob.glob(os.path.join(logs, variant, "*.log"))):
         name = os.path.basename(path)[:-4]
-        if not re.match(r"^\d", name) or name.endswith(".tmp"):
+        if not re.match(r"^\d", name) or name.endswith(".tmp") or name in UNTIMED:
             continue
         with open(path) as handle:
             found = FLOW_LINE.findall(handle.read())
