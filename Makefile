@@ -74,9 +74,13 @@ model-test:
 # first fails, and the target fails when either does.
 SIGNOFF_JOBS ?= 2
 
+# Wall time and peak memory of a step, for scripts/step_times.py
+STEP_TIME = mkdir -p build/steps && /usr/bin/time -o build/steps/$(1).txt -f "%e s, %M kB"
+
 signoff:
-	$(MAKE) --no-print-directory signoff-a0; a0=$$?; \
-	$(MAKE) --no-print-directory signoff-b0; b0=$$?; \
+	$(call STEP_TIME,make_signoff_a0) $(MAKE) --no-print-directory signoff-a0; a0=$$?; \
+	$(call STEP_TIME,make_signoff_b0) $(MAKE) --no-print-directory signoff-b0; b0=$$?; \
+	python3 scripts/step_times.py; \
 	echo "signoff: A0 exit status $$a0, B0 exit status $$b0"; test $$a0 -eq 0 -a $$b0 -eq 0
 
 # Each stepping's own checks and sign-off all run, even after a failure, and the target then
@@ -87,7 +91,8 @@ signoff-a0: eco
 	    "check-layout LAYOUT_VARIANT=a0" check-layout-bad scan-shift-cut "views VIEWS_VARIANT=a0"; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; \
 	done; \
-	signoff run $(A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/a0 || failed="$$failed [signoff run]"; \
+	$(call STEP_TIME,signoff_run_a0) signoff run $(A0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/a0 \
+	    || failed="$$failed [signoff run]"; \
 	if [ -n "$$failed" ]; then echo "signoff-a0: failed:$$failed"; exit 1; fi
 
 signoff-b0: b0
@@ -96,7 +101,8 @@ signoff-b0: b0
 	    "check-layout LAYOUT_VARIANT=b0" "views VIEWS_VARIANT=b0"; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed [$$check]"; \
 	done; \
-	signoff run $(B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/b0 || failed="$$failed [signoff run]"; \
+	$(call STEP_TIME,signoff_run_b0) signoff run $(B0) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/b0 \
+	    || failed="$$failed [signoff run]"; \
 	if [ -n "$$failed" ]; then echo "signoff-b0: failed:$$failed"; exit 1; fi
 
 # ECO budget of B0 against A0 (cell area, moves, hold buffers, SLVT share, clock wires and skew)
@@ -108,7 +114,8 @@ eco-budget: b0
 	$(ECO_BUDGET) --b0 $(FLOW_ROOT)/b0/6_final.odb --b0-spef $(FLOW_ROOT)/b0/5_eco_route.spef \
 	    --work build/eco_budget/b0 2>&1 | tee build/eco_budget/b0.log; test $${PIPESTATUS[0]} -eq 0
 
-# Must fail: a copy of A0 with a clock-tree cell resized and a buffer added, against A0
+# Must fail: a copy of A0 with a clock-tree cell moved and a buffer added, and a copy with its clock
+# root buffer resized, each against A0
 eco-budget-bad: eco
 	mkdir -p build/eco_budget/bad
 	openroad -no_init -no_splash -threads 1 -exit -python tests/cases/eco_budget_bad.py \
@@ -119,7 +126,15 @@ eco-budget-bad: eco
 	grep "clock-tree cell clkbuf_leaf_0_clk: " build/eco_budget/bad.log
 	grep "^eco_budget:   1 added, BUFx24_ASAP7_75t_L 1$$" build/eco_budget/bad.log
 	grep "^eco_budget: FAILED items 5$$" build/eco_budget/bad.log
-	echo "eco-budget-bad: the bad database failed as it must"
+	mkdir -p build/eco_budget/bad_root
+	openroad -no_init -no_splash -threads 1 -exit -python tests/cases/eco_budget_bad_root.py \
+	    $(FLOW_ROOT)/a0/6_final.odb build/eco_budget/bad_root/6_final.odb
+	$(ECO_BUDGET) --b0 build/eco_budget/bad_root/6_final.odb --b0-spef $(FLOW_ROOT)/a0/5_eco_route.spef \
+	    --work build/eco_budget/bad_root > build/eco_budget/bad_root.log 2>&1; test $$? -eq 1
+	grep "^eco_budget: FAIL 6 clock insertion delay at the port registers: core_clk mean +[0-9.]* ps" \
+	    build/eco_budget/bad_root.log
+	grep "^eco_budget: FAILED items 5 6$$" build/eco_budget/bad_root.log
+	echo "eco-budget-bad: the bad databases failed as they must"
 
 clean:
 	rm -rf build/flow build/signoff build/verif build/murphi build/views

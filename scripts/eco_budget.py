@@ -20,7 +20,12 @@ ADDED_LIMIT = 3.0
 MOVED_LIMIT = 1.0
 HOLD_LIMIT = 10.0
 SLVT_LIMIT = 25.0
-ARRIVAL_TOLERANCE = 1.0
+# Both steppings keep the same clock cells, places, pins and wires (item 5), so only the new
+# signal wires beside the frozen tree can move its timing. Their coupling moved the figures by up
+# to 1.7 ps in three B0 stages, while a lost spacing rule on the root nets moved them by 7.8 and
+# 11.4 ps. The tolerance is half of B0's 10 ps hold uncertainty, the smallest clock margin that
+# either stepping keeps.
+ARRIVAL_TOLERANCE = 5.0
 CLOCK_PORTS = ["clk"]
 TIMING_THREADS = 2
 SHOWN = 5
@@ -552,9 +557,10 @@ def clock_arrival(a0, b0, registers, registers_b0, clock_nets, arrivals, report)
     say("  through buffers, inverters and delay cells only; the clock port is left out. Found in A0 and timed")
     say("  in both, at the slow corner with each database's own SPEF and the stepping's constraints.")
     say("  insertion delay: the late arrival of the rising clock edge at the register's CLK pin, with")
-    say("  propagated clocks. Tolerance %.1f ps on each clock's mean and spread: both steppings keep the same" %
+    say("  propagated clocks. Tolerance %.1f ps on each clock's mean, in either direction, and on the growth" %
         ARRIVAL_TOLERANCE)
-    say("  clock tree and clock wires, so only extraction noise may move the figures.")
+    say("  of its spread; a smaller spread passes. Both steppings keep the same clock tree and clock wires,")
+    say("  so only the coupling of new signal wires may move the figures.")
     ins = sum(1 for sources in registers.values() if any(s.startswith("in ") for s in sources))
     outs = sum(1 for sources in registers.values() if any(s.startswith("out ") for s in sources))
     say("  %d port registers in A0: %d behind input ports, %d in front of output ports" % (len(registers), ins, outs))
@@ -597,7 +603,7 @@ def clock_arrival(a0, b0, registers, registers_b0, clock_nets, arrivals, report)
             continue
         mean_change = stats[b0.label][0] - stats[a0.label][0]
         spread_change = stats[b0.label][1] - stats[a0.label][1]
-        passed = passed and abs(mean_change) <= ARRIVAL_TOLERANCE and abs(spread_change) <= ARRIVAL_TOLERANCE
+        passed = passed and abs(mean_change) <= ARRIVAL_TOLERANCE and spread_change <= ARRIVAL_TOLERANCE
         figures.append("%s mean %+.2f ps, spread %+.2f ps" % (clock, mean_change, spread_change))
     report(passed, "%s (tolerance %.1f ps)" % ("; ".join(figures), ARRIVAL_TOLERANCE))
 
