@@ -23,8 +23,10 @@ set moved_file $results/5_eco_moved.txt
 set hold_margin 5
 set slew_margin 5
 
-# Margin around each new or moved cell in which the ECO route frees the signal nets too (um)
+# Margin around each new or moved cell in which the ECO route frees the nets too (um), and the
+# router's passes in that route before the full route takes over
 set window_margin 1.0
+set window_passes 20
 
 source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 
@@ -430,14 +432,17 @@ switch $session {
     }
     set route_mode none
     if {$unrouted || [llength $moved]} {
-      set window [eco_window_nets [eco_cell_boxes $moved] $window_margin]
+      # A0 keeps no clock wire, so clock nets are freed as well. The first window route of run
+      # eco-a0-6, with the clock wires kept, stood at 19 spacing violations on M1 and M2 from its
+      # fourth pass on.
+      set window [eco_window_nets [eco_cell_boxes $moved] $window_margin {SIGNAL CLOCK}]
       foreach net $window {
         eco_unroute $net
       }
-      puts "eco: [llength $moved] cells new or moved, $unrouted nets changed, [llength $window] signal nets\
-          within $window_margin um of the cells unrouted too"
+      puts "eco: [llength $moved] cells new or moved, $unrouted nets changed, [llength $window] signal and clock\
+          nets within $window_margin um of the cells unrouted too"
       set route_mode window
-      eco_route {*}$route_args
+      eco_route {*}$route_args -drc_report_iter_step 1 -droute_end_iter $window_passes
       set markers [lindex [eco_markers $reports/5_eco_route_drc.rpt] 0]
       puts "eco: window route: $markers routing violations"
       set out [open $figures_file a]

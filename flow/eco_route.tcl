@@ -139,12 +139,12 @@ proc eco_cell_boxes {names} {
   return $boxes
 }
 
-# Signal nets with a wire shape on M1 to M3 within the margin (um) of the boxes given. An ECO
-# route frees these as well as the nets that the repair changed, so that the router has room at
-# the pins of the new and moved cells. Clock nets are left out and keep their wires. All nets of
-# the cells within 2 um of a cell were about 160 nets a cell in a trial on the globally routed
-# design, too many for a route that is meant to be small.
-proc eco_window_nets {boxes margin} {
+# Nets of the given signal types with a wire shape on M1 to M3 within the margin (um) of the
+# boxes given. An ECO route frees these as well as the nets that the repair changed, so that the
+# router has room at the pins of the new and moved cells. All nets of the cells within 2 um of a
+# cell were about 160 nets a cell in a trial on the globally routed design, too many for a route
+# that is meant to be small.
+proc eco_window_nets {boxes margin {types SIGNAL}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set grow [expr {round($margin * $dbu)}]
@@ -167,7 +167,7 @@ proc eco_window_nets {boxes margin} {
   set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ni $types} {
       continue
     }
     $paths begin $wire
@@ -196,9 +196,7 @@ proc eco_window_nets {boxes margin} {
 
   set nets {}
   dict for {name net} $found {
-    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      lappend nets $net
-    }
+    lappend nets $net
   }
   return $nets
 }
