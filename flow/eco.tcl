@@ -432,9 +432,9 @@ switch $session {
     }
     set route_mode none
     if {$unrouted || [llength $moved]} {
-      # A0 keeps no clock wire, so clock nets are freed as well. The first window route of run
-      # eco-a0-6, with the clock wires kept, stood at 19 spacing violations on M1 and M2 from its
-      # fourth pass on.
+      # A0 keeps no clock wire, so clock nets other than the root nets are freed as well. The
+      # window route of run eco-a0-6, with the clock wires kept, stood at 19 spacing violations on
+      # M1 and M2 from its fourth pass on.
       set window [eco_window_nets [eco_cell_boxes $moved] $window_margin {SIGNAL CLOCK}]
       foreach net $window {
         eco_unroute $net

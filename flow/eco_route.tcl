@@ -141,7 +141,8 @@ proc eco_cell_boxes {names} {
 
 # Nets of the given signal types with a wire shape on M1 to M3 within the margin (um) of the
 # boxes given. An ECO route frees these as well as the nets that the repair changed, so that the
-# router has room at the pins of the new and moved cells. All nets of the cells within 2 um of a
+# router has room at the pins of the new and moved cells. Nets with a non-default rule, the clock
+# tree's root nets, keep their wires, as B0 holds them. All nets of the cells within 2 um of a
 # cell were about 160 nets a cell in a trial on the globally routed design, too many for a route
 # that is meant to be small.
 proc eco_window_nets {boxes margin {types SIGNAL}} {
@@ -167,7 +168,7 @@ proc eco_window_nets {boxes margin {types SIGNAL}} {
   set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ni $types} {
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ni $types || [$net getNonDefaultRule] ne "NULL"} {
       continue
     }
     $paths begin $wire
