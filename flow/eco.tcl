@@ -432,15 +432,23 @@ switch $session {
     }
     set route_mode none
     if {$unrouted || [llength $moved]} {
-      # A0 keeps no clock wire, so clock nets other than the root nets are freed as well. The
-      # window route of run eco-a0-6, with the clock wires kept, stood at 19 spacing violations on
-      # M1 and M2 from its fourth pass on.
+      # A0 keeps no clock wire, so clock nets are freed as well, and the clock tree's root nets
+      # always. The window routes of runs eco-a0-6 and eco-a0-7 kept the root nets' wires, without
+      # their global routes, and stood at 19 and 18 spacing violations on M1 and M2 from the fourth
+      # pass on. The 18 of run eco-a0-7 each lie between a root net and a supply rail or a signal
+      # net. The router's checker finds no marker on a root net in the full route of the same
+      # design, where the router routes the root nets with their rule.
       set window [eco_window_nets [eco_cell_boxes $moved] $window_margin {SIGNAL CLOCK}]
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+          lappend window $net
+        }
+      }
       foreach net $window {
         eco_unroute $net
       }
       puts "eco: [llength $moved] cells new or moved, $unrouted nets changed, [llength $window] signal and clock\
-          nets within $window_margin um of the cells unrouted too"
+          nets within $window_margin um of the cells and root nets unrouted too"
       set route_mode window
       eco_route {*}$route_args -drc_report_iter_step 1 -droute_end_iter $window_passes
       set markers [lindex [eco_markers $reports/5_eco_route_drc.rpt] 0]
