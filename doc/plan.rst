@@ -563,11 +563,13 @@ M5        Vertical straps of 0.12 um every 5.4 um, and every 2.7 um over each
           macro to take its M4 supply stripes
 M6        Horizontal straps of 0.288 um every 5.4 um. Under an M7 band they
           feed the M5 straps from outside the band.
-M7        Signals, and one VDD and VSS pair of 0.544 um straps in each band
-          period, about a sixth of the period in, with V6 arrays of six
-          cuts. No power via inside a band.
-M8, M9    Mesh of 1.6 um straps every 21.6 um, power only. The M9 straps are
-          the block's supply pins.
+M7        Signals, and two VDD and VSS pairs of 0.544 um straps in each
+          band period, one a sixth of the period in and one a sixth of the
+          period before its end, with V6 arrays of six cuts. No power via
+          inside a band.
+M8        Horizontal straps of 1.6 um every 10.8 um, power only
+M9        Vertical straps of 1.6 um every 21.6 um, power only. They are the
+          block's supply pins.
 ========= ====================================================================
 
 The grid generator ignores routing blockages, so the grid script itself keeps
@@ -619,22 +621,23 @@ project check, which is planned. The B0 ECO may swap Vt within the same limit.
 Steppings
 ---------
 
-A0 is the routed design at the base figures. The flow repairs hold with
-``scan_en`` held at 0, so an ECO stage on the routed database then repairs
-the shift-mode hold paths, buffers the ``scan_en`` port and mends the few
-transitions that extraction shows over the limit. B0 is an ECO stage of its
-own (``flow/eco_b0.tcl``), run on A0's routed database at the B0 figures,
-with setup still met at 850 MHz. Both are delivered. A0's ECO routes the
-whole design again from its global routes, since an incremental route of
-the changed nets left shorts in crowded areas that the router could not
-clear. B0 keeps A0's clock-net wires exactly: they are held as special
-wires while it routes. Its first route, after the hold and transition
-repairs, routes every signal net again around them, since an incremental
-route stalled on markers beside the kept wires; its last route, after a
-repair on the parasitics of that route, routes only the nets that the last
-repair changed. Where a route leaves markers, a later try in a new
-openroad session moves the repair's cells off a held clock wire that a
-marker names and routes the nets around the markers again.
+A0 is the routed design at the base figures. After global routing, the flow
+frees ``scan_en`` and repairs hold in both modes, so that the shift paths and
+the ``scan_en`` paths are repaired before detailed routing. It also buffers
+the ``scan_en`` port and each output port whose own pin misses its transition
+limit, and repairs transitions with a 5% margin. An ECO stage on the routed
+database then repairs what extraction still shows. It routes only the nets
+that it changed, the clock tree's root nets, and the nets with wires on M1 to
+M3 within 1 um of each new or moved cell, every other wire kept. Where that
+route still ends with violations after 20 passes, every net is routed again.
+B0 is an ECO stage of its own (``flow/eco_b0.tcl``), run on A0's routed
+database at the B0 figures, with setup still met at 850 MHz. Both are
+delivered. B0 keeps A0's clock-net wires exactly, and holds them while it
+routes. Its routes free the changed nets and the signal nets with wires on M1
+to M3 within 1 um of each new or moved cell. Where a route leaves markers, a
+later try in a new openroad session moves the repair's cells off a held
+clock wire that a marker names and routes the nets around the markers again.
+Where the tries still end with violations, every signal net is routed again.
 
 =============================== ================== =================================
 Figure                          A0                 B0
@@ -652,6 +655,15 @@ those, it may add buffers and delay cells up to 3% of the cell area (about
 220 um² at the estimated 7,400 um²), resize cells, swap their Vt and move at
 most 1% of the placed instances (about 480 of 48,000). After the ECO, hold
 buffers must stay under 10% of the cell area (about 740 um²).
+
+Because the tree's cells and wires are frozen, only the coupling of new signal
+wires beside them can move the clock's arrival. The mean insertion delay of
+each clock at the port registers may therefore move by at most 5 ps either
+way, and its spread may grow by at most 5 ps. That is half of B0's 10 ps hold
+uncertainty, the smallest clock margin that either stepping keeps. Coupling
+moved these figures by up to 1.7 ps in the B0 stages so far, and a lost
+spacing rule on the root nets moved them by 7.8 and 11.4 ps
+(``make eco-budget``, item 6).
 
 A0 is built so that B0 is reachable. Its clock tree already meets the clock
 targets above, its repair leaves hold and slew margin, and the rows next to the

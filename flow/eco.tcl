@@ -340,8 +340,9 @@ switch $session {
       } elseif {[lindex $line 0] eq "routing"} {
         set markers [lindex $line 1]
       } elseif {[lindex $line 0] eq "route"} {
-        lassign $line - mode cells nets route_markers
-        puts "eco: $mode route: $cells cells new or moved, $nets more nets unrouted, $route_markers routing violations"
+        lassign $line - mode route_cells route_nets route_markers
+        puts "eco: $mode route: $route_cells cells new or moved, $route_nets more nets unrouted,\
+            $route_markers routing violations"
       }
     }
     close $fin
