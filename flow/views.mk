@@ -21,7 +21,10 @@ VIEWS_FILES := $(VIEWS_NAME).gds $(VIEWS_NAME).lef $(VIEWS_NAME).v $(VIEWS_NAME)
 
 VIEWS_CHECK := openroad -no_init -no_splash -threads 1 -exit -python $(FLOW_SOURCE)/views_check.py
 
-.PHONY: views views-bad
+HANDOFF_DIR := $(FLOW_PROJECT)/handoff/$(VIEWS_VARIANT)
+HANDOFF_FILES := $(VIEWS_NAME).lef $(VIEWS_NAME)_slow.lib $(VIEWS_NAME)_fast.lib
+
+.PHONY: views views-bad handoff
 
 # OpenROAD session $(1) of script $(2), with the variables $(3), in the platform's settings
 define views_session
@@ -37,6 +40,12 @@ endef
 views: $(VIEWS_FILES)
 	$(VIEWS_CHECK) --views $(VIEWS_OUT) --odb $(VIEWS_ODB) 2>&1 | tee $(VIEWS_RUN)/check.log; \
 	    test $${PIPESTATUS[0]} -eq 0
+
+# Copy the abstract and the timing models into the committed hand-off folder. Sign-off compares
+# the committed copies with the views that make views has just built.
+handoff: views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
 
 # Must fail: the abstract without the issue_valid pin and with a wrong size, and the slow model
 # without the arcs of axil_awvalid

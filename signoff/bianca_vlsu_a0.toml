@@ -60,3 +60,16 @@ reason = "bits 127:121 of the operation word are reserved and must be zero"
 what = "constant_output"
 names = ["axil_bresp[0]", "axil_rresp[0]"]
 reason = "the block answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+# Hand-off views, committed by make handoff, against those that make views has just built
+[[rebuilt]]
+committed = "handoff/a0/bianca_vlsu.lef"
+built = "build/views/a0/bianca_vlsu.lef"
+
+[[rebuilt]]
+committed = "handoff/a0/bianca_vlsu_slow.lib"
+built = "build/views/a0/bianca_vlsu_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/a0/bianca_vlsu_fast.lib"
+built = "build/views/a0/bianca_vlsu_fast.lib"
