@@ -1,12 +1,11 @@
 # Bianca-VLSU B0 hold and transition ECO
 
 # This stage keeps A0's clock nets, wires included. Its first route, after the hold and transition
-# repairs, routes the changed nets and the signal nets around the new and moved cells again, every
-# other wire kept and the clock wires held; its last route, after the repair on the routed
-# parasitics, does the same for that repair, takes the first route's markers, and moves the cells
-# of markers against held clock wires. Where a route's tries end with violations, every signal net
-# is routed again. The router's checker then reads the routed design, and the signal nets around
-# its markers against clock wires are routed again.
+# repairs, routes every signal net again around the held clock wires; its last route, after the
+# repair on the routed parasitics, routes every signal net again around them too, and moves the
+# cells of the first route's markers against held clock wires. Where a route's tries end with
+# violations, every signal net is routed again. The router's checker then reads the routed
+# design, and the signal nets of its markers against clock wires are routed again.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -55,8 +54,7 @@ set final_rounds 2
 set final_margin 5
 set route_passes 10
 
-# Margin around each new or moved cell, and around each checker marker, in which a held route
-# frees the signal nets too (um)
+# Margin around each new or moved cell in which a window route frees the signal nets too (um)
 set window_margin 1.0
 # Cells that each route's repairs added, resized or moved, one name a line
 set moved_file ""
@@ -67,9 +65,11 @@ set moved_file ""
 # every other wire kept, did not close either: on run eco-b0-8's route 40 nets so routed had 321
 # violations after the router's first pass, and in run eco-b0-14 about a hundred stood at 146
 # violations from the fifth pass to the eighth. Runs eco-b0-8 to eco-b0-19 therefore rerouted
-# every signal net in each route, at 55 to 59 minutes a route. The routes now free the signal
-# nets in a window around each new and moved cell as well, so that the router can move the
-# neighbours' wires that blocked those routes.
+# every signal net in each route, at 55 to 59 minutes a route. A first route of the changed nets
+# and the signal nets with M1 to M3 wires within 1 um of each new or moved cell (scope "window",
+# run eco-b0-20) freed 27,207 signal nets around 2,153 cells, converged to 0 violations, took as
+# long as a full route, and changed the wires of two held clock nets, which every full route had
+# kept. So every route here still frees every signal net.
 set eco_holding 0
 set eco_cut_pins {}
 
@@ -1105,9 +1105,8 @@ proc eco_drop_block_markers {report blocks} {
 # Route with the clock nets held (eco_hold_net): "changed", the nets that the repairs unrouted;
 # "window", those and the signal nets within the window margin of the cells that the repairs of
 # this route added, resized or moved; "all", every signal net; "markers", none besides those
-# below; "clean", the signal nets of the markers against clock wires in the checker reports listed
-# in $markers_file and the signal nets within the window margin of them, around blockages over
-# those markers.
+# below; "clean", every signal net, around blockages over the markers against clock wires in the
+# checker reports listed in $markers_file.
 # A trial route of the 146 signal nets of such markers alone, on run eco-b0-16's database, stood
 # at 281 violations from its sixth pass to its tenth, nearly all against the kept wires of other
 # signal nets, while the full routes of that run ended at 0. With a router report in $markers_file for the other scopes, the signal nets
@@ -1131,7 +1130,7 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
   }
   puts "eco: $label: [llength $held] clock nets held, $special of them as special wires"
   set ::eco_holding 1
-  if {$scope eq "all"} {
+  if {$scope in {all clean}} {
     set count 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
@@ -1159,19 +1158,7 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
   set blocks {}
   if {$scope eq "clean"} {
     lassign [eco_marker_blocks $markers_file] blocks nets
-    set dbu [$block getDbUnitsPerMicron]
-    set boxes {}
-    foreach report $markers_file {
-      foreach marker [eco_clock_markers $report] {
-        lappend boxes [lmap value [lrange $marker 1 4] {expr {round($value * $dbu)}}]
-      }
-    }
-    set window [eco_window_nets $boxes $::window_margin]
-    foreach net [concat $nets $window] {
-      eco_unroute $net
-    }
-    puts "eco: $label, try $try: [llength $nets] signal nets of markers against held clock wires and\
-        [llength $window] signal nets within $::window_margin um of the markers unrouted,\
+    puts "eco: $label, try $try: [llength $nets] signal nets of markers against held clock wires among them,\
         [llength $blocks] blockages over the markers of [llength $markers_file] checks"
   } elseif {$markers_file ne ""} {
     set nets [eco_marker_nets [eco_markers $markers_file]]
@@ -1481,8 +1468,8 @@ switch $session {
       eco_session $name
     }
     eco_reroute last
-    # Where the window routes and their later tries leave violations, every signal net is routed
-    # again, as the stage did before the window routes
+    # Where the last route's later tries leave violations, every signal net is routed once more
+    # before the stage gives up
     if {[eco_route_markers last]} {
       puts "eco: last route: [eco_route_markers last] routing violations after $route_tries tries, so every\
           signal net is routed again"
@@ -1623,7 +1610,7 @@ switch $session {
     repair_timing -hold -hold_margin $hold_margin -verbose
     eco_legalize $cells
     eco_release $cells $pins "fast corner repair"
-    eco_held_route first window $route_passes 1
+    eco_held_route first all $route_passes 1
     eco_write $routed_odb
   }
 
@@ -1658,7 +1645,7 @@ switch $session {
     # 146 violations between signal nets from its fifth to its eighth pass, in one call, while the
     # first route of every signal net fell to one marker. The first route's report still moves
     # the cells of its markers against held clocks.
-    eco_held_route last window $route_passes 1 $reports/5_eco_first_drc.rpt
+    eco_held_route last all $route_passes 1 $reports/5_eco_first_drc.rpt
     eco_write $target_odb
   }
 
