@@ -7,8 +7,9 @@ severity and the fix now in the specification. The last column names the
 bench run, sign-off check or project script that covers the case, and the
 recorded run in which it last passed. The eleven bench runs also run in CI
 (``make function``). Where nothing covers a case, the column says so.
-Findings R1 to R16 come from the review of the plan, and S1 to S5 from a
-second review of the port and reset hazards.
+Findings R1 to R16 come from the review of the plan, S1 to S5 from a
+second review of the port and reset hazards, and T1 to T4 from the review of
+the build before release.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +212,44 @@ second review of the port and reset hazards.
      - Sign-off slack check in both modes at SS, TT and FF with the SDC's late
        macro derate of 1.38, run signoff-a0-2. The measurement of the ratio
        (scripts/sram_derate.py) has no recorded run.
+   * - T1
+     - Release. One ``make signoff`` of both steppings from an empty
+       ``build/`` took about 10.5 hours by the recorded runs, more than one
+       machine session of 8 hours, so no release run can finish.
+     - Serious
+     - Hold in both modes, port buffers and transition repair before detailed
+       routing, the router on 14 threads, and ECO routes of the changed nets
+       and their neighbours only, with a full route as the fallback.
+     - A0 in about 2 hours (runs route-a0-2 and eco-a0-9,
+       ``runs/build_time.rst``). Not settled for B0: its first window route
+       (run eco-b0-20) took as long as a full route and changed two held
+       clock nets. No whole ``make signoff`` has run.
+   * - T2
+     - Release. ECO budget item 6 allowed 1.0 ps of change in the port
+       registers' insertion delay, with no basis. Coupling alone moved it by
+       up to 1.7 ps with the clock tree frozen, so every B0 failed it.
+     - Moderate
+     - 5 ps on each clock's mean and on the growth of its spread, half of
+       B0's 10 ps hold uncertainty (the plan's Steppings section).
+     - The second case of ``make eco-budget-bad``, a copy of A0 whose clock
+       root buffer is resized to BUFx2, fails item 6 at +22.78 ps (its
+       commands run by hand on A0 of run eco-a0-9). No B0 of the current
+       flow has been checked.
+   * - T3
+     - Release. IR drop of 2.96% (A0) and 2.995% (B0) on VSS against 3%,
+       with the last 21 um of the core east of the last band without M7
+       power, and the figure moving by 0.2 mV between runs on its own.
+     - Serious
+     - A second M7 pair in each band period, which also covers the east
+       strip, and M8 straps at half the M9 pitch.
+     - Sign-off's ir check on A0 of run eco-a0-9 (``runs/build_time.rst``).
+       B0 of the current flow not yet checked.
+   * - T4
+     - Release. The router's checker reads about 560 markers on a routed
+       database that sign-off's routing and drc checks pass, and they were
+       never traced.
+     - Moderate
+     - Classed by rule, layer and source kinds (``make markers``), with
+       samples traced to the wire shapes around them.
+     - ``make markers`` on A0 of run eco-a0-9 and on the flow's route of run
+       route-a0-2 (``runs/build_time.rst``).

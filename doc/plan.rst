@@ -548,9 +548,9 @@ fixed core is 125.118 um wide, so the band period is 25.024 um, and each band
 is the middle third of its period, 8.341 um. The core has 1,955 M7 tracks at
 the 0.064 um pitch. The five bands cover 41.706 um (33.3% of the width) and
 655 tracks (33.5%), as check-layout printed in run signoff-a0-2. That leaves
-1,300 tracks for the block, of which the ten M7 power straps and their spacing
-take about 100 in the final database of run eco-a0-2. M8 and M9 carry power
-only.
+1,300 tracks for the block, of which the ten M7 power straps of the first grid
+and their spacing took about 100 in the final database of run eco-a0-2. The
+current grid has twenty, twice as many. M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
@@ -580,35 +580,23 @@ rail, with each macro's Liberty power plus the figure that sign-off adds.
 IR drop
 ^^^^^^^
 
-Sign-off's static IR check on the workload (run signoff-a0-2, 69.0 mW) gives
-2.96% (20.7 mV) on VSS and 2.72% on VDD. The worst VSS node is clkload323 at
-(123.93, 69.12) um, at the top of a plateau that covers the channel between
-the east return-buffer column and the east pins. B0 gives 2.99% at the same
-node (run signoff-b0-1), 0.04 mV under the limit.
+With one M7 pair in each band period and M8 straps every 21.6 um, sign-off's
+static IR check on the workload (run signoff-a0-2, 69.0 mW) gave 2.96%
+(20.7 mV) on VSS and 2.72% on VDD, and B0 2.99%. The worst node lay in the
+channel between the east return-buffer column and the east pins. The last
+M7 pair then started at x 104.4 um and the M8 and M9 mesh ended at 113.9 um,
+so the last 21 um of the core was fed through M6 alone. Along the path to the
+worst node, M8 and its vias took 6.9 mV, the M7 strap and its V7 vias 3.0 mV,
+the 6-cut V6 array 2.8 mV and the M6 strap 6.3 mV. The run record Static IR
+drop of A0 gives the path.
 
-The drop comes from the east end of the grid. The last M7 pair starts at x
-104.4 um and the M8 and M9 mesh ends at 113.9 um (VSS), so the last 21 um of
-the core is fed through M6 alone, and the M7 strap at 104.4 um, which also
-serves the four east macros, carries a third of the block's ground current.
-Along the path to the worst node, M8 and its vias take 6.9 mV, the M7 strap and
-its V7 vias 3.0 mV, the 6-cut V6 array 2.8 mV and the M6 strap 6.3 mV. The
-rails between the M5 straps add 0.6 mV, and the clock cells near the node about
-0.2 mV.
-
-An M7 pair in the free strip east of the last band, with the M8 straps
-extended to it, would bring the worst drop to about 17 to 18 mV. Wider M8
-straps and M7 straps with 12-cut V6 arrays as well would bring it to about
-12 to 13 mV. These are estimates from the check's own branch currents, not a
-new solve. Either change means rebuilding A0 from the grid stage and repeating
-B0, about 6.5 hours of machine time in series.
-
-The grid stays because both steppings meet 3% with it, the slew repair left
-in B0 lies outside the east channel, and B0's first ECO (1,234 cells) left
-the currents that feed the worst node unchanged within 0.1%. Note that B0's
-0.04 mV of margin is smaller than the 0.2 mV by which the solver's rail nodes
-alone moved the figure between A0 and B0. If a B0 sign-off shows more than
-3%, add the east M7 pair first and rebuild A0 from the grid stage. The run
-record Static IR drop of A0 gives the path and the estimates.
+The grid now has a second M7 pair in each period, a sixth of the period
+before its end, so that the strip east of the last band has its own pair and
+every other M7 strap carries half the current. M8 straps run every 10.8 um
+and reach the east pair. M7 takes only the widths of its width table, up to
+0.544 um, and M8 at most 2 um, so the straps are doubled rather than widened.
+On A0 of the current flow, sign-off's IR check reads 1.13% on VSS and 1.09%
+on VDD (run signoff-a0-5-layout).
 
 Threshold voltage
 -----------------
@@ -633,11 +621,12 @@ route still ends with violations after 20 passes, every net is routed again.
 B0 is an ECO stage of its own (``flow/eco_b0.tcl``), run on A0's routed
 database at the B0 figures, with setup still met at 850 MHz. Both are
 delivered. B0 keeps A0's clock-net wires exactly, and holds them while it
-routes. Its routes free the changed nets and the signal nets with wires on M1
-to M3 within 1 um of each new or moved cell. Where a route leaves markers, a
-later try in a new openroad session moves the repair's cells off a held
-clock wire that a marker names and routes the nets around the markers again.
-Where the tries still end with violations, every signal net is routed again.
+routes. Its first route, after the hold and transition repairs, and its last
+route, after a repair on the parasitics of the first, route every signal net
+again around them, since incremental routes stalled beside the kept wires or
+changed held clock wires. Where a route leaves markers, a later try in a new
+openroad session moves the repair's cells off a held clock wire that a marker
+names and routes the nets around the markers again.
 
 =============================== ================== =================================
 Figure                          A0                 B0

@@ -132,3 +132,10 @@ too. The drop is static only. With both ports of every macro clocked every
 cycle (the plan's first row of macro power, 93.2 mW instead of 43.8 mW),
 scaling the macro currents puts the channel at roughly 4%. That case is not a
 sign-off case and was not estimated further.
+
+Later grid
+----------
+
+The grid was changed later, with a second M7 pair in each band period and M8
+straps at half the M9 pitch, and A0 of the current flow reads 1.13% on VSS and
+1.09% on VDD (runs eco-a0-9 and signoff-a0-5-layout, ``runs/build_time.rst``).

@@ -34,6 +34,10 @@ eco-b0-16           B0 ECO       +43.0      0        +4.1     not run    0 (DRT)
 eco-b0-17           B0 1st route not run    not run  not run  not run    397     56,071 stage not run
 eco-b0-18           B0 ECO       +54.9      0        +4.1     not run    0 (DRT) 56,207 stage not run
 eco-b0-19           B0 ECO       +55.0      0        +4.1     not run    0 (DRT) 56,207 stage not run
+route-a0-2          routed       +24.3      not run  +10.1    0          not run 54,321 stage not run
+eco-a0-6 to -8      A0 ECO       not run    not run  not run  not run    19, 18  54,326 stage not run
+eco-a0-9            A0 ECO       +38.5      0        +5.0     not run    0 (DRT) 54,326 stage not run
+eco-b0-20           B0 1st route not run    not run  not run  not run    0 (DRT) 56,289 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -123,7 +127,29 @@ database gave SIGNOFF PASS with 29 checks passed, ``lock`` among them: setup
 +55.0 ps at SS, hold +19.7 / +10.1 / +4.1 ps, DRC 0, IR 2.995%; the target
 failed only on its ECO budget check (``runs/signoff_b0_6_excerpts.txt``).
 
+Run route-a0-2 is ``make route`` from synthesis on a new machine with an empty
+``build/``, at the flow inputs of commit aee67a4 (new grid, hold repair in
+both modes after global routing, detailed route on 14 threads); its WNS and
+hold are the global-route hook's own figures on global-route parasitics with
+both corners loaded, and its cell count the A0 ECO stage's before repair.
+Runs eco-a0-6 to eco-a0-8 are ``make eco`` on it at commits aee67a4, 778cedf
+and 4ad6921, stopped in or before their window route; the DRC figures are
+the router's counts where the route stood. Run eco-a0-9 is ``make eco`` at
+commit 88db1f9; every session passed, its summary stopped on a Tcl error
+(fixed in d91fed1), and the finish step ran outside make. Its WNS (SS) and
+hold (FF) are the stage's own. Run signoff-a0-5-layout is ``signoff run
+--only layout,decks,timing`` at two jobs on that database. Run eco-b0-20 is
+the B0 stage at commit d91fed1 on run eco-a0-9's database, started outside
+make; its cell count is after its two repairs, its DRC figure the router's
+count after its first window route, after which the stage stopped because
+that route had changed the wires of two held clock nets
+(``runs/build_time.rst``).
+
 Records:
+
+- ``build_time.rst``: the build time, the new grid, the hold repair before
+  detailed routing, the window routes of the ECO stages, and the classes of
+  the router checker's markers.
 
 - ``depth_choice.rst``: the first synthesis at both transposer depths, and the
   choice of TRANSPOSE_DEPTH.

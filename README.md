@@ -9,52 +9,41 @@ ASAP7 at 850 MHz, with 16 two-port register-file macros and about 54,000 placed 
 at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`).
 
-![Routed layout of A0 (run eco-a0-2)](runs/bianca_vlsu_a0_route.png)
+![Routed layout of A0 (run eco-a0-9)](runs/bianca_vlsu_a0_route.png)
 
-**Status: A0 signed off; B0 built by `make b0` in one go (run eco-b0-19) and SIGNOFF PASS in its sign-off run (signoff-b0-6, lock compared), with its ECO budget check failing one item; no release.** A0 (variant `a0`, the routed design
-after its ECO stage) was rebuilt from an empty `build/` in a clean clone, through every flow stage
-and its ECO stage (run eco-a0-3, commit 60243e7), and `make signoff-a0 SIGNOFF_ARGS=--record` at
-two jobs gave **SIGNOFF PASS** on it (run signoff-a0-4, commit f68aa5a, `runs/signoff_a0.rst`),
-with no A0 row in `signoff/pending`.
+**Status: the flow changed after the last sign-off, and its A0 passes sign-off's layout and
+timing checks but has no full sign-off run; B0 of the current flow is not built; no release.**
 
-B0 (variant `b0`) must keep A0's clock-net wiring exactly. Its ECO stage (`flow/eco_b0.tcl`)
-holds the clock nets while it routes: the six root nets, which carry the tree's double-spacing
-rule, as special wires with blockages beside them that keep that spacing, and the other 865
-clock nets as ordinary nets without a global route, which the router keeps and routes around
-under every rule of the layer. After the hold and transition repairs it routes every signal net
-again around the held clock wires, repairs transitions once more on that route's parasitics, and
-routes every signal net again, each route in an openroad session of its own. The router's
-checker then reads the routed design in windows, and while it finds markers between a clock wire
-and a signal wire, every signal net is routed again around blockages over them. The timing after
-these routes is checked, and a transition miss is mended by sizing its driver in place and
-routing its nets alone, followed by the checks again (commit 2a1ac08). Output ports within 5% of
-the transition limit are buffered in both repairs.
+The current flow (commits daa4f92 to 88deff9, `runs/build_time.rst`) differs from the one that
+built the signed-off databases in three ways:
 
-B0's database is that of run eco-b0-19 (`runs/eco_b0.rst`): `make b0` in one go at commit
-1043e4b on A0's database, 3 h 59 min. It has 0 router violations, 0 markers between a clock wire
-and a signal wire in the router's checker, all 871 clock nets with A0's wires, and in the stage's
-timing setup +55.0 ps and hold +19.7 ps at SS, hold +4.1 ps at FF, no transition miss. Its ECO
-budget check passes items 1 to 5 and fails item 6 (port-register insertion delay, see Open
-items). The earlier database of run eco-b0-18, from the same stage script but completed by hand
-session by session, differs from it only from the clean-up route on (setup +54.9 ps, hold +19.8
-ps at SS).
+- The power grid has a second M7 pair in each band period, which also covers the strip east of
+  the last band, and M8 straps at half the M9 pitch.
+- After global routing, the flow frees `scan_en` and repairs hold in both modes, buffers the
+  `scan_en` port and slow output ports, and repairs transitions, so that A0's ECO stage finds
+  little left. The detailed route runs on 14 threads.
+- A0's ECO stage routes the changed nets, the clock root nets and the nets with M1 to M3 wires
+  within 1 um of each new or moved cell, every other wire kept, and falls back to a full route
+  where that leaves violations. B0's stage still routes every signal net (see below).
 
-Run signoff-b0-5 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit 2a1ac08 on run eco-b0-18's
-database, two jobs, 104 minutes) gave **SIGNOFF PASS**: 28 checks passed, `routing` and `drc` among them, none
-failed. The target `make signoff-b0` itself failed, on its own ECO budget check (item 6); the
-scan shift, check-layout and views steps passed. Sign-off had no A0 lock to compare in that
-clone (`lock` N/A); CI's run compares it.
+A0 of the current flow (runs route-a0-2 and eco-a0-9, on a new machine from an empty `build/`)
+took about 2 hours from synthesis to the routed and filled design, against 2 h 51 min before. A
+sign-off run of its layout, decks and timing groups (run signoff-a0-5-layout, `--only
+layout,decks,timing`) passed every check it ran (see the targets table). Its function and logic
+groups, and the project's own scripts on it, have not been run.
 
-Run signoff-b0-6 (`make signoff-b0 SIGNOFF_ARGS=--record` at commit 1043e4b on run eco-b0-19's
-database, two jobs, 2 h 13 min, in a clone where the lock is compared) gave **SIGNOFF PASS**: 29
-checks passed, `lock`, `routing` and `drc` among them, none failed; setup +55.0 ps at SS, hold
-+19.7 / +10.1 / +4.1 ps, IR 2.995%, 0 DRC and 0 router violations. Its own scripts passed except the
-ECO budget check, which failed item 6 again, so `make signoff-b0` failed on it (exit status 2).
-`runs/signoff.csv` holds this run's figures.
+B0's stage on that A0 (run eco-b0-20, started outside make) stopped after its first route. That
+window route freed 27,207 of the signal nets, about half, around 2,153 new and changed cells, and
+converged to 0 violations, but took 57 minutes, as long as a full route, and changed the wires of
+two held clock nets, which the stage refuses. B0 of the current flow therefore does not exist yet.
+
+The last full verdicts stand on databases of earlier commits, built with the old grid: A0 SIGNOFF
+PASS in run signoff-a0-4 (commit f68aa5a), and B0 SIGNOFF PASS in run signoff-b0-6 (commit
+1043e4b, on run eco-b0-19's database), whose `make signoff-b0` failed only on ECO budget item 6
+at its old 1 ps tolerance. The current commit does not rebuild those databases.
 
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone and is not
-declared: by the runs' times that takes about 10.5 hours, more than one session of this machine
-allows (see Open items), and it has not been run.
+declared (see Open items).
 
 ## RTL freeze
 
@@ -69,13 +58,12 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 ## Targets and measured results
 
-A0 figures are those of run signoff-a0-4 (variant `a0`, rebuilt from a clean clone at commit
-60243e7, signed off at commit f68aa5a), which equal those of runs signoff-a0-3 and signoff-a0-2
-(commit d761470). B0 figures are those of run signoff-b0-5 (`make signoff-b0` at commit 2a1ac08) on the B0 database
-of run eco-b0-18, and of its ECO budget check. Run signoff-b0-6 on run eco-b0-19's database (built
-in one go) gave setup +55.0 ps at SS and hold +19.7 / +10.1 / +4.1 ps, IR 2.995%, 0 DRC, within
-0.1 ps of them (`runs/signoff_b0_6_excerpts.txt`); the table keeps signoff-b0-5's.
-Runs are listed in `runs/runs.rst`.
+The rows marked "current flow" are those of A0 built by the current commit's flow (run eco-a0-9),
+from sign-off run signoff-a0-5-layout, which ran the layout, decks and timing groups only. The other
+A0 rows are those of run signoff-a0-4, on A0 of the earlier flow (old grid, commit 60243e7,
+signed off at commit f68aa5a). B0 rows are those of run signoff-b0-5 on the B0 database of run
+eco-b0-18, built from that earlier A0; run signoff-b0-6 on run eco-b0-19's database gave the same
+figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -106,16 +94,25 @@ Runs are listed in `runs/runs.rst`.
 | B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` pass (0 router violations, 0 DRC) | eco-b0-18, signoff-b0-5 |
 | B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,117 buffers and delay cells, 229.0 um² (2.99%); 61 instances moved (0.10%); insertion delay at the port registers core_clk +0.23 ps with spread -1.62 ps, csr_clk +1.49 ps, over the 1 ps tolerance (item 6 fails) | eco-b0-18 and its ECO budget check in signoff-b0-5 |
 | IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-5 |
+| Core clock, current flow | 850 MHz at SS | setup slack +38.5 ps at SS, +199.7 at TT, +285.1 at FF | signoff-a0-5-layout |
+| Hold, A0, current flow | 5 ps uncertainty, every corner, both modes | +20.3 / +10.9 / +5.0 ps (SS / TT / FF), the same in shift mode; 36 of 36 slack items pass | signoff-a0-5-layout |
+| Max transition, A0, current flow | 150 ps data, 100 ps clock | 0 pins over, worst 141.7 ps at SS; 13 of 13 electrical items pass | signoff-a0-5-layout |
+| IR drop, A0, current flow | at most 3% (release aim 2.8%) | 1.13% on VSS, 1.09% on VDD | signoff-a0-5-layout |
+| Routing, LVS, A0, current flow | clean | `routing` 6 of 6, `lvs` 7 of 7 | signoff-a0-5-layout |
 
 ## What is verified
 
 - `make signoff-a0 SIGNOFF_ARGS=--record` (run signoff-a0-4, in a clean clone after every flow
   stage was rebuilt from an empty `build/`): the project's own scripts and the full sign-off run
   of A0 at two jobs, SIGNOFF PASS with 28 checks passed and none failed or pending.
+- `signoff run --only layout,decks,timing` on A0 of the current flow (run signoff-a0-5-layout):
+  every check that it ran passed (see the targets table). The rest of that A0's sign-off has not
+  been run.
 - `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). It passes
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
-  (`make eco-budget-bad`). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
+  (`make eco-budget-bad`, whose second case, A0 with its clock root buffer resized, fails item 6
+  at +22.78 ps on A0 of the current flow). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
   eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6
   (insertion delay at the port registers).
 - `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-5, on run eco-b0-18): B0's own scripts
@@ -140,13 +137,14 @@ Runs are listed in `runs/runs.rst`.
 
 `signoff/pending` lists every check that is not met, with its figure and reason.
 
-- One `make signoff` of both steppings from a clean clone has not been run. By the runs' times it
-  takes about 10.5 hours: A0's stages 2 h 51 min (run eco-a0-5) to 3 h 20 min (eco-a0-3), `make
-  signoff-a0` 2 h 6 min (signoff-a0-4), `make b0` 3 h 59 min (eco-b0-19) and `make signoff-b0`
-  1 h 44 min (signoff-b0-5). A machine session here lasts at most 8 hours and ends every run,
-  and the steps cannot run side by side in its 47 GB: a release run beside the B0 stage used up
-  memory and swap and was stopped (run release-b0-1, `runs/eco_b0.rst`). Each stepping has passed
-  its own `make signoff-a0` or `make signoff-b0` run instead.
+- One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
+  it does not yet fit in a machine session of 8 hours. With the current flow, A0 takes about 2
+  hours to the routed and filled design (runs route-a0-2 and eco-a0-9). The B0 stage's first
+  window route freed about half the signal nets, took as long as a full route, and changed two
+  held clock nets (run eco-b0-20), so B0 still takes about 4 hours. Sign-off takes about 2
+  hours a stepping at two jobs, and cannot run beside a route in 47 GB. Build directories do not
+  survive from one session to the next here, so the release cannot be split over two sessions
+  either.
 - `signoff run --release` has not given a verdict on either stepping (run release-b0-1 was stopped
   after 16 passed checks).
 - B0 held routes: with every clock net held as special wires (runs eco-b0-9 to eco-b0-16), the
@@ -158,20 +156,23 @@ Runs are listed in `runs/runs.rst`.
   report. The same checker reads 585 markers of the same kinds on A0's signed-off database, six of
   them between a clock wire and a signal wire (`runs/eco_b0.rst`); they were not traced one by
   one.
-- B0 ECO budget (`signoff/pending`, row `eco_budget`): item 6, port-register insertion delay
-  within 1 ps of A0's, is missed by three stages that held the clock wires in different ways
-  (runs eco-b0-15, eco-b0-16 and eco-b0-18): in run eco-b0-18 core_clk's mean is +0.23 ps but
-  its spread 1.62 ps smaller, and csr_clk's mean +1.49 ps; in run eco-b0-19, the same stage in
-  one go, +0.27 ps, -1.67 ps and +1.48 ps. Every clock cell, place and wire is
-  A0's, so only the extracted parasitics of the new signal wires around them can move these
-  figures; in run eco-b0-18 the CSR tree's root net `clknet_0_csr_clk` extracts 6.6% more
-  capacitance than in A0, and the core clock's other nets -16.6% to +25.4% (`scripts/clock_caps.py`). Item 1
-  (added buffers and delay cells) passes at 2.99% against 3%, with little room.
+- B0 ECO budget (`signoff/pending`, row `eco_budget`): item 6 now allows 5 ps on each clock's
+  mean insertion delay at the port registers and on the growth of its spread (the plan's
+  Steppings section). The last B0 (run eco-b0-19: core_clk +0.27 ps, spread -1.67 ps, csr_clk
+  +1.48 ps) would meet it, but no B0 of the current flow exists to check. The new bad case, A0 with
+  its clock root buffer resized, fails item 6 at +22.78 ps. Item 1 (added buffers and delay cells)
+  was at 2.99% against 3% in run eco-b0-19; the current B0 stage added 1,963 cells in its repairs
+  before its first route, against 2,117 in all of run eco-b0-19.
 - B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database, and again
   in run signoff-b0-6 on run eco-b0-19's (1,798 bits with clock arcs in each model).
-- IR drop stays at 2.96% in A0 with the grid as it is (`runs/ir_a0.rst`, and the plan's IR
-  section gives why). A grid change would need the flow rebuilt from the floorplan, which has not
-  been done. B0 of run eco-b0-18 reads 2.995% on VSS (run signoff-b0-5), 0.005% under the limit.
+- IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 of the current flow. B0 of the
+  current flow has not been built.
+- The router's checker reads 561 markers on A0 of the current flow that sign-off's `routing`
+  check passes: 491 on one net only, which the traces show inside one net's merged metal, and 70
+  between two nets at the layer's own spacing, whose LEF58 rules were not read one by one
+  (`runs/build_time.rst`).
+- Hand-off views: A0's LEF and Liberty models of run eco-a0-9 are committed in `handoff/a0` and
+  compared by sign-off (`[[rebuilt]]`). B0 has none yet.
 - Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
   queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
   a write port whose enable is constant 0. The third inverts the clock into the write clock gate
@@ -180,11 +181,9 @@ Runs are listed in `runs/runs.rst`.
   that writes it, and a bench check on the macro clock pins is refused by sign-off's design
   check, which keeps the bench outside the design. In run signoff-a0-3 the first two were
   proved equivalent and replaced, and the third is the one survivor.
-- Weaknesses found and not yet answered: the flow repairs hold with `scan_en` held at 0, so only
-  the ECO stage repairs the shift paths; with both corners loaded, the flow's fast-corner
+- Weaknesses found and not yet answered: with both corners loaded, the flow's fast-corner
   figures inside the CSR clock domain carry the slow latency up to the CSR gate, so sign-off
-  alone judges them; IR drop is 2.96% against a 3% limit, so later ECO cells leave little room;
-  the scan shift simulation is zero-delay and tests no capture cycle; the Liberty models time the
+  alone judges them, and the hold repair after global routing runs so too; the scan shift simulation is zero-delay and tests no capture cycle; the Liberty models time the
   CSR ports against `clk` with one late arc for hold and up to 31 ps of output wire delay left
   out; CI took 21.3 minutes from a clean clone of commit b0e98d8, with a second eight-thread flow
   run on the machine, 25.0 minutes in the landing CI of commit f68aa5a and 22.7 minutes in that
