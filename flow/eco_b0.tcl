@@ -343,16 +343,7 @@ proc eco_nets_over_cells {names} {
     while {!$hit && [$paths getNextPath $path]} {
       while {!$hit && [$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-        }
-        if {$layer ne "M1"} {
+        if {[eco_shape_level $shape] != 1} {
           continue
         }
         set x1 [$shape xMin]

@@ -107,6 +107,18 @@ proc eco_markers {report} {
   return [list [regexp -all -line {^violation type} $text] [dict keys $nets] $boxes]
 }
 
+# Routing level of a wire shape, a via's being that of its bottom layer
+proc eco_shape_level {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    return [[$via getBottomLayer] getRoutingLevel]
+  }
+  return [[$shape getTechLayer] getRoutingLevel]
+}
+
 # Whether a box overlaps one of the windows, kept in bins of the given size
 proc eco_in_window {windows bin x1 y1 x2 y2} {
   for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
@@ -176,16 +188,7 @@ proc eco_window_nets {boxes margin {types SIGNAL}} {
     while {!$hit && [$paths getNextPath $path]} {
       while {!$hit && [$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set level [[$via getBottomLayer] getRoutingLevel]
-        } else {
-          set level [[$shape getTechLayer] getRoutingLevel]
-        }
-        if {$level <= 3} {
+        if {[eco_shape_level $shape] <= 3} {
           set hit [eco_in_window $windows $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
       }
