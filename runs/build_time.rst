@@ -130,7 +130,12 @@ passed::
     PASS  clocks       13 of 13 items passed
     PASS  constrained  19 of 19 items passed
     PASS  sdc          22 of 22 items passed
-DRC_LINE
+    PASS  drc          3 of 3 items passed, 4373 s
+    SIGNOFF PARTIAL bianca_vlsu_a0 (not signed off): 16 passed; not applicable: antenna; not run: ...
+
+The run took 73 minutes, beside the B0 stage, with a peak of 9.4 GB (/usr/bin/time),
+so these groups fit beside a route; the RTL proof and the mutants, which took
+23 to 26 GB and 18 GB in earlier runs, are the ones that do not.
 
 =============================== ========================= =========================
 Figure                          A0, earlier flow          A0, current flow

@@ -98,7 +98,7 @@ figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `ru
 | Hold, A0, current flow | 5 ps uncertainty, every corner, both modes | +20.3 / +10.9 / +5.0 ps (SS / TT / FF), the same in shift mode; 36 of 36 slack items pass | signoff-a0-5-layout |
 | Max transition, A0, current flow | 150 ps data, 100 ps clock | 0 pins over, worst 141.7 ps at SS; 13 of 13 electrical items pass | signoff-a0-5-layout |
 | IR drop, A0, current flow | at most 3% (release aim 2.8%) | 1.13% on VSS, 1.09% on VDD | signoff-a0-5-layout |
-| Routing, LVS, A0, current flow | clean | `routing` 6 of 6, `lvs` 7 of 7 | signoff-a0-5-layout |
+| DRC, LVS, routing, A0, current flow | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | signoff-a0-5-layout |
 
 ## What is verified
 
