@@ -14,7 +14,7 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 **Status: the flow changed after the last sign-off, and its A0 passes sign-off's layout and
 timing checks but has no full sign-off run; B0 of the current flow is not built; no release.**
 
-The current flow (commits daa4f92 to 88deff9, `runs/build_time.rst`) differs from the one that
+The current flow (commits daa4f92 to b0e4dc5, `runs/build_time.rst`) differs from the one that
 built the signed-off databases in three ways:
 
 - The power grid has a second M7 pair in each band period, which also covers the strip east of
