@@ -33,12 +33,21 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The macros have a typical view only. scripts/sram_derate.py measured a mean SS/TT delay
-# ratio of 1.377 over LVT flop clock-to-output and buffer arcs (40 ps, 5.76 fF), so their
-# late cell derate is 1.38 and the early one 0.90.
+# The macros have a typical view only. scripts/sram_derate.py gives the mean SS/TT and FF/TT delay
+# ratios of LVT flop and buffer arcs (40 ps, 5.76 fF) as 1.377 and 0.761. An instance derate replaces
+# the global one, so their delays take the ratios with the 5% OCV on top: late 1.45, early 0.72.
 set sram_macros [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"]
-set_timing_derate -late 1.38 -cell_delay $sram_macros
-set_timing_derate -early 0.90 -cell_delay $sram_macros
+set_timing_derate -late 1.45 -cell_delay $sram_macros
+set_timing_derate -early 0.72 -cell_delay $sram_macros
+
+# Scale the macros' setup times by the SS/TT ratio at every corner, since only the slow corner binds
+# setup. Scale their hold times too where the corner is the slow one: sign-off names it in
+# SIGNOFF_ROLE, and the flow's one-corner sessions set it. The flow's two-corner sessions repair hold
+# at the fast corner, for which the typical hold time stands.
+set_timing_derate -late 1.38 -cell_check $sram_macros
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
+    set_timing_derate -early 1.38 -cell_check $sram_macros
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -23,7 +23,9 @@ foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_SS_*.lib* $lib_dir/asap7sc7p
 }
 set block [ord::get_db_block]
 
-# Read the mode's SDC. Any warning, such as a name that matches nothing, fails.
+# Read the mode's SDC, with the slow corner's macro checks. Any warning, such as a name that
+# matches nothing, fails.
+set ::env(SIGNOFF_ROLE) slow
 set sdc $::env(FLOW_SDC_[string toupper $mode])
 utl::redirectStringBegin
 set status [catch {read_sdc $sdc} message]

@@ -41,6 +41,9 @@ proc eco_load {odb corner} {
   }
   read_db $odb
   source $::env(LAYER_PARASITICS_FILE)
+
+  # Name the corner for the SDC's macro checks
+  set ::env(SIGNOFF_ROLE) $corner
 }
 
 # Read the functional SDC of the stepping, on the built tree. scan_en is freed, so that its

@@ -12,6 +12,7 @@ foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_SS_*.lib* $lib_dir/asap7sc7p
     read_liberty $lib
   }
 }
+set ::env(SIGNOFF_ROLE) slow
 read_sdc $::env(FLOW_SDC_FUNC)
 set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 source $::env(BIANCA_FLOW)/parasitics.tcl

@@ -306,6 +306,7 @@ def timing_session(args):
 
     # Constraints of the stepping, on the built tree
     design.evalTclString("set ::clock_tree_built 1")
+    design.evalTclString("set ::env(SIGNOFF_ROLE) slow")
     design.evalTclString("read_sdc {%s}" % args.sdc)
     design.evalTclString("set_propagated_clock [all_clocks]")
     stepping = design.evalTclString("set ::env(STEPPING)")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slow-corner derate for the typical-only SRAM views."""
+"""Corner derates for the typical-only SRAM views."""
 
 import argparse
 import gzip
@@ -98,34 +98,46 @@ def arc_delays(text, cell, output, related, slew, load):
     return delays
 
 
+def corner_ratios(corner, texts, slew, load):
+    """Delay ratios of the arcs at a corner against the typical one, with a line printed for each."""
+    ratios = []
+    for family, cell, output, related in ARCS:
+        delays = {}
+        for name in ("TT", corner):
+            path = os.path.join(LIB_DIR, FILES[family].format(corner=name))
+            if path not in texts:
+                texts[path] = read_text(path)
+            delays[name] = arc_delays(texts[path], cell, output, related, slew, load)
+        for kind in ("cell_rise", "cell_fall"):
+            ratio = delays[corner][kind] / delays["TT"][kind]
+            ratios.append(ratio)
+            print("%-22s %-3s->%-2s %s %-2s %7.1f %7.1f %6.3f" % (
+                cell, related, output, kind[5:], corner, delays["TT"][kind], delays[corner][kind], ratio))
+    mean = sum(ratios) / len(ratios)
+    print("%s/TT: mean %.3f over %d arcs (%.3f to %.3f)" % (corner, mean, len(ratios), min(ratios), max(ratios)))
+    return mean
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slew", type=float, default=40.0, help="input slew, ps")
     parser.add_argument("--load", type=float, default=5.76, help="output load, fF")
-    parser.add_argument("--floor", type=float, default=1.10, help="least derate allowed")
+    parser.add_argument("--ocv", type=float, default=0.05, help="on-chip variation on top of the corner ratio")
+    parser.add_argument("--limit", type=float, default=0.10, help="least derate of a typical-only view")
     args = parser.parse_args()
 
     texts = {}
-    ratios = []
-    print("cell                   arc        TT ps    SS ps   SS/TT")
-    for family, cell, output, related in ARCS:
-        delays = {}
-        for corner in ("TT", "SS"):
-            path = os.path.join(LIB_DIR, FILES[family].format(corner=corner))
-            if path not in texts:
-                texts[path] = read_text(path)
-            delays[corner] = arc_delays(texts[path], cell, output, related, args.slew, args.load)
-        for kind in ("cell_rise", "cell_fall"):
-            ratio = delays["SS"][kind] / delays["TT"][kind]
-            ratios.append(ratio)
-            print("%-22s %-3s->%-2s %s %7.1f %7.1f %6.3f" % (
-                cell, related, output, kind[5:], delays["TT"][kind], delays["SS"][kind], ratio))
+    print("cell                   arc        corner TT ps  corner ps  ratio")
+    slow = corner_ratios("SS", texts, args.slew, args.load)
+    fast = corner_ratios("FF", texts, args.slew, args.load)
 
-    mean = sum(ratios) / len(ratios)
-    derate = max(args.floor, math.ceil(mean * 100) / 100)
-    print("slew %.0f ps, load %.2f fF: mean SS/TT %.3f over %d arcs (%.3f to %.3f)" % (
-        args.slew, args.load, mean, len(ratios), min(ratios), max(ratios)))
-    print("macro late cell derate %.2f, early %.2f" % (derate, 0.90))
+    # Round away from the typical view
+    late = max(1 + args.limit, math.ceil(slow * (1 + args.ocv) * 100) / 100)
+    early = min(1 - args.limit, math.floor(fast * (1 - args.ocv) * 100) / 100)
+    check = max(1 + args.limit, math.ceil(slow * 100) / 100)
+    print("slew %.0f ps, load %.2f fF, OCV %.0f%%" % (args.slew, args.load, args.ocv * 100))
+    print("macro cell delay derate: late %.2f, early %.2f" % (late, early))
+    print("macro check derate at the slow corner: %.2f" % check)
     return 0
 
 
