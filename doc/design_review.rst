@@ -25,9 +25,13 @@ the build before release.
        the four-entry issue queue. At most 32 segments are in flight over a
        round trip of about 60 cycles, about 0.53 segments a cycle.
      - Serious
-     - Eight-entry operation table in the tag tracker, freed at retire.
-     - Bench run test=short, operations of vl = 8 back to back: 1,000
-       segments per 1,000 cycles at nf = 4 in run signoff-a0-2
+     - Eight-entry operation table in the tag tracker, freed at retire. At
+       the case's round trip of about 60 cycles, operations of vl = 8 still
+       reach only about 0.8 segments a cycle (nf up to 4), and full rate
+       needs a round trip of at most about 38 cycles.
+     - Bench run test=short, operations of vl = 8 back to back with a fixed
+       round trip of 24 cycles: 1,000 segments per 1,000 cycles at nf = 4 in
+       run signoff-a0-2. No recorded run covers a round trip of 60 cycles.
    * - R2
      - nf = 8, EEW = 64, vstart = 5. A block of elements 5 to 12 spans beats 0
        and 1 of vd. Blocks can also mix two operations, or two registers

@@ -86,9 +86,10 @@ The L1 must meet this contract:
   and the block discards the response.
 
 For the full rate of one segment a cycle, the L1 must take a request in every
-cycle and answer within a round trip of about 55 cycles. The block keeps 64
-tags in flight, and a longer round trip lowers the rate to about
-64 / (round trip + 9) segments a cycle. Responses may come in any order.
+cycle and answer within a round trip of about 55 cycles (about 38 for
+operations of 8 segments). The block keeps 64 tags in flight, and a longer
+round trip lowers the rate to about 64 / (round trip + 9) segments a cycle.
+Responses may come in any order.
 
 Register file
 -------------
@@ -112,10 +113,11 @@ A report with ``retire_fault`` set and ``retire_vl`` equal to the operation's
 ``vstart`` is a trap. From then on the block writes no register for any
 younger operation until ``issue_flush``, so that the core restarts at the
 trapping operation with its registers intact. Younger operations keep reading
-indices and sending requests, and stop once the tags or the operation table
-run out. The core must raise ``issue_flush`` after it takes the trap. Do not
-wait for ``issue_ready`` first, because the block can hold it low until the
-flush.
+indices and sending requests, except one that waits at the read-after-write
+interlock on another younger operation, and stop once the tags or the
+operation table run out. The core must raise ``issue_flush`` after it takes
+the trap. Do not wait for ``issue_ready`` first, because the block can hold it
+low until the flush.
 
 ``issue_flush`` high in one cycle drops every operation that has not retired,
 including an operation word taken in that cycle. A retire report that the

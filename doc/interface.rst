@@ -226,7 +226,8 @@ or sends a retire report for any younger operation until ``issue_flush``
 arrives, because the core
 restarts at the trapping operation and would otherwise read registers that a
 younger operation has already overwritten. Younger operations keep reading
-indices and sending requests in the meantime.
+indices and sending requests in the meantime, except one that waits at the
+read-after-write interlock on another younger operation.
 
 Retire port
 -----------
@@ -325,9 +326,9 @@ Offset      Name                   Access Reset   Description
 ``STATUS`` follows the unit's state with at most one core cycle of delay.
 The counters are 32 bits wide, count on the core clock with one enable per
 event, so events in consecutive core cycles are all counted, and wrap at
-2^32. A counter shows an event two core cycles after it, because the events
-and the clears are registered once before the counters. A write of any value
-to a counter clears it. ``TRIM_COUNT`` and
+2^32. A counter shows an event two core cycles after it (three for
+``SEG_FAULT_COUNT`` and ``FLUSH_COUNT``, whose events pass the boundary
+register first). A write of any value to a counter clears it. ``TRIM_COUNT`` and
 ``TRAP_COUNT`` count when the retire report is taken, and a report taken in a
 cycle in which ``rst_n`` is low may still be counted. A lower ``TAG_LIMIT`` takes
 effect for new allocations only.

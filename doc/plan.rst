@@ -301,8 +301,15 @@ cycles inside the unit, from allocation through the request register and from
 the response register through the drain. At one segment a cycle, 64 tags cover
 a round trip of about 55 cycles. A longer round trip, or a lower
 ``TAG_LIMIT``, limits the rate to about (``TAG_LIMIT`` + 1) / (round trip + 9).
-The eight operation table entries keep the ring full with operations as short
-as 8 segments.
+
+An operation holds its operation table entry from the start of its index reads
+until its retire report enters the retire unit. The eight operation table
+entries keep the ring full with operations as short as 12 segments. Eight
+operations of 8 segments fill only 64 cycles of requests, so they keep the
+full rate up to a round trip of about 38 cycles and reach about 0.87 segments
+a cycle at 50. These figures were measured in simulation with a fixed round
+trip, nf up to 4, a register file read latency of 3 cycles and every ready
+high. No bench run checks them.
 
 The workload run measures the rate (``FIGURE segs_per_kcycle``, goal at least
 1,000 at depth 8) with an L1 model that answers within 40 cycles.
@@ -435,8 +442,9 @@ bits, the operation table, the transposer, the write packer, the retire unit
 and the trap hold. Macro contents are not cleared, because the cleared pointers
 and bits mark them invalid. ``TAG_LIMIT``, the fault counters and the AXI port
 belong to the CSR domain and carry on. The event pulses to the counters come
-from core-domain registers that are held in reset, so nothing is counted during
-a core reset, including a cycle with ``issue_flush`` high. The L1 and the
+from core-domain registers, which take the reset at that same third edge, so
+an event in the first two cycles of a core reset can still be counted (the
+interface specification gives the case of ``issue_flush``). The L1 and the
 register file drop this unit's outstanding requests in the same reset (see the
 integration notes), and an index beat that arrives with no read outstanding is
 discarded.
