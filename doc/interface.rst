@@ -157,6 +157,12 @@ operations. An operation's index reads start only after every older operation
 in the unit whose destination group overlaps its index group has retired, so
 the unit handles read-after-write dependences between its own operations.
 
+An operation leaves the issue queue for the operation table when the table
+has room and its index reads have started. Its reads start once every index
+read of older operations has been queued for ``rf_rd_req_*`` and the
+read-after-write interlock allows them. An operation with no segment needs
+only the room.
+
 Register file port
 ------------------
 
@@ -193,14 +199,15 @@ has no ready signal: the tag reserves the space for the data.
 Tags are allocated in order from a ring of 64. An operation that has no
 segment, or that is trimmed before its last element, takes one tag without a
 request as its end marker, so the tags seen on ``l1_req_tag`` can skip
-values. A tag is reused only after its
-response has arrived and every older segment has been written back or
+values. A tag is reused only after its response has arrived and it and every
+older segment have been read out of the return buffer for the transposer, or
 dropped. The register ``TAG_LIMIT`` bounds the number of tags in flight.
 
 Once a tag is allocated, its request is held on the port until the L1 takes
 it, even if the segment is squashed by a fault or a flush in the meantime. The
-response of a squashed segment is discarded. Only segments that have no tag
-yet are dropped unsent.
+response of a squashed segment is discarded. At most two such requests leave
+after the faulting response or the flush. Only segments that have no tag yet
+are dropped unsent.
 
 Faults
 ------
@@ -233,8 +240,9 @@ Retire port
 -----------
 
 One report is sent per operation, in issue order, after the operation's last
-register write has been taken by the register file. Fields that do not apply
-are zero:
+register write has been taken by the register file and after the responses of
+all its requests, squashed ones included, have arrived. The retire unit holds
+up to two reports, one of them on the port. Fields that do not apply are zero:
 
 ============================ ==============================================
 Case                         Report
@@ -280,23 +288,25 @@ cycle when nf is at most TRANSPOSE_DEPTH, and one half when nf is larger
 Where requests meet
 -------------------
 
-=================================================== =========================================
-Case                                                Outcome
-=================================================== =========================================
-Two segments with the same address (duplicate        Two requests, each written to its own
-indices)                                            element; the L1 may answer in either order
-Successive blocks writing one register beat         Separate write beats in element order,
-                                                    disjoint byte enables
-Response for a squashed or flushed segment          Discarded; the tag is freed in order
-Flush in the cycle of a fault                       The flush wins; the fault is not reported
-                                                    (the fault counter still counts it)
-Fault on a segment younger than a recorded fault    Ignored
-AXI read and write of one register in one CSR cycle The read returns the value before the write
-Counter clear by write and a counted event in one   The clear wins; the event is not counted
-core cycle
-Index beat with no read outstanding                 Discarded
-Write to ``CONFIG`` or ``STATUS``                   Ignored, answered with OKAY
-=================================================== =========================================
+====================================================== ==============================================
+Case                                                   Outcome
+====================================================== ==============================================
+Two segments with the same address (duplicate indices) Two requests, each written to its own
+                                                       element; the L1 may answer in either order
+Successive blocks writing one register beat            Separate write beats in element order,
+                                                       disjoint byte enables
+Response for a squashed or flushed segment             Discarded; the tag is freed in order
+Flush in the cycle of a fault                          The flush wins; the fault is not reported
+                                                       (the fault counter still counts it)
+Fault on a segment younger than a recorded fault       Ignored
+AXI read and write of one register in one CSR cycle    The read returns the value before the write
+Counter clear by write and a counted event             The write clears every event that the counter
+                                                       would show up to five core cycles after the
+                                                       CSR edge that takes its address and data (the
+                                                       later of the two), and keeps every later one
+Index beat with no read outstanding                    Discarded
+Write to ``CONFIG`` or ``STATUS``                      Ignored, answered with OKAY
+====================================================== ==============================================
 
 Registers
 ---------
@@ -313,25 +323,27 @@ Offset      Name                   Access Reset   Description
                                                   operation table entries (8)
 0x004       ``TAG_LIMIT``          RW     0x3F    [5:0] most tags in flight minus one; written
                                                   when ``axil_wstrb[0]`` is set
-0x008       ``STATUS``             RO     0       [0] busy (an operation in the unit), [1] trap
-                                                  hold, [5:2] operations that have left the
-                                                  issue queue and whose retire report has
-                                                  not been loaded
+0x008       ``STATUS``             RO     0       [0] busy (an operation in the unit, or a retire
+                                                  report held over a flush), [1] trap hold, [5:2]
+                                                  operations that have left the issue queue and
+                                                  whose retire report has not yet entered the
+                                                  retire unit
 0x010       ``SEG_FAULT_COUNT``    RO/WC  0       Responses with ``l1_rsp_fault`` set
 0x014       ``TRIM_COUNT``         RO/WC  0       Retire reports with a fault after ``vstart``
 0x018       ``TRAP_COUNT``         RO/WC  0       Retire reports with a fault on ``vstart``
 0x01C       ``FLUSH_COUNT``        RO/WC  0       Core cycles with ``issue_flush`` high
 =========== ====================== ====== ======= =================================================
 
-``STATUS`` follows the unit's state with at most one core cycle of delay.
-The counters are 32 bits wide, count on the core clock with one enable per
-event, so events in consecutive core cycles are all counted, and wrap at
-2^32. A counter shows an event two core cycles after it (three for
-``SEG_FAULT_COUNT`` and ``FLUSH_COUNT``, whose events pass the boundary
-register first). A write of any value to a counter clears it. ``TRIM_COUNT`` and
+``STATUS`` follows the unit's state with at most one core cycle of delay. A
+flush shows in ``STATUS`` one cycle late, as at the outputs. The counters are
+32 bits wide, count on the core clock with one enable per event, so events in
+consecutive core cycles are all counted, and wrap at 2^32. A counter shows an
+event two core cycles after it (three for ``SEG_FAULT_COUNT`` and
+``FLUSH_COUNT``, whose events pass the boundary register first). A write to a
+counter clears it, whatever its value and strobes. ``TRIM_COUNT`` and
 ``TRAP_COUNT`` count when the retire report is taken, and a report taken in a
-cycle in which ``rst_n`` is low may still be counted. A lower ``TAG_LIMIT`` takes
-effect for new allocations only.
+cycle in which ``rst_n`` is low may still be counted. A lower ``TAG_LIMIT``
+takes effect for new allocations only.
 
 Clocks and resets
 -----------------
@@ -352,7 +364,10 @@ and ready output of the core domain is low. After ``rst_n`` is sampled high,
 ``rst_n`` must stay low for at least four core cycles.
 
 A core reset alone clears every operation, tag, queue and the trap hold. It
-keeps ``TAG_LIMIT`` and the fault counters. The L1 and the register file drop
+keeps ``TAG_LIMIT`` and the fault counters. The unit's own reset follows
+``rst_n`` two core cycles late, so ``FLUSH_COUNT`` counts a cycle with
+``issue_flush`` high in the first two cycles with ``rst_n`` low, and not in
+the first two with ``rst_n`` high again. The L1 and the register file drop
 this unit's outstanding requests in the same reset, so no response or index
 beat arrives for a request sent before it.
 
