@@ -211,11 +211,13 @@ the build before release.
        slow-to-typical ratio of the library cells, about 1.42, so the macro
        paths at the slow corner are optimistic.
      - Serious
-     - The SDC derates the macros late by the slow-to-typical ratio measured on
-       library cells (1.38, over LVT flop clock-to-output and buffer arcs).
-     - Sign-off slack check in both modes at SS, TT and FF with the SDC's late
-       macro derate of 1.38, run signoff-a0-2. The measurement of the ratio
-       (scripts/sram_derate.py) has no recorded run.
+     - The SDC scales the macros' delays by the ratios measured on library
+       cells (over LVT flop clock-to-output and buffer arcs) with the 5% OCV on
+       top, late 1.45 and early 0.72. It scales their setup times by 1.38 and,
+       at the slow corner, their hold times too.
+     - Sign-off slack check in both modes at SS, TT and FF with these derates,
+       run SIGNOFF_RUN_A0. The ratios are measured by scripts/sram_derate.py
+       (``runs/sram_derate.txt``).
    * - T1
      - Release. One ``make signoff`` of both steppings from an empty
        ``build/`` took about 10.5 hours by the recorded runs, more than one

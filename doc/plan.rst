@@ -338,11 +338,16 @@ of one address in one cycle. The design never does this, so a test that sees
 the X has found a fault.
 
 Timing. The macros have a typical view only. It gives read data 218 ps after
-``rclk`` and 50 ps of setup and hold on every input. The SDC derates the macro
-instances late by the slow-to-typical delay ratio measured on comparable
-library cells (1.38, the mean over LVT flop clock-to-output and buffer arcs)
-and early by 10%. At the slow corner that gives an estimated read delay of
-301 ps and setup of 69 ps. Every read output goes
+``rclk`` and 50 ps of setup and hold on every input. The SDC scales the macro
+instances by the delay ratios of comparable library cells, the mean over LVT
+flop clock-to-output and buffer arcs: 1.377 from the typical to the slow
+corner and 0.761 to the fast one (``runs/sram_derate.txt``). An instance
+derate replaces the global one, so the macros' delays carry the 5% OCV on top
+of the ratio, late 1.45 and early 0.72. Their setup times are scaled by 1.38 at
+every corner and their hold times by 1.38 at the slow corner. At the fast and
+typical corners the typical hold time stands, above the fast corner's
+estimate of 38 ps (50 ps times 0.761). At the slow corner that gives an estimated
+read delay of 316 ps, and 69 ps of setup and of hold. Every read output goes
 straight into a register. The 50 ps hold time is longer than a flop's
 clock-to-output at FF (26 ps at the smallest slew and load for the LVT
 DFFHQNx1), so macro inputs need hold delay, and the floorplan leaves room for
