@@ -43,8 +43,25 @@ module vlsu_transposer #(
   localparam logic LAYOUT_ROW = 1'b0;
   localparam logic LAYOUT_COLUMN = 1'b1;
 
+  // A column block of elements wider than the emitted block's is rotated by
+  // max(1, DEPTH >> width step) cells, which puts its first elements past the
+  // old fields and its last ones on cells whose fields have left by then.
+  function automatic int rotation_for(int step);
+    return (DEPTH >> step) > 1 ? (DEPTH >> step) : 1;
+  endfunction
+
+  function automatic bit rotation_used(int eew, int rotation_log2);
+    for (int step = 1; step <= eew; step++) begin
+      if (rotation_for(step) == (1 << rotation_log2)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   typedef struct packed {
     logic                  layout;
+    logic [DEPTH_LOG2-1:0] rotation;
     logic [1:0]            eew;
     logic [2:0]            nf_m1;
     logic [DEPTH-1:0]      rows;
@@ -76,20 +93,43 @@ module vlsu_transposer #(
   logic   collect_closed_q;
   block_t collect_q;
 
-  // Check that the incoming row's cells have been emitted or will be at this
-  // edge. With DEPTH below nf, each cell row also holds field row + DEPTH.
+  // Check that the old fields under the incoming row's cells have been emitted
+  // or will be at this edge. Whatever the widths, these are fields up to row,
+  // and also row + DEPTH when the old block has more than DEPTH fields. Blocks
+  // of different widths with more than DEPTH fields wait for the whole block.
   logic [DEPTH_LOG2-1:0] row;
   logic [DEPTH-1:0]      row_bit;
   logic [3:0]            row_last_field;
+  logic                  row_mixed;
   logic                  row_free;
 
   assign row = seg_elem[DEPTH_LOG2-1:0];
   assign row_bit = DEPTH'(1) << row;
   assign row_last_field = {{(4 - DEPTH_LOG2){1'b0}}, row}
                           + ((DEPTH < 8 && {1'b0, emit_q.nf_m1} >= 4'(DEPTH)) ? 4'(DEPTH) : 4'd0);
-  assign row_free = emit_free | ((emit_q.eew == seg_eew) & (emit_taken > row_last_field));
+  assign row_mixed = (emit_q.eew != seg_eew)
+                     & ({1'b0, emit_q.nf_m1} >= 4'(DEPTH) | {1'b0, seg_nf_m1} >= 4'(DEPTH));
+  assign row_free = emit_free | (~row_mixed & (emit_taken > row_last_field));
 
   assign seg_ready = ~collect_closed_q & (~seg_write | row_free);
+
+  // Choose the rotation when the block opens
+  logic [1:0]            eew_step;
+  logic [DEPTH_LOG2:0]   rotation_shift;
+  logic [DEPTH_LOG2-1:0] start_rotation;
+  logic [DEPTH_LOG2-1:0] collect_rotation;
+
+  assign eew_step = seg_eew - emit_q.eew;
+  assign rotation_shift = (DEPTH_LOG2 + 1)'(DEPTH) >> eew_step;
+
+  always_comb begin
+    start_rotation = '0;
+    if (collect_layout_q == LAYOUT_COLUMN && seg_eew > emit_q.eew && {1'b0, seg_nf_m1} < 4'(DEPTH)) begin
+      start_rotation = rotation_shift > 1 ? rotation_shift[DEPTH_LOG2-1:0] : DEPTH_LOG2'(1);
+    end
+  end
+
+  assign collect_rotation = collect_open_q ? collect_q.rotation : start_rotation;
 
   // Accept the segment and decide whether the block closes
   logic       seg_take;
@@ -107,6 +147,7 @@ module vlsu_transposer #(
     block_next = collect_q;
     block_next.layout = collect_layout_q;
     if (seg_take && !collect_open_q) begin
+      block_next.rotation = start_rotation;
       block_next.eew = seg_eew;
       block_next.nf_m1 = seg_write ? seg_nf_m1 : 3'd0;
       block_next.first = seg_elem[13:DEPTH_LOG2];
@@ -155,10 +196,17 @@ module vlsu_transposer #(
 
   // Write the segment in the collected block's layout
   logic [DEPTH-1:0]           row_enable;
+  logic [DEPTH-1:0]           cell_row;
   logic [DEPTH-1:0][3:0][7:0] cell_enable;
   logic [7:0]                 seg_fields;
 
   assign seg_fields = 8'hFF >> (3'd7 - seg_nf_m1);
+
+  // Find the cell of the element row, rotated or not. Cells from DEPTH on
+  // hold fields from DEPTH on, which a rotated block does not have.
+  for (genvar u = 0; u < DEPTH; u++) begin : g_cell_row
+    assign cell_row[u] = (row == DEPTH_LOG2'(u) - collect_rotation);
+  end
 
   // Decode the row and the cells to write
 
@@ -167,9 +215,14 @@ module vlsu_transposer #(
 
     for (genvar c = 0; c < 4; c++) begin : g_eew
       for (genvar u = 0; u < 8; u++) begin : g_cell
-        assign cell_enable[i][c][u] = row_write & (collect_layout_q == LAYOUT_COLUMN) & (seg_eew == 2'(c))
-                                      & (row == DEPTH_LOG2'(u % DEPTH))
-                                      & seg_fields[i + DEPTH * (u / DEPTH)];
+        if (u < DEPTH) begin : g_rotated
+          assign cell_enable[i][c][u] = row_write & (collect_layout_q == LAYOUT_COLUMN) & (seg_eew == 2'(c))
+                                        & cell_row[u] & seg_fields[i];
+        end else begin : g_upper
+          assign cell_enable[i][c][u] = row_write & (collect_layout_q == LAYOUT_COLUMN) & (seg_eew == 2'(c))
+                                        & (row == DEPTH_LOG2'(u % DEPTH))
+                                        & seg_fields[i + DEPTH * (u / DEPTH)];
+        end
       end
     end
   end
@@ -211,9 +264,24 @@ module vlsu_transposer #(
 
   // Select the emitted field: a column of the row layout or a row of the
   // column layout. Bits above DEPTH x EEW are not used by the write packer.
-  logic [3:0][7:0] select_row;
-  logic [3:0][7:0] select_column_upper;
-  logic [7:0]      select_column;
+  logic [3:0][7:0]            select_row;
+  logic [3:0][7:0]            select_column_upper;
+  logic [7:0]                 select_column;
+  logic                       select_straight;
+  logic [3:0][DEPTH_LOG2-1:0] select_rotated;
+
+  assign select_straight = (emit_q.layout == LAYOUT_COLUMN) & (emit_q.rotation == '0);
+
+  for (genvar c = 0; c < 4; c++) begin : g_rotation
+    for (genvar k = 0; k < DEPTH_LOG2; k++) begin : g_amount
+      if (rotation_used(c, k)) begin : g_used
+        assign select_rotated[c][k] = (emit_q.layout == LAYOUT_COLUMN) & (emit_q.eew == 2'(c))
+                                      & (emit_q.rotation == DEPTH_LOG2'(1 << k));
+      end else begin : g_unused
+        assign select_rotated[c][k] = 1'b0;
+      end
+    end
+  end
 
   for (genvar f = 0; f < 8; f++) begin : g_select
     for (genvar c = 0; c < 4; c++) begin : g_eew
@@ -234,11 +302,28 @@ module vlsu_transposer #(
     end
   end
 
+  // Read the emitted row of the column layout
+  logic [511:0] column_word;
+
+  for (genvar q = 0; q < 512; q++) begin : g_column_bit
+    logic [7:0] column_source;
+
+    for (genvar f = 0; f < 8; f++) begin : g_field
+      if (f < DEPTH) begin : g_column
+        assign column_source[f] = buffer_q[f][q];
+      end else begin : g_no_column
+        assign column_source[f] = 1'b0;
+      end
+    end
+
+    assign column_word[q] = |(select_column & column_source);
+  end
+
   // Gather each chunk bit from its candidate cells
   for (genvar q = 0; q < 512; q++) begin : g_chunk_bit
-    logic [3:0][7:0] row_source;
-    logic [3:0][7:0] upper_source;
-    logic [7:0]      column_source;
+    logic [3:0][7:0]            row_source;
+    logic [3:0][7:0]            upper_source;
+    logic [3:0][DEPTH_LOG2-1:0] rotated_source;
 
     for (genvar f = 0; f < 8; f++) begin : g_field
       for (genvar c = 0; c < 4; c++) begin : g_eew
@@ -256,16 +341,55 @@ module vlsu_transposer #(
           assign upper_source[c][f] = 1'b0;
         end
       end
+    end
 
-      if (f < DEPTH) begin : g_column
-        assign column_source[f] = buffer_q[f][q];
-      end else begin : g_no_column
-        assign column_source[f] = 1'b0;
+    // Undo the rotation: element q / WIDTH sits in cell q / WIDTH + rotation
+    for (genvar c = 0; c < 4; c++) begin : g_rotation
+      localparam int WIDTH = 8 << c;
+
+      for (genvar k = 0; k < DEPTH_LOG2; k++) begin : g_amount
+        if (q < DEPTH * WIDTH && rotation_used(c, k)) begin : g_used
+          assign rotated_source[c][k] = column_word[((q / WIDTH + (1 << k)) % DEPTH) * WIDTH + q % WIDTH];
+        end else begin : g_unused
+          assign rotated_source[c][k] = 1'b0;
+        end
       end
     end
 
     assign chunk_data[q] = (|(select_row & row_source)) | (|(select_column_upper & upper_source))
-                           | (|(select_column & column_source));
+                           | (select_straight & column_word[q]) | (|(select_rotated & rotated_source));
+  end
+
+  // Find whether a byte of the buffer holds an old field still to be emitted
+  function automatic logic byte_pending(input int row_index, input int byte_index);
+    int                    slot;
+    logic [DEPTH_LOG2-1:0] element;
+    int                    field;
+    slot = (8 * byte_index) >> (3 + emit_q.eew);
+    if (emit_q.layout == LAYOUT_ROW) begin
+      element = DEPTH_LOG2'(row_index);
+      field = slot;
+    end else if (emit_q.rotation != '0) begin
+      element = DEPTH_LOG2'(slot) - emit_q.rotation;
+      field = slot < DEPTH ? row_index : 8;
+    end else begin
+      element = DEPTH_LOG2'(slot);
+      field = slot < 8 ? row_index + DEPTH * (slot / DEPTH) : 8;
+    end
+    return emit_q.rows[element] && field <= int'(emit_q.nf_m1) && field >= int'(emit_taken);
+  endfunction
+
+  // Check that no write lands on an old field before it has been emitted
+  always_ff @(posedge clk) begin
+    if (rst_n && !flush && emit_valid_q) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int b = 0; b < 64; b++) begin
+          if (write_enable[i][8 * b]) begin
+            assert (!byte_pending(i, b));
+          end
+        end
+      end
+    end
   end
 
   assign chunk_valid = emit_valid_q;
