@@ -35,6 +35,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=short +seed=2",
+      "+test=width_change +seed=12",
       "+test=layout +seed=3",
       "+test=faults +seed=4",
       "+test=flush +seed=5",

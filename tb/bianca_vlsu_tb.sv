@@ -396,6 +396,7 @@ module bianca_vlsu_tb;
   bit write_firsts [$];
   int idx_to_req_max = 0;
   int idx_to_req_count = 0;
+  int lowest_change_rate = 1000;
 
   // Directed cases
   bit cases_mode = 0;
@@ -1424,6 +1425,7 @@ module bianca_vlsu_tb;
     case (test_name)
       "workload": steps::test_workload();
       "short": steps::test_short();
+      "width_change": steps::test_width_change();
       "layout": steps::test_layout();
       "faults": steps::test_faults();
       "flush": steps::test_flush();

@@ -97,6 +97,90 @@
     endtask
 
     // ---------------------------------------------------------------------------
+    // Element width changes at full rate
+
+    // Count the requests taken in the 1000 cycles after the 2000th, when any cycle lost at a width change
+    // has filled the ring. A full-rate stream takes one in every cycle, so the count must be exactly 1000.
+    static task width_change_rate(int nf, int eew_a, int eew_b, int blocks_a, int blocks_b);
+      string shape;
+      int taken;
+      int window;
+      int rate;
+      int ops;
+      bit request;
+      shape = $sformatf("nf %0d, EEW %0d with vl %0d and EEW %0d with vl %0d", nf, eew_a, blocks_a * depth, eew_b,
+                        blocks_b * depth);
+      taken = 0;
+      window = -1;
+      rate = 0;
+      ops = 0;
+
+      // Offer operations of both widths in turn until the window closes
+      while (window < 1000) begin
+        while (issue_queue.size() < 2) begin
+          bit second;
+          second = ops % 2 == 1;
+          void'(issue(make_op(random64(), (second ? blocks_b : blocks_a) * depth, 0, ops % 256, (ops % 3) * 8,
+                              random_range(FIRST_INDEX_REG, NUM_REGS - 1), nf, 16, second ? eew_b : eew_a)));
+          ops++;
+        end
+        @(posedge clk);
+        request = l1_req_valid && l1_req_ready;
+        if (window >= 0) begin
+          window++;
+          if (request) rate++;
+        end else if (request) begin
+          taken++;
+          if (taken == 2000) window = 0;
+        end
+      end
+      wait_idle($sformatf("the operations of %s", shape));
+
+      // Compare with full rate
+      if (eew_a != eew_b && rate < lowest_change_rate) lowest_change_rate = rate;
+      if (rate < 1000) begin
+        report_error($sformatf("width change: %s at depth %0d, %0d requests in 1000 cycles, expected 1000", shape,
+                               depth, rate));
+      end else begin
+        note($sformatf("width change: %s at depth %0d, %0d requests in 1000 cycles", shape, depth, rate));
+      end
+    endtask
+
+    static task test_width_change();
+      int odd;
+      note("width change: EEW alternating between operations, L1 latency 1 to 24, register file latency 3");
+      u_l1.latency_min = 1;
+      u_l1.latency_max = 24;
+      u_regfile.latency_min = 3;
+      u_regfile.latency_max = 3;
+      lowest_change_rate = 1000;
+
+      // Keep every operation at 8 segments or more, which the operation table sustains at full rate
+      odd = (8 + depth - 1) / depth;
+      if (odd % 2 == 0) odd++;
+
+      // One width, for the reference
+      width_change_rate(4, 64, 64, odd, 2);
+      width_change_rate(4, 8, 8, 3, 4);
+
+      // Runs of one block count: with an odd count each direction meets one layout, with an even count both
+      // directions meet the same one
+      width_change_rate(4, 16, 64, 3, 3);
+      width_change_rate(3, 32, 8, 3, 3);
+      width_change_rate(2, 8, 16, 4, 4);
+      width_change_rate(4, 64, 8, 4, 4);
+
+      // Odd and even block counts in turn, so that both directions meet both layouts
+      width_change_rate(1, 8, 64, odd, 2);
+      width_change_rate(2, 8, 16, odd, 2);
+      width_change_rate(3, 16, 32, odd, 2);
+      width_change_rate(4, 32, 64, odd, 2);
+
+      $display("FIGURE width_change_reqs_per_kcycle %0d", lowest_change_rate);
+      check_counters("after the width changes");
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Register layout
 
     static task test_layout();
