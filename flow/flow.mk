@@ -169,10 +169,15 @@ FLOW_ECO_B0 := $(FLOW_SOURCE)/eco_b0.tcl $(FLOW_SOURCE)/eco_route.tcl $(FLOW_COM
 eco: $(FLOW_ROOT)/a0/6_final.gds
 b0: $(FLOW_ROOT)/b0/6_final.gds
 
-# ECO of variant $(1) from variant $(2) at stepping $(3), by script $(4)
+# ECO of variant $(1) from variant $(2) at stepping $(3), by script $(4). The flow's run target
+# writes no time line, so append one in the flow's own format for scripts/step_times.py.
 define flow_eco
+	mkdir -p $(FLOW_ROOT)/$(1) $(FLOW_WORK)/logs/asap7/bianca_vlsu/$(1)
 	env ECO_SOURCE=$(FLOW_ROOT)/$(2)/5_route.odb ECO_RESULTS=$(FLOW_ROOT)/$(1) STEPPING=$(3) \
+	    /usr/bin/time -o $(FLOW_ROOT)/$(1)/5_eco.time \
+	    -f "Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB." \
 	    $(ORFS_LATE) FLOW_VARIANT=$(1) NUM_CORES=$(FLOW_ROUTE_CORES) run RUN_SCRIPT=$(FLOW_SOURCE)/$(4) RUN_LOG_NAME_STEM=5_eco
+	cat $(FLOW_ROOT)/$(1)/5_eco.time >> $(FLOW_WORK)/logs/asap7/bianca_vlsu/$(1)/5_eco.log
 endef
 
 define flow_eco_finish
