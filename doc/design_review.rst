@@ -57,10 +57,12 @@ the build before release.
        cycles for good, so a pipeline without bubbles can miss the goal.
      - Serious
      - The measurement starts at the first write of the second operation, and
-       a change of operation costs no request cycle.
+       a change of operation costs no request cycle, also where the element
+       width changes.
      - Bench run test=workload with the goal on ``segs_per_kcycle``: 500
        against 1,000 in run signoff-a0-2, open at depth 4. It runs one seed,
-       and no run covers several seeds.
+       and no run covers several seeds. Bench run test=width_change: 1,000
+       requests per 1,000 cycles in each case, run SIGNOFF_RUN_A0.
    * - R5
      - Depth 4, nf = 5. The rate is 0.8, not the one half stated for every nf
        above 4.

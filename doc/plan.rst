@@ -276,7 +276,13 @@ each take one write and one read a cycle. A block of segments costs nf write
 beats. The transposer has one block buffer, written by rows and by columns
 in alternate blocks, chosen by area at the first synthesis. A row of the new
 block can be written once every field of the old block that maps to it has
-left. At depth 8 every field maps to its own row, so the rate for full blocks
+left, also when the element width changes between operations. A write in the
+row layout replaces whole cell rows, which hold the same old fields whatever
+the widths. A column block of wider elements than the old block's is rotated
+by the larger of 1 and the depth divided by the width ratio, in cells, so that
+its first elements land past the old fields and its last ones on cells whose
+fields have left by then. Where a block of either width has more fields than
+the depth, the new block waits for the whole old block. At depth 8 every field maps to its own row, so the rate for full blocks
 is one segment a cycle for every nf. At depth 4 with nf above 4, fields f and
 f + 4 share a row, so a new block waits for the second of them and the rate is
 one half. Two block buffers would give min(1, 4 / nf) there, at about the
@@ -312,7 +318,12 @@ trip, nf up to 4, a register file read latency of 3 cycles and every ready
 high. No bench run checks them.
 
 The workload run measures the rate (``FIGURE segs_per_kcycle``, goal at least
-1,000 at depth 8) with an L1 model that answers within 40 cycles.
+1,000 at depth 8) with an L1 model that answers within 40 cycles. The
+width-change run sends operations of whole blocks, at least 8 segments long,
+with the element width alternating. Odd and even block counts in turn make
+both directions meet both buffer layouts, for nf 1 to 4. The run
+fails unless 1,000 requests are taken in the 1,000 cycles after the 2,000th
+(``FIGURE width_change_reqs_per_kcycle``, the lowest case).
 
 Memories
 --------
