@@ -360,6 +360,9 @@ module vlsu_transposer #(
                            | (select_straight & column_word[q]) | (|(select_rotated & rotated_source));
   end
 
+  // Icarus Verilog cannot index these packed arrays by a variable here, so it runs the
+  // same overwrite check unrolled, with the function's row mask copied first.
+`ifndef __ICARUS__
   // Find whether a byte of the buffer holds an old field still to be emitted
   function automatic logic byte_pending(input int row_index, input int byte_index);
     int                    slot;
@@ -391,6 +394,40 @@ module vlsu_transposer #(
       end
     end
   end
+
+`else
+  // Find whether a byte of the buffer holds an old field still to be emitted
+  function automatic logic byte_pending(input int row_index, input int byte_index);
+    int                    slot;
+    logic [DEPTH_LOG2-1:0] element;
+    int                    field;
+    logic [DEPTH-1:0]      rows;
+    rows = emit_q.rows;
+    slot = (8 * byte_index) >> (3 + emit_q.eew);
+    if (emit_q.layout == LAYOUT_ROW) begin
+      element = DEPTH_LOG2'(row_index);
+      field = slot;
+    end else if (emit_q.rotation != '0) begin
+      element = DEPTH_LOG2'(slot) - emit_q.rotation;
+      field = slot < DEPTH ? row_index : 8;
+    end else begin
+      element = DEPTH_LOG2'(slot);
+      field = slot < 8 ? row_index + DEPTH * (slot / DEPTH) : 8;
+    end
+    return rows[element] && field <= int'(emit_q.nf_m1) && field >= int'(emit_taken);
+  endfunction
+
+  // Check that no write lands on an old field before it has been emitted
+  for (genvar i = 0; i < DEPTH; i++) begin : g_overwrite_row
+    for (genvar b = 0; b < 64; b++) begin : g_overwrite_byte
+      always_ff @(posedge clk) begin
+        if (rst_n && !flush && emit_valid_q && write_enable[i][8 * b]) begin
+          assert (!byte_pending(i, b));
+        end
+      end
+    end
+  end
+`endif
 
   assign chunk_valid = emit_valid_q;
   assign chunk_rows = emit_q.rows;

@@ -15,6 +15,7 @@ HERE = Path(__file__).resolve().parent
 BENCH = HERE / "fourstate_tb.sv"
 ICG_MODEL = HERE / "icg_model.v"
 MODULE_RE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
+COMPILE_TIMEOUT = 1200
 
 
 class Results:
@@ -32,6 +33,7 @@ class Results:
     def close(self):
         print(f"{self.passed} passed, {self.failed} failed", flush=True)
         return 0 if self.failed == 0 and self.passed > 0 else 1
+
 
 
 def declared_modules(path):
@@ -71,10 +73,11 @@ def compile_bench(files, build, results):
     command = ["iverilog", "-g2012", "-s", "fourstate_tb", "-o", str(image)]
     command += [str(path) for path in files] + [str(ICG_MODEL), str(BENCH)]
     (build / "compile.cmd").write_text(" ".join(command) + "\n")
+    # Icarus takes up to ten minutes to elaborate the transposer on a loaded machine
     try:
-        done = subprocess.run(command, capture_output=True, text=True, timeout=600, cwd=ROOT)
+        done = subprocess.run(command, capture_output=True, text=True, timeout=COMPILE_TIMEOUT, cwd=ROOT)
     except subprocess.TimeoutExpired:
-        results.item("compile", False, "timed out after 600 s")
+        results.item("compile", False, f"timed out after {COMPILE_TIMEOUT} s")
         return None
     log = done.stdout + done.stderr
     (build / "compile.log").write_text(log)
