@@ -1,0 +1,114 @@
+A0 with the width-change mend and the macro check derates (runs cts-explore-1, route-a0-3, eco-a0-10)
+=======================================================================================================
+
+Two changes reached the layout together:
+
+- The transposer no longer holds a new block at a change of element width
+  (commit ea9d855). Before it, the bench's width-change run measured 802 to
+  941 requests per 1,000 cycles at depth 4 and 889 to 970 at depth 8 in its
+  width-change cases; after it, 1,000 in every case.
+- The SDC derates the macros' setup and hold checks and puts the 5% OCV on
+  their delays (commit bf2cd25, figures in ``runs/sram_derate.txt``).
+
+The macro derates on the old RTL (run cts-explore-1)
+----------------------------------------------------
+
+``make cts`` at commit bf2cd25, before the RTL change, timed one corner at a
+time on the clock-tree database with placement parasitics. At SS, with the
+69 ps hold check that the slow corner now takes, the macro inputs kept at
+least +43.5 ps of hold, and their setup slack was at least +175.9 ps. At FF,
+213 of the 1,170 timed macro inputs had less than 19 ps of hold slack, so a
+69 ps hold check there would have cost buffers that the fast corner does not
+need. The typical hold time, which bounds the fast corner's, stays at the fast
+and typical corners. No input port reaches a macro input without a register
+between, so the derates do not change the timing models' port arcs.
+
+The clock tree step inserted 2,459 hold buffers (2,509 in the earlier A0 of
+run signoff-a0-4), so the flow's two-corner sessions saw no new hold work.
+
+Flow to the routed design (run route-a0-3)
+------------------------------------------
+
+``make route`` with the RTL of commit ea9d855 and the flow inputs of commit
+8a2a862, 8 threads and 14 for the router, on a new machine from an empty
+``build/``. Short simulations and syntheses ran beside it::
+
+    step                                           time    peak GB
+    base/1_2_yosys                              0:06:18        2.0
+    base/3_3_place_gp                           0:08:51        1.3
+    base/4_1_cts                                0:03:25        1.3
+    base/5_1_grt                                0:14:08        2.1
+    base/5_2_route                              0:53:50       23.3
+    sum (16 steps)                              1:32:58       23.3
+
+Synthesis gave 47,502 cells. Setup at placement was +149.8 ps at SS (worst
+paths from ``issue_flush`` into the retire unit; the first transposer path,
+into the write packer, at +157.7 ps). The clock tree step added 2,353 hold
+buffers. After global routing the hook buffered the ``scan_en``,
+``rf_wr_reg[0]`` and ``rf_wr_beat[3]`` ports and added 1 hold buffer
+(the flow's own repair had added 82)::
+
+    route: buffer inserted at the scan_en port
+    route: buffer inserted at the rf_wr_reg[0] port
+    route: buffer inserted at the rf_wr_beat[3] port
+    [INFO RSZ-0046] Found 24 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    worst slack max 10.71
+    worst slack min 10.00
+
+The detailed route converged in seven passes (15,687, 3,293, 2,810, 57, 4, 4
+and 0 violations). It took 54 minutes, against 37 in run route-a0-2.
+
+A0's ECO stage (run eco-a0-10)
+------------------------------
+
+``make eco`` at commit 8a2a862's flow inputs, 14 threads::
+
+    eco: before  fast           327.0 (0)           -4.1 (1)       -4.1           0           0   54986
+    eco: before  slow            46.9 (0)           18.1 (0)        0.0          22           0   54986
+    eco: design  fast           326.0 (0)           -4.1 (1)       -4.1           0           0   55006
+    eco: window route: 24 cells new or moved, 1542 more nets unrouted, 0 routing violations
+    eco: after   fast           325.9 (0)            5.1 (0)        0.0           0           0   55010
+    eco: after   slow            48.8 (0)           17.8 (0)        0.0           0           0   55010
+
+The slow-corner repair added 20 cells for 22 transition misses, the
+fast-corner one 4 for a hold miss of -4.1 ps. The window route converged in
+six passes (9,736, 1,186, 804, 61, 8 and 0 violations). Its route session
+took 43 minutes and the stage 50, against 30 and 35 in run eco-a0-9; the
+finish and GDS steps took about 4 minutes more.
+
+The stage's log has no time line of the flow's format, so
+``scripts/step_times.py`` fails on variant ``a0`` of this run. The flow now
+appends one after the stage (commit after 8a2a862); no ``make eco`` has run
+with it yet.
+
+Sign-off of this A0 (runs signoff-a0-6 and signoff-a0-6-timing)
+---------------------------------------------------------------
+
+``signoff run signoff/bianca_vlsu_a0.toml -j 2 --record`` was started on
+eco-a0-10's database at commit 00c342e, with the project's own scripts
+beside it instead of before it. It was killed by the kernel's memory limit
+after 38 minutes (its own process at 27.6 GB, with two RTL proofs and short
+syntheses and simulations beside it), so it gave no verdict. Before that::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  design       14 of 14 items passed, 96 s
+    PASS  grid         7 of 7 items passed, 105 s
+    PASS  crossings    4 of 4 items passed, 287 s
+    PASS  equiv        6 of 6 items passed, 311 s
+    PASS  lvs          7 of 7 items passed, 350 s
+    PASS  placement    4 of 4 items passed, 2026 s
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.built: there is no file build/views/a0/bianca_vlsu.lef
+
+``rebuilt`` ran before the views existed, because the views were built beside
+the run. After ``make handoff``, ``signoff run --only rebuilt`` passed 3 of 3.
+``make signoff-a0`` builds the views first.
+
+The project's own scripts on this A0: ``check-floorplan-legal``,
+``scan-shift`` (variant ``a0``), ``check-layout``, ``check-layout-bad``,
+``scan-shift-cut`` and ``views`` passed. ``fourstate`` failed to compile the
+RTL of commit ea9d855 in Icarus Verilog; commit 45ce090 mends that without
+changing the synthesized netlist, and ``fourstate`` then passed 23 items.
