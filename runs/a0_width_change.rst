@@ -112,3 +112,30 @@ The project's own scripts on this A0: ``check-floorplan-legal``,
 ``scan-shift-cut`` and ``views`` passed. ``fourstate`` failed to compile the
 RTL of commit ea9d855 in Icarus Verilog; commit 45ce090 mends that without
 changing the synthesized netlist, and ``fourstate`` then passed 23 items.
+
+``signoff run --only timing -j 4`` on the same database (run
+signoff-a0-6-timing, 3 minutes of extraction and 8 of timing), with the
+macros' new derates::
+
+    PASS  parasitics   3 of 3 items passed, 476 s
+    PASS  electrical   13 of 13 items passed, 476 s
+    PASS  slack        36 of 36 items passed, 478 s
+    PASS  corners      11 of 11 items passed, 478 s
+
+================ ========== ========== ==========
+Worst slack (ps) SS         TT         FF
+================ ========== ========== ==========
+setup, func      +48.8      +243.6     +326.5
+hold, func       +17.8      +10.5      +5.7
+hold, shift      +17.8      +10.5      +5.5
+================ ========== ========== ==========
+
+The worst setup path at SS runs from the return buffer's tag register to a
+bank's write clock gate; the first path into a macro input is not among the
+worst. The worst transition is 147.0 ps (limit 150) at SS, on
+``place13710/A``. Against A0 of run eco-a0-9 (earlier RTL, old macro
+derates) setup at SS is 10.3 ps better, and FF hold 0.7 ps better.
+
+``signoff run --only lock,design,bench`` at commit 3492c3b (run
+signoff-a0-6-bench): 15 of 15 bench items, ``width_change_reqs_per_kcycle``
+1,000, the other figures unchanged (workload 500, short nf = 4 1,000).

@@ -38,6 +38,9 @@ route-a0-2          routed       +24.3      not run  +10.1    0          not run
 eco-a0-6 to -8      A0 ECO       not run    not run  not run  not run    19, 18  54,326 stage not run
 eco-a0-9            A0 ECO       +38.5      0        +5.0     not run    0 (DRT) 54,326 stage not run
 eco-b0-20           B0 1st route not run    not run  not run  not run    0 (DRT) 56,289 stage not run
+cts-explore-1       clock tree   +41.3      0        +10.0    not run    not run not read     stage not run
+route-a0-3          routed       +10.7      not run  +10.0    0          0 (DRT) 54,986 stage not run
+eco-a0-10           A0 ECO       +48.8      0        +5.7     not run    0 (DRT) 55,010 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -145,7 +148,21 @@ count after its first window route, after which the stage stopped because
 that route had changed the wires of two held clock nets
 (``runs/build_time.rst``).
 
+Run cts-explore-1 is ``make cts`` at commit bf2cd25 (the earlier RTL with the
+macros' check derates), timed one corner at a time with placement
+parasitics (SS setup, FF hold). Runs route-a0-3 and eco-a0-10 are ``make
+route`` and ``make eco`` with the RTL of commit ea9d855 and the flow inputs of
+commit 8a2a862, from an empty ``build/``; route-a0-3's WNS and hold are the
+global-route hook's, both corners loaded. eco-a0-10's WNS (SS) and hold (FF)
+are sign-off's, from run signoff-a0-6-timing. Run signoff-a0-6, the full
+sign-off of that database, was killed for memory after nine passing checks
+(``runs/a0_width_change.rst``).
+
 Records:
+
+- ``a0_width_change.rst``: A0 with the transposer's width-change mend and the
+  macros' check derates (cts-explore-1, route-a0-3, eco-a0-10, signoff-a0-6
+  and its runs of single groups).
 
 - ``build_time.rst``: the build time, the new grid, the hold repair before
   detailed routing, the window routes of the ECO stages, and the classes of

@@ -9,38 +9,30 @@ ASAP7 at 850 MHz, with 16 two-port register-file macros and about 54,000 placed 
 at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`).
 
-![Routed layout of A0 (run eco-a0-9)](runs/bianca_vlsu_a0_route.png)
+![Routed layout of A0 (run eco-a0-10)](runs/bianca_vlsu_a0_route.png)
 
-**Status: the flow changed after the last sign-off, and its A0 passes sign-off's layout and
-timing checks but has no full sign-off run; B0 of the current flow is not built; no release.**
+**Status: A0 is rebuilt with the transposer's width-change mend and the macros' check derates,
+and has no sign-off verdict; B0 of the current RTL and constraints is not built; no release.**
 
-The current flow (commits daa4f92 to b0e4dc5, `runs/build_time.rst`) differs from the one that
-built the signed-off databases in three ways:
+Two changes since the last sign-off reached the layout together (`runs/a0_width_change.rst`):
 
-- The power grid has a second M7 pair in each band period, which also covers the strip east of
-  the last band, and M8 straps at half the M9 pitch.
-- After global routing, the flow frees `scan_en` and repairs hold in both modes, buffers the
-  `scan_en` port and slow output ports, and repairs transitions, so that A0's ECO stage finds
-  little left. The detailed route runs on 14 threads.
-- A0's ECO stage routes the changed nets, the clock root nets and the nets with M1 to M3 wires
-  within 1 um of each new or moved cell, every other wire kept, and falls back to a full route
-  where that leaves violations. B0's stage still routes every signal net (see below).
+- A change of element width between operations no longer stalls the transposer. The bench's
+  width-change run takes 1,000 requests per 1,000 cycles in every case, where the earlier RTL
+  gave 768 to 941 at depth 4.
+- The SDC now derates the macros' setup and hold checks (1.38 at the slow corner) and puts the
+  5% OCV on their delays (late 1.45, early 0.72). Before, the macro inputs were checked against
+  the typical 50 ps at SS and the read arcs carried no OCV.
 
-A0 of the current flow (runs route-a0-2 and eco-a0-9, on a new machine from an empty `build/`)
-took about 2 hours from synthesis to the routed and filled design, against 2 h 51 min before. A
-sign-off run of its layout, decks and timing groups (run signoff-a0-5-layout, `--only
-layout,decks,timing`) passed every check it ran (see the targets table). Its function and logic
-groups, and the project's own scripts on it, have not been run.
+A0 of the current RTL (runs route-a0-3 and eco-a0-10, from an empty `build/`) reached the routed
+and filled design with the ECO stage's setup at +48.8 ps at SS and hold at +5.1 ps at FF. Its
+full sign-off run was killed for memory after nine passing checks, so it has no verdict; the
+timing checks were run alone (see the targets table). The current commit rebuilds this
+database: its synthesized netlist is byte-identical to that of run route-a0-3.
 
-B0's stage on that A0 (run eco-b0-20, started outside make) stopped after its first route. That
-window route freed 27,207 of the signal nets, about half, around 2,153 new and changed cells, and
-converged to 0 violations, but took 57 minutes, as long as a full route, and changed the wires of
-two held clock nets, which the stage refuses. B0 of the current flow therefore does not exist yet.
-
-The last full verdicts stand on databases of earlier commits, built with the old grid: A0 SIGNOFF
-PASS in run signoff-a0-4 (commit f68aa5a), and B0 SIGNOFF PASS in run signoff-b0-6 (commit
-1043e4b, on run eco-b0-19's database), whose `make signoff-b0` failed only on ECO budget item 6
-at its old 1 ps tolerance. The current commit does not rebuild those databases.
+B0 has not been rebuilt on this A0. A0 and B0 together take about 6 hours to build here, and
+their sign-offs about 2 hours each, more than one machine session. The last full verdicts stand
+on databases of earlier RTL, constraints and grid: A0 SIGNOFF PASS in run signoff-a0-4 (commit
+f68aa5a) and B0 SIGNOFF PASS in run signoff-b0-6 (commit 1043e4b, on run eco-b0-19's database).
 
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone and is not
 declared (see Open items).
@@ -58,12 +50,14 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 ## Targets and measured results
 
-The rows marked "current flow" are those of A0 built by the current commit's flow (run eco-a0-9),
-from sign-off run signoff-a0-5-layout, which ran the layout, decks and timing groups only. The other
-A0 rows are those of run signoff-a0-4, on A0 of the earlier flow (old grid, commit 60243e7,
-signed off at commit f68aa5a). B0 rows are those of run signoff-b0-5 on the B0 database of run
-eco-b0-18, built from that earlier A0; run signoff-b0-6 on run eco-b0-19's database gave the same
-figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `runs/runs.rst`.
+Rows marked "current RTL" are those of A0 of runs route-a0-3 and eco-a0-10, which the current
+commit rebuilds, from run signoff-a0-6-timing (the timing group alone) and the bench in run
+signoff-a0-6-bench. Its full sign-off has not run (see Open items). The other A0 rows are those of
+run signoff-a0-4, on A0 of the earlier RTL, constraints and grid (commit 60243e7, signed off at
+commit f68aa5a), and the IR and layout rows marked "run eco-a0-9" are of the current grid on the
+earlier RTL (run signoff-a0-5-layout). B0 rows are those of run signoff-b0-5 on the B0 database of
+run eco-b0-18, built from the earlier A0; run signoff-b0-6 on run eco-b0-19's database gave the
+same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -94,20 +88,27 @@ figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `ru
 | B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` pass (0 router violations, 0 DRC) | eco-b0-18, signoff-b0-5 |
 | B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,117 buffers and delay cells, 229.0 um² (2.99%); 61 instances moved (0.10%); insertion delay at the port registers core_clk +0.23 ps with spread -1.62 ps, csr_clk +1.49 ps, over the 1 ps tolerance (item 6 fails) | eco-b0-18 and its ECO budget check in signoff-b0-5 |
 | IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-5 |
-| Core clock, current flow | 850 MHz at SS | setup slack +38.5 ps at SS, +199.7 at TT, +285.1 at FF | signoff-a0-5-layout |
-| Hold, A0, current flow | 5 ps uncertainty, every corner, both modes | +20.3 / +10.9 / +5.0 ps (SS / TT / FF), the same in shift mode; 36 of 36 slack items pass | signoff-a0-5-layout |
-| Max transition, A0, current flow | 150 ps data, 100 ps clock | 0 pins over, worst 141.7 ps at SS; 13 of 13 electrical items pass | signoff-a0-5-layout |
-| IR drop, A0, current flow | at most 3% (release aim 2.8%) | 1.13% on VSS, 1.09% on VDD | signoff-a0-5-layout |
-| DRC, LVS, routing, A0, current flow | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 | signoff-a0-5-layout |
+| Core clock, current RTL | 850 MHz at SS, with the macros' check derates | setup slack +48.8 ps at SS, +243.6 at TT, +326.5 at FF | signoff-a0-6-timing |
+| Hold, A0, current RTL | 5 ps uncertainty, every corner, both modes | +17.8 / +10.5 / +5.7 ps (SS / TT / FF), shift mode +5.5 at FF; 36 of 36 slack items pass | signoff-a0-6-timing |
+| Max transition, A0, current RTL | 150 ps data, 100 ps clock | 0 pins over, worst 147.0 ps at SS; 13 of 13 electrical items pass | signoff-a0-6-timing |
+| Throughput across changes of element width | one segment a cycle for full blocks with nf at most the depth | 1,000 requests per 1,000 cycles in every case of the width-change run | signoff-a0-6-bench |
+| IR drop, A0, current grid | at most 3% (release aim 2.8%) | 1.13% on VSS, 1.09% on VDD | signoff-a0-5-layout (run eco-a0-9) |
+| DRC, LVS, routing, A0, current grid | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 on run eco-a0-9; `lvs` 7 of 7 on run eco-a0-10 (run signoff-a0-6) | signoff-a0-5-layout, signoff-a0-6 |
 
 ## What is verified
 
 - `make signoff-a0 SIGNOFF_ARGS=--record` (run signoff-a0-4, in a clean clone after every flow
   stage was rebuilt from an empty `build/`): the project's own scripts and the full sign-off run
   of A0 at two jobs, SIGNOFF PASS with 28 checks passed and none failed or pending.
-- `signoff run --only layout,decks,timing` on A0 of the current flow (run signoff-a0-5-layout):
-  every check that it ran passed (see the targets table). The rest of that A0's sign-off has not
-  been run.
+- `signoff run --only layout,decks,timing` on A0 of run eco-a0-9, the current grid on the earlier
+  RTL (run signoff-a0-5-layout): every check that it ran passed (see the targets table).
+- On A0 of the current RTL (run eco-a0-10): the checks that run signoff-a0-6 finished before it
+  was killed (lock, size, structure, design, grid, crossings, equiv, lvs, placement), the timing
+  group alone (run signoff-a0-6-timing), `rebuilt` alone, the bench at the current commit (run
+  signoff-a0-6-bench, 15 of 15), and the project's scripts `check-floorplan-legal`, `scan-shift`,
+  `check-layout`, `check-layout-bad`, `scan-shift-cut`, `views` and (at the current commit)
+  `fourstate` all passed. Its drc, routing, ir, power, rtl, mutants, coverage and gatesim checks
+  have not run.
 - `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). It passes
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
@@ -118,7 +119,7 @@ figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `ru
 - `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-5, on run eco-b0-18): B0's own scripts
   (ECO budget, scan shift, check-layout, views) and its full sign-off run at two jobs; every step
   runs even after a failure. SIGNOFF PASS with 28 checks passed; the ECO budget check failed item 6.
-- `make function` (in CI): lock, design, the 11 bench runs, coverage and mutants.
+- `make function` (in CI): lock, design, the 12 bench runs, coverage and mutants.
 - `make scan-shift`: a shift simulation of every scan chain of the final netlist in Icarus. It
   passes on variant `a0` (16 chains of 496 or 497 flops, no chain end on a synchronizer's first
   stage) and fails as it must on a copy with one chain cut and one flop held out of shift
@@ -137,14 +138,18 @@ figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `ru
 
 `signoff/pending` lists every check that is not met, with its figure and reason.
 
+- A0 of the current RTL and constraints (run eco-a0-10) has no full sign-off run: run
+  signoff-a0-6 was killed for memory after nine passing checks, with short syntheses and
+  simulations beside it. Its drc, routing, ir, power, rtl, mutants, coverage and gatesim checks
+  have not run on it. `make signoff-a0` runs nothing beside the sign-off run.
+- B0 has not been rebuilt on that A0, so the B0 figures below are of the earlier RTL,
+  constraints and grid, and the macro check derates are untested on B0.
 - One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
-  it does not yet fit in a machine session of 8 hours. With the current flow, A0 takes about 2
-  hours to the routed and filled design (runs route-a0-2 and eco-a0-9). The B0 stage's first
-  window route freed about half the signal nets, took as long as a full route, and changed two
-  held clock nets (run eco-b0-20), so B0 still takes about 4 hours. Sign-off takes about 2
-  hours a stepping at two jobs, and cannot run beside a route in 47 GB. Build directories do not
-  survive from one session to the next here, so the release cannot be split over two sessions
-  either.
+  it does not fit in a machine session of 8 hours: A0 took about 2.5 hours to the routed and
+  filled design in runs route-a0-3 and eco-a0-10, the B0 stage about 4 hours (run eco-b0-19),
+  and each sign-off about 2 hours at two jobs, which cannot run beside a route in 47 GB. Build
+  directories do not survive from one session to the next here, so the release cannot be split
+  over two sessions either.
 - `signoff run --release` has not given a verdict on either stepping (run release-b0-1 was stopped
   after 16 passed checks).
 - B0 held routes: with every clock net held as special wires (runs eco-b0-9 to eco-b0-16), the
@@ -165,14 +170,14 @@ figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `ru
   before its first route, against 2,117 in all of run eco-b0-19.
 - B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database, and again
   in run signoff-b0-6 on run eco-b0-19's (1,798 bits with clock arcs in each model).
-- IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 of the current flow. B0 of the
-  current flow has not been built.
-- The router's checker reads 561 markers on A0 of the current flow that sign-off's `routing`
+- IR drop: the new grid read 1.13% (VSS) and 1.09% (VDD) on A0 of run eco-a0-9 (earlier RTL). It
+  has not been read on A0 of run eco-a0-10, and no B0 has been built on the new grid.
+- The router's checker read 561 markers on A0 of run eco-a0-9 (earlier RTL) that sign-off's `routing`
   check passes: 491 on one net only, which the traces show inside one net's merged metal, and 70
   between two nets at the layer's own spacing, whose LEF58 rules were not read one by one
   (`runs/build_time.rst`).
-- Hand-off views: A0's LEF and Liberty models of run eco-a0-9 are committed in `handoff/a0` and
-  compared by sign-off (`[[rebuilt]]`). B0 has none yet.
+- Hand-off views: A0's LEF and Liberty models of run eco-a0-10 are committed in `handoff/a0` and
+  compared by sign-off (`[[rebuilt]]`: 3 of 3 in a run of that check alone). B0 has none yet.
 - Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
   queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
   a write port whose enable is constant 0. The third inverts the clock into the write clock gate
@@ -181,6 +186,15 @@ figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `ru
   that writes it, and a bench check on the macro clock pins is refused by sign-off's design
   check, which keeps the bench outside the design. In run signoff-a0-3 the first two were
   proved equivalent and replaced, and the third is the one survivor.
+- The width-change run counts requests at the L1 port, so a stall shows only once it has used
+  up the tag ring's spare tags; a loss of one cycle in more than about 60 would not show in its
+  window. The bench now has twelve runs, the most that sign-off takes.
+- Icarus Verilog runs an unrolled form of the transposer's overwrite assertion (under
+  `__ICARUS__`); every other tool reads the form that was synthesized. The four-state compile
+  takes up to ten minutes on a loaded machine.
+- The interface specification leaves two cases open: a counter read whose address is taken at
+  the fourth core edge after a clearing write still returns the old count, and `STATUS` busy can
+  read 0 after a flush while up to two requests or a write beat are still held on the ports.
 - Weaknesses found and not yet answered: with both corners loaded, the flow's fast-corner
   figures inside the CSR clock domain carry the slow latency up to the CSR gate, so sign-off
   alone judges them, and the hold repair after global routing runs so too; the scan shift simulation is zero-delay and tests no capture cycle; the Liberty models time the
