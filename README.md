@@ -5,7 +5,7 @@ indexed segment loads from issue, reads each operation's index vector from the v
 file, sends one L1 data cache request per segment, collects the out-of-order responses in a
 return buffer indexed by tag, regroups each block of segments by field and writes the fields back
 to the register file, with precise first-fault trimming. It is one flat block, `bianca_vlsu`, in
-ASAP7 at 850 MHz, with 16 two-port register-file macros and about 54,000 placed standard cells,
+ASAP7 at 850 MHz, with 16 two-port register-file macros and about 55,000 placed standard cells,
 at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`).
 
@@ -40,7 +40,8 @@ declared (see Open items).
 ## RTL freeze
 
 The RTL is frozen at commit 8fd527b, which registers the fault-counter events. Later RTL changes
-need a reason from a report, a review or a failing test. The core outline is fixed from that
+need a reason from a report, a review or a failing test. The one since, in the transposer
+(commits ea9d855 and 45ce090), follows the failing width-change bench run. The core outline is fixed from that
 RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 times the width):
 
 | Item | Width (um) | Height (um) | Area (um²) |
@@ -67,6 +68,7 @@ same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed i
 | Input buffers | every input port buffered | 0 ports unbuffered | signoff-a0-4 |
 | Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | port-register skew 19.2 ps, clock-pin slew 16.7 ps at TT | signoff-a0-4 |
 | Cells | about 48,000 (limit file: 96,000) | 46,555 synthesized, 54,074 placed | signoff-a0-4 |
+| Cells, current RTL | about 48,000 (limit file: 96,000) | 47,502 synthesized, 55,010 placed and routed | route-a0-3, eco-a0-10 |
 | Transposer depth | 4 to 8, nearest 48,000 cells | 4 (63,331 cells at 8, 49,583 at 4) | synth-depth{8,4}-first |
 | Throughput, workload nf = 8 x 64 bits | at least 500 segments per 1,000 cycles at depth 4 | 500 | signoff-a0-4 |
 | Throughput, nf = 4 | at least 1,000 segments per 1,000 cycles | 1,000 | signoff-a0-4 |
