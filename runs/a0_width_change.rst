@@ -114,13 +114,17 @@ RTL of commit ea9d855 in Icarus Verilog; commit 45ce090 mends that without
 changing the synthesized netlist, and ``fourstate`` then passed 23 items.
 
 ``signoff run --only timing -j 4`` on the same database (run
-signoff-a0-6-timing, 3 minutes of extraction and 8 of timing), with the
-macros' new derates::
+signoff-a0-6-timing, 22 minutes), with the macros' new derates::
 
     PASS  parasitics   3 of 3 items passed, 476 s
     PASS  electrical   13 of 13 items passed, 476 s
     PASS  slack        36 of 36 items passed, 478 s
     PASS  corners      11 of 11 items passed, 478 s
+    PASS  exceptions   3 of 3 items passed, 1311 s
+    PASS  clocks       13 of 13 items passed, 1312 s
+    PASS  constrained  19 of 19 items passed, 1312 s
+    PASS  sdc          22 of 22 items passed, 1314 s
+    SIGNOFF PARTIAL bianca_vlsu_a0 (not signed off): 8 passed; ...
 
 ================ ========== ========== ==========
 Worst slack (ps) SS         TT         FF

@@ -106,7 +106,8 @@ same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed i
   RTL (run signoff-a0-5-layout): every check that it ran passed (see the targets table).
 - On A0 of the current RTL (run eco-a0-10): the checks that run signoff-a0-6 finished before it
   was killed (lock, size, structure, design, grid, crossings, equiv, lvs, placement), the timing
-  group alone (run signoff-a0-6-timing), `rebuilt` alone, the bench at the current commit (run
+  group alone (run signoff-a0-6-timing: slack, electrical, clocks, sdc, constrained, exceptions,
+  corners and parasitics), `rebuilt` alone, the bench at the current commit (run
   signoff-a0-6-bench, 15 of 15), and the project's scripts `check-floorplan-legal`, `scan-shift`,
   `check-layout`, `check-layout-bad`, `scan-shift-cut`, `views` and (at the current commit)
   `fourstate` all passed. Its drc, routing, ir, power, rtl, mutants, coverage and gatesim checks
@@ -194,6 +195,10 @@ same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed i
 - Icarus Verilog runs an unrolled form of the transposer's overwrite assertion (under
   `__ICARUS__`); every other tool reads the form that was synthesized. The four-state compile
   takes up to ten minutes on a loaded machine.
+- At depth 4 with nf above 4, a change of element width makes the new block wait for the whole
+  old block, and the rate measured in simulation across such changes at nf = 8 was 452 segments
+  per 1,000 cycles, below the one half that the interface specification gives for nf above the
+  depth. No bench run covers this case.
 - The interface specification leaves two cases open: a counter read whose address is taken at
   the fourth core edge after a clearing write still returns the old count, and `STATUS` busy can
   read 0 after a flush while up to two requests or a write beat are still held on the ports.
