@@ -1,11 +1,13 @@
 # Bianca-VLSU B0 hold and transition ECO
 
 # This stage keeps A0's clock nets, wires included. Its first route, after the hold and transition
-# repairs, routes every signal net again around the held clock wires; its last route, after the
-# repair on the routed parasitics, routes every signal net again around them too, and moves the
-# cells of the first route's markers against held clock wires. Where a route's tries end with
-# violations, every signal net is routed again. The router's checker then reads the routed
-# design, and the signal nets of its markers against clock wires are routed again.
+# repairs, routes every signal net again around the held clock wires, and a later try routes the
+# nets around its markers again. Where the first route then closes and setup holds on its
+# extraction, the stage goes on from it. Otherwise a last repair on the routed parasitics follows,
+# and a last route, which routes every signal net again around the held clock wires and moves the
+# cells of the first route's markers against them. Where a route's tries end with violations,
+# every signal net is routed again. The router's checker then reads the routed design, and the
+# signal nets of its markers against clock wires are routed again.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -45,6 +47,10 @@ set setup_guard 60
 # 423 after its twentieth, at three to four minutes a pass. So the router stops after ten passes,
 # and a later try, in a new session, routes again the nets around the remaining markers.
 set route_tries 4
+# Tries of the first route in all. A later try costs 20 to 25 minutes, most of it the router's
+# start on the whole design (run eco-b0-13), against 55 to 59 minutes for the last route, which
+# also routes the first route's markers again.
+set first_route_tries 2
 # Routes of the signal nets of the checker's markers against clock wires, each followed by a check
 set check_tries 3
 # Rounds of the final repair (eco_size_drivers) after the checks, while the timing after them
@@ -1358,9 +1364,9 @@ switch $session {
   main {
     set script [file normalize [info script]]
     set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-    # Thread count pinned, so that the router's passes repeat exactly: 12 of the machine's 15
-    # cores, with the router's peak at 21.6 GB at 7 threads (run eco-b0-8)
-    set threads 12
+    # Thread count pinned, so that the router's passes repeat exactly: 14 of the machine's 15
+    # cores, as the flow's own route, which peaked at 23.3 GB (run route-a0-3). The stage runs alone.
+    set threads 14
     puts "eco: stepping B0, from $source_odb into $results"
     if {![file exists $source_odb]} {
       error "eco: no source database $source_odb"
@@ -1439,9 +1445,12 @@ switch $session {
     }
 
     # Later tries of a held route, each in a session of its own, while markers remain
-    proc eco_reroute {label} {
+    proc eco_reroute {label {tries ""}} {
+      if {$tries eq ""} {
+        set tries $::route_tries
+      }
       eco_cut_pins $label
-      for {set try 2} {$try <= $::route_tries && [eco_route_markers $label]} {incr try} {
+      for {set try 2} {$try <= $tries && [eco_route_markers $label]} {incr try} {
         set ::env(ECO_ROUTE_LABEL) $label
         set ::env(ECO_ROUTE_TRY) $try
         eco_session reroute
@@ -1449,30 +1458,57 @@ switch $session {
       }
     }
 
+    # The setup slack at the slow corner on the first route's extraction, from the figures file
+    proc eco_routed_setup {} {
+      set fin [open $::figures_file]
+      set text [read $fin]
+      close $fin
+      foreach line [split $text "\n"] {
+        if {[lindex $line 0] eq "figures" && [lindex $line 1] eq "routed" && [lindex $line 2] eq "slow"} {
+          return [lindex $line 3]
+        }
+      }
+      error "eco: no timing of the first route at the slow corner in $::figures_file"
+    }
+
     foreach name {before repair_slow extract_repair repair_fast} {
       eco_session $name
     }
-    # The markers and cut pins that the first route leaves go to the last route, which is a held
-    # route in a new session anyway. Each try in a session of its own cost 20 to 25 minutes in
-    # run eco-b0-13, most of it the router's start on the whole design, which the last route
-    # pays once for both.
-    puts "eco: first route: [eco_route_markers first] routing violations, taken into the last route"
-    file delete $::results/5_eco_cut_pins_first.txt
-    foreach name {extract_routed repair_last} {
+    # One later try of the first route, on the nets around its markers, with the cells of its
+    # markers against held clock wires moved, and the route of its cut pins. Runs eco-b0-18 and
+    # eco-b0-19 ended their first route with one violation each, and their last route moved one
+    # slew buffer off a held clock wire.
+    eco_reroute first $first_route_tries
+    foreach name {extract_routed routed} {
       eco_session $name
     }
-    eco_reroute last
-    # Where the last route's later tries leave violations, every signal net is routed once more
-    # before the stage gives up
-    if {[eco_route_markers last]} {
-      puts "eco: last route: [eco_route_markers last] routing violations after $route_tries tries, so every\
-          signal net is routed again"
-      set ::env(ECO_ROUTE_LABEL) last
-      set ::env(ECO_ROUTE_TRY) full
-      set ::env(ECO_ROUTE_SCOPE) all
-      eco_session reroute
-      unset ::env(ECO_ROUTE_SCOPE)
+    # The last repair and the last route follow only where the first route has violations left or
+    # misses setup at the slow corner. Otherwise the final repair after the checks sizes the
+    # drivers of any transition or capacitance miss in place and routes their nets alone. In run
+    # eco-b0-19 the first route left 2 transition misses at SS, and the last route took 57 minutes.
+    set first_markers [eco_route_markers first]
+    set routed_setup [eco_routed_setup]
+    if {$first_markers || $routed_setup < 0} {
+      puts "eco: first route: $first_markers routing violations, setup $routed_setup ps at SS, so the last\
+          repair and the last route follow"
+      eco_session repair_last
       eco_reroute last
+      # Where the last route's later tries leave violations, every signal net is routed once more
+      # before the stage gives up
+      if {[eco_route_markers last]} {
+        puts "eco: last route: [eco_route_markers last] routing violations after $route_tries tries, so every\
+            signal net is routed again"
+        set ::env(ECO_ROUTE_LABEL) last
+        set ::env(ECO_ROUTE_TRY) full
+        set ::env(ECO_ROUTE_SCOPE) all
+        eco_session reroute
+        unset ::env(ECO_ROUTE_SCOPE)
+        eco_reroute last
+      }
+    } else {
+      puts "eco: first route: 0 routing violations, setup $routed_setup ps at SS, so the stage goes on from it\
+          without the last repair and route"
+      file copy -force $routed_odb $target_odb
     }
     # The router's checker with the clock nets ordinary again, and routes of the signal nets of
     # its markers against clock wires, until none is left
@@ -1536,13 +1572,15 @@ switch $session {
         cells [dict get $cells before] before, [dict get $cells after] after"
     set seconds [expr {[clock seconds] - $start}]
     puts [format "eco: done in %d:%02d" [expr {$seconds / 60}] [expr {$seconds % 60}]]
-    # The first route's markers were routed again by the last route, so the last route's count
-    # is the stage's
-    if {![dict exists $routing last]} {
-      error "eco: no count of the last route's routing violations"
+    # The routes after the first one (the last route, the clean-up routes and the final repair's
+    # route) route its result again, so the latest of them gives the stage's count. The first
+    # route's count is the stage's only where none of them ran, which needs it to have closed.
+    set final_route [expr {[dict exists $routing last] ? "last" : "first"}]
+    if {![dict exists $routing $final_route]} {
+      error "eco: no count of the routes' routing violations"
     }
-    if {[dict get $routing last]} {
-      error "eco: route last ended with [dict get $routing last] routing violations"
+    if {[dict get $routing $final_route]} {
+      error "eco: route $final_route ended with [dict get $routing $final_route] routing violations"
     }
     if {![info exists check_markers]} {
       error "eco: no count of the router's checker"
@@ -1613,12 +1651,19 @@ switch $session {
     eco_extract $routed_spef
   }
 
+  routed {
+    # Time the first route on its extraction at the slow corner
+    eco_load $routed_odb slow
+    read_spef $routed_spef
+    eco_constrain
+    eco_figures routed slow
+  }
+
   repair_last {
     # Repair transitions on the extracted route, and route the nets of that repair
     set moved_file $results/5_eco_moved_last.txt
     eco_load $routed_odb slow
     eco_open $routed_spef
-    eco_figures routed slow
     set cells [eco_cells]
     set pins [eco_net_pins]
     check_placement
