@@ -143,3 +143,69 @@ derates) setup at SS is 10.3 ps better, and FF hold 0.7 ps better.
 ``signoff run --only lock,design,bench`` at commit 3492c3b (run
 signoff-a0-6-bench): 15 of 15 bench items, ``width_change_reqs_per_kcycle``
 1,000, the other figures unchanged (workload 500, short nf = 4 1,000).
+
+The full sign-off of this A0 (runs signoff-a0-7 and signoff-a0-8)
+-----------------------------------------------------------------
+
+On the next session the machine and ``build/`` were kept. ``make eco`` at
+commit eac06a6 ran synthesis again (its stamp had changed with the Icarus
+form of the assertion), found the netlist's database equal to the one before
+by content, and took every later stage as it stood: the database of run
+eco-a0-10 is the one that commit builds.
+
+``make signoff-a0 SIGNOFF_ARGS=--record`` at commit eac06a6 (run
+signoff-a0-7), with nothing else on the machine: the project's own scripts
+all passed (``fourstate``, ``check-floorplan-legal``, ``scan-shift``,
+``check-layout``, ``check-layout-bad``, ``scan-shift-cut``, ``views``).
+The sign-off run was then killed by the kernel's memory limit after 32
+minutes and eight passing checks. Its own process had grown from 4.7 to
+27.0 GB in nine minutes during its placement check, while an RTL proof held
+17.5 GB and a timing session 3.1 GB (47.2 GB used, sampled every 30 s).
+Run signoff-a0-6 was killed at the same point. So the sign-off run at two
+jobs needs more than the machine's 47 GB on this design, whatever runs
+beside it; a 40 GB swap file was added to the machine for the next run.
+
+``signoff run signoff/bianca_vlsu_a0.toml -j 2 --record`` at commit 3785b07
+(run signoff-a0-8), which differs from eac06a6 only in the B0 stage's
+script, started at 01:25 UTC and took 2 h 7 min. The B0 stage (run
+eco-b0-21) ran beside it from its 33rd minute, and up to 12 GB went to swap.
+Verdict::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 3 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  grid         7 of 7 items passed, 191 s
+    PASS  lvs          7 of 7 items passed, 249 s
+    PASS  crossings    4 of 4 items passed, 670 s
+    PASS  placement    4 of 4 items passed, 3102 s
+    PASS  parasitics   3 of 3 items passed, 3803 s
+    PASS  electrical   13 of 13 items passed, 3804 s
+    PASS  corners      11 of 11 items passed, 3810 s
+    PASS  slack        36 of 36 items passed, 3811 s
+    PASS  routing      6 of 6 items passed, 4265 s
+    PASS  macros       15 of 15 items passed, 4481 s
+    PASS  power        3 of 3 items passed, 4877 s
+    PASS  equiv        6 of 6 items passed, 4988 s
+    PASS  bench        15 of 15 items passed, 5102 s
+    PASS  coverage     3 of 3 items passed, 5587 s
+    PASS  ir           2 of 2 items passed, 5703 s
+    PASS  exceptions   3 of 3 items passed, 6409 s
+    PASS  clocks       13 of 13 items passed, 6410 s
+    PASS  constrained  19 of 19 items passed, 6411 s
+    PASS  sdc          22 of 22 items passed, 6413 s
+    PASS  gatesim      24 of 24 items passed, 6988 s
+    PASS  rtl          6 of 6 items passed, 7098 s
+    PASS  drc          3 of 3 items passed, 7345 s
+    PASS  mutants      2 of 2 items passed, 7626 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS bianca_vlsu_a0: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup slack +48.8 ps and hold slack
++5.5 ps (the worst of both modes and all corners), 47,486 synthesized cells
+as sign-off counts them, 7,770.6 um² of cell area, 424,625 um of wire, 69.2
+mW, the bench's width-change rate 1,000. The IR check read 1.13% on VSS
+(7.94 mV) and 1.09% on VDD. The mutants check's one survivor is the
+inverted write clock of an index-queue SRAM, as in earlier runs; the drc
+check ran its deck on 47 of the die's 234 windows.
