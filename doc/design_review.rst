@@ -62,7 +62,7 @@ the build before release.
      - Bench run test=workload with the goal on ``segs_per_kcycle``: 500
        against 1,000 in run signoff-a0-2, open at depth 4. It runs one seed,
        and no run covers several seeds. Bench run test=width_change: 1,000
-       requests per 1,000 cycles in each case, run signoff-a0-6-bench.
+       requests per 1,000 cycles in each case, run signoff-a0-8 (full sign-off).
    * - R5
      - Depth 4, nf = 5. The rate is 0.8, not the one half stated for every nf
        above 4.
@@ -218,7 +218,7 @@ the build before release.
        top, late 1.45 and early 0.72. It scales their setup times by 1.38 and,
        at the slow corner, their hold times too.
      - Sign-off slack check in both modes at SS, TT and FF with these derates,
-       run signoff-a0-6-timing. The ratios are measured by scripts/sram_derate.py
+       run signoff-a0-8 (full sign-off of A0). The ratios are measured by scripts/sram_derate.py
        (``runs/sram_derate.txt``).
    * - T1
      - Release. One ``make signoff`` of both steppings from an empty

@@ -645,12 +645,17 @@ route still ends with violations after 20 passes, every net is routed again.
 B0 is an ECO stage of its own (``flow/eco_b0.tcl``), run on A0's routed
 database at the B0 figures, with setup still met at 850 MHz. Both are
 delivered. B0 keeps A0's clock-net wires exactly, and holds them while it
-routes. Its first route, after the hold and transition repairs, and its last
-route, after a repair on the parasitics of the first, route every signal net
-again around them, since incremental routes stalled beside the kept wires or
-changed held clock wires. Where a route leaves markers, a later try in a new
-openroad session moves the repair's cells off a held clock wire that a marker
-names and routes the nets around the markers again.
+routes. Its first route, after the hold and transition repairs, routes every
+signal net again around them, since incremental routes stalled beside the
+kept wires or changed held clock wires. Where a route leaves markers, a later
+try in a new openroad session moves the repair's cells off a held clock wire
+that a marker names and routes the nets around the markers again. A second
+repair on the first route's parasitics, and a last route of every signal net
+after it, follow only where the first route keeps violations or misses setup
+at the slow corner. Otherwise a final repair sizes the drivers of any
+transition miss in place and routes their nets alone. The router's checker
+then reads the result, and where it finds markers between clock and signal
+wires, every signal net is routed again with blockages over them.
 
 =============================== ================== =================================
 Figure                          A0                 B0

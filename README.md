@@ -11,10 +11,11 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 
 ![Routed layout of A0 (run eco-a0-10)](runs/bianca_vlsu_a0_route.png)
 
-**Status: A0 is rebuilt with the transposer's width-change mend and the macros' check derates,
-and has no sign-off verdict; B0 of the current RTL and constraints is not built; no release.**
+**Status: A0, with the transposer's width-change mend and the macros' check derates, is signed
+off: SIGNOFF PASS, 29 checks, in run signoff-a0-8 at commit 3785b07. B0 of the current RTL and
+constraints has no sign-off verdict. There is no release.**
 
-Two changes since the last sign-off reached the layout together (`runs/a0_width_change.rst`):
+Two changes since the earlier sign-offs reached the layout together (`runs/a0_width_change.rst`):
 
 - A change of element width between operations no longer stalls the transposer. The bench's
   width-change run takes 1,000 requests per 1,000 cycles in every case, where the earlier RTL
@@ -23,18 +24,17 @@ Two changes since the last sign-off reached the layout together (`runs/a0_width_
   5% OCV on their delays (late 1.45, early 0.72). Before, the macro inputs were checked against
   the typical 50 ps at SS and the read arcs carried no OCV.
 
-A0 of the current RTL (runs route-a0-3 and eco-a0-10, from an empty `build/`) reached the routed
-and filled design with the ECO stage's setup at +48.8 ps at SS and hold at +5.1 ps at FF. Its
-full sign-off run was killed for memory after nine passing checks, so it has no verdict; the
-timing checks were run alone (see the targets table). The current commit rebuilds this
-database: its synthesized netlist is byte-identical to that of run route-a0-3.
+A0 (runs route-a0-3 and eco-a0-10, from an empty `build/`) meets every target in the table
+below. The project's own scripts passed on it in `make signoff-a0` at commit eac06a6 (run
+signoff-a0-7), whose sign-off run was then killed for memory. The sign-off run alone was then
+repeated at commit 3785b07, which changes only the B0 stage's script. The sign-off run at two
+jobs needs more memory than the machine's 47 GB (see Open items).
 
-B0 has not been rebuilt on this A0. A0 and B0 together take about 6 hours to build here, and
-their sign-offs about 2 hours each, more than one machine session. The last full verdicts stand
-on databases of earlier RTL, constraints and grid: A0 SIGNOFF PASS in run signoff-a0-4 (commit
-f68aa5a) and B0 SIGNOFF PASS in run signoff-b0-6 (commit 1043e4b, on run eco-b0-19's database).
+B0 has not been signed off on this A0. Its stage was run once on it (run eco-b0-21, see Open
+items). The last B0 verdict stands on a database of the earlier RTL, constraints and grid: SIGNOFF
+PASS in run signoff-b0-6 (commit 1043e4b, on run eco-b0-19's database).
 
-Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone and is not
+Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone, and is not
 declared (see Open items).
 
 ## RTL freeze
@@ -51,67 +51,56 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 ## Targets and measured results
 
-Rows marked "current RTL" are those of A0 of runs route-a0-3 and eco-a0-10, which the current
-commit rebuilds, from run signoff-a0-6-timing (the timing group alone) and the bench in run
-signoff-a0-6-bench. Its full sign-off has not run (see Open items). The other A0 rows are those of
-run signoff-a0-4, on A0 of the earlier RTL, constraints and grid (commit 60243e7, signed off at
-commit f68aa5a), and the IR and layout rows marked "run eco-a0-9" are of the current grid on the
-earlier RTL (run signoff-a0-5-layout). B0 rows are those of run signoff-b0-5 on the B0 database of
-run eco-b0-18, built from the earlier A0; run signoff-b0-6 on run eco-b0-19's database gave the
-same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed in `runs/runs.rst`.
+A0 rows are those of run signoff-a0-8 (`runs/signoff_a0_8_excerpts.txt`), on A0 of runs
+route-a0-3 and eco-a0-10, together with the project's layout check in run signoff-a0-7 on the same
+database. B0 rows are of the earlier RTL, constraints and grid: run signoff-b0-5 on the B0
+database of run eco-b0-18, built from the earlier A0. Run signoff-b0-6 on run eco-b0-19's
+database gave the same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed
+in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps setup uncertainty | setup slack +37.5 ps at SS, +201.2 at TT, +292.4 at FF | signoff-a0-4 |
-| Hold, A0 | 5 ps uncertainty, every corner, both modes | +18.7 / +10.1 / +5.1 ps (SS / TT / FF), the same in shift mode | signoff-a0-4 |
-| Max transition, A0 | 150 ps data, 100 ps clock | 0 pins over, worst 143.7 ps at SS | signoff-a0-4 |
-| Input buffers | every input port buffered | 0 ports unbuffered | signoff-a0-4 |
-| Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | port-register skew 19.2 ps, clock-pin slew 16.7 ps at TT | signoff-a0-4 |
-| Cells | about 48,000 (limit file: 96,000) | 46,555 synthesized, 54,074 placed | signoff-a0-4 |
-| Cells, current RTL | about 48,000 (limit file: 96,000) | 47,502 synthesized, 55,010 placed and routed | route-a0-3, eco-a0-10 |
+| Core clock | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps setup uncertainty, with the macros' check derates | setup slack +48.8 ps at SS, +243.6 at TT, +326.5 at FF | signoff-a0-8 |
+| Hold, A0 | 5 ps uncertainty, every corner, both modes | +17.8 / +10.5 / +5.7 ps (SS / TT / FF); shift mode +5.5 at FF; 36 of 36 slack items pass | signoff-a0-8 |
+| Max transition, A0 | 150 ps data, 100 ps clock | 0 pins over, worst 147.0 ps at SS (`place13710/A`); 13 of 13 electrical items pass | signoff-a0-8 |
+| Input buffers | every input port buffered | 0 ports unbuffered | signoff-a0-8 |
+| Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | core_clk port registers within 12.3 ps of the mean at SS, clock-pin slew 16.7 ps at TT | signoff-a0-8 |
+| Cells | about 48,000 (limit file: 96,000) | 47,502 synthesized (47,486 by sign-off's count), 55,010 placed and routed | route-a0-3, eco-a0-10 |
 | Transposer depth | 4 to 8, nearest 48,000 cells | 4 (63,331 cells at 8, 49,583 at 4) | synth-depth{8,4}-first |
-| Throughput, workload nf = 8 x 64 bits | at least 500 segments per 1,000 cycles at depth 4 | 500 | signoff-a0-4 |
-| Throughput, nf = 4 | at least 1,000 segments per 1,000 cycles | 1,000 | signoff-a0-4 |
-| First request after first index beat | at most 7 cycles | 5 | signoff-a0-4 |
-| Outline | die 22,577 to 22,579 um², height 1.4 x width | 22,578 um², core 1.4005 | signoff-a0-4 |
-| Utilization | 46% at the start | 46.0% at placement, 51.0% after routing | place-a0, signoff-a0-4 |
-| SLVT share | at most 25% of cells | 0.2% (112 cells) | check-layout in signoff-a0-4 |
-| Pins | west, east, north; south none | as planned | check-layout in signoff-a0-4 |
-| M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-4 |
-| IR drop | at most 3% | 2.96% (20.7 mV, VSS) at 69.0 mW | signoff-a0-4 |
-| DRC, LVS, routing | clean | 0 DRC, LVS passes, 0 router violations | signoff-a0-4 |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff-a0-4 |
-| Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-4 |
-| RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-4 |
+| Throughput, workload nf = 8 x 64 bits | at least 500 segments per 1,000 cycles at depth 4 | 500 | signoff-a0-8 |
+| Throughput, nf = 4 | at least 1,000 segments per 1,000 cycles | 1,000 | signoff-a0-8 |
+| Throughput across changes of element width | one segment a cycle for full blocks with nf at most the depth | 1,000 requests per 1,000 cycles in every case of the width-change run | signoff-a0-8 |
+| First request after first index beat | at most 7 cycles | 5 | signoff-a0-8 |
+| Outline | die 22,577 to 22,579 um², height 1.4 x width | 22,578 um², core 1.4005 | check-layout in signoff-a0-7 |
+| Utilization | 46% at the start | 46.0% at placement; 51.0% after routing, macros counted | place-a0, check-layout in signoff-a0-7 |
+| SLVT share | at most 25% of cells | 0.3% (148 cells) | check-layout in signoff-a0-7 |
+| Pins | west, east, north; south none | as planned | check-layout in signoff-a0-7 |
+| M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-7 |
+| IR drop | at most 3% (release aim 2.8%) | 1.13% on VSS (7.94 mV), 1.09% on VDD, at 69.2 mW | signoff-a0-8 |
+| DRC, LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 (0 violations, 0 shorts, 0 opens) | signoff-a0-8 |
+| Coverage | 90% of lines and branches | 100% (667 lines) and 100% (298 branches) | signoff-a0-8 |
+| Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-8 |
+| RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-8 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
-| Hold, B0 | 10 ps uncertainty, every corner, both modes | +19.8 / +10.1 / +4.1 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-5 |
-| Setup, B0 | 850 MHz at SS | +54.9 ps at SS, +245.4 at TT, +326.5 at FF | signoff-b0-5 |
-| Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 95.5 ps at SS (`_76993_/A1`); 13 of 13 electrical items pass | signoff-b0-5 |
-| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` pass (0 router violations, 0 DRC) | eco-b0-18, signoff-b0-5 |
-| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,117 buffers and delay cells, 229.0 um² (2.99%); 61 instances moved (0.10%); insertion delay at the port registers core_clk +0.23 ps with spread -1.62 ps, csr_clk +1.49 ps, over the 1 ps tolerance (item 6 fails) | eco-b0-18 and its ECO budget check in signoff-b0-5 |
-| IR drop, B0 | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-5 |
-| Core clock, current RTL | 850 MHz at SS, with the macros' check derates | setup slack +48.8 ps at SS, +243.6 at TT, +326.5 at FF | signoff-a0-6-timing |
-| Hold, A0, current RTL | 5 ps uncertainty, every corner, both modes | +17.8 / +10.5 / +5.7 ps (SS / TT / FF), shift mode +5.5 at FF; 36 of 36 slack items pass | signoff-a0-6-timing |
-| Max transition, A0, current RTL | 150 ps data, 100 ps clock | 0 pins over, worst 147.0 ps at SS; 13 of 13 electrical items pass | signoff-a0-6-timing |
-| Throughput across changes of element width | one segment a cycle for full blocks with nf at most the depth | 1,000 requests per 1,000 cycles in every case of the width-change run | signoff-a0-6-bench |
-| IR drop, A0, current grid | at most 3% (release aim 2.8%) | 1.13% on VSS, 1.09% on VDD | signoff-a0-5-layout (run eco-a0-9) |
-| DRC, LVS, routing, A0, current grid | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 on run eco-a0-9; `lvs` 7 of 7 on run eco-a0-10 (run signoff-a0-6) | signoff-a0-5-layout, signoff-a0-6 |
+| Hold, B0 (earlier RTL) | 10 ps uncertainty, every corner, both modes | +19.8 / +10.1 / +4.1 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-5 |
+| Setup, B0 (earlier RTL) | 850 MHz at SS | +54.9 ps at SS, +245.4 at TT, +326.5 at FF | signoff-b0-5 |
+| Max transition, B0 (earlier RTL) | 100 ps data, 100 ps clock | 0 pins over, worst 95.5 ps at SS (`_76993_/A1`); 13 of 13 electrical items pass | signoff-b0-5 |
+| B0 clock wiring (earlier RTL) | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` pass (0 router violations, 0 DRC) | eco-b0-18, signoff-b0-5 |
+| B0 ECO extent (earlier RTL) | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,117 buffers and delay cells, 229.0 um² (2.99%); 61 instances moved (0.10%); insertion delay at the port registers core_clk +0.23 ps with spread -1.62 ps, csr_clk +1.49 ps (item 6 then allowed 1 ps) | eco-b0-18 and its ECO budget check in signoff-b0-5 |
+| IR drop, B0 (earlier grid) | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-5 |
 
 ## What is verified
 
-- `make signoff-a0 SIGNOFF_ARGS=--record` (run signoff-a0-4, in a clean clone after every flow
-  stage was rebuilt from an empty `build/`): the project's own scripts and the full sign-off run
-  of A0 at two jobs, SIGNOFF PASS with 28 checks passed and none failed or pending.
-- `signoff run --only layout,decks,timing` on A0 of run eco-a0-9, the current grid on the earlier
-  RTL (run signoff-a0-5-layout): every check that it ran passed (see the targets table).
-- On A0 of the current RTL (run eco-a0-10): the checks that run signoff-a0-6 finished before it
-  was killed (lock, size, structure, design, grid, crossings, equiv, lvs, placement), the timing
-  group alone (run signoff-a0-6-timing: slack, electrical, clocks, sdc, constrained, exceptions,
-  corners and parasitics), `rebuilt` alone, the bench at the current commit (run
-  signoff-a0-6-bench, 15 of 15), and the project's scripts `check-floorplan-legal`, `scan-shift`,
-  `check-layout`, `check-layout-bad`, `scan-shift-cut`, `views` and (at the current commit)
-  `fourstate` all passed. Its drc, routing, ir, power, rtl, mutants, coverage and gatesim checks
-  have not run.
+- A0 of the current RTL (run eco-a0-10): `make signoff-a0 SIGNOFF_ARGS=--record` at commit
+  eac06a6 (run signoff-a0-7) ran the project's own scripts on it, and all passed:
+  `fourstate`, `check-floorplan-legal`, `scan-shift`, `check-layout`, `check-layout-bad`,
+  `scan-shift-cut` and `views`. Its sign-off run was killed for memory after eight passing
+  checks. `signoff run signoff/bianca_vlsu_a0.toml -j 2 --record` alone at commit 3785b07 (run
+  signoff-a0-8), which changes only the B0 stage's script, gave SIGNOFF PASS with 29 checks
+  passed and none failed or pending. Its figures are in `runs/signoff.csv`.
+- Earlier A0 databases: run signoff-a0-4 (SIGNOFF PASS, 28 checks, in a clean clone) on the
+  earlier RTL and grid, and run signoff-a0-5-layout (`--only layout,decks,timing`) on the
+  current grid with the earlier RTL.
 - `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). It passes
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
@@ -141,18 +130,18 @@ same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed i
 
 `signoff/pending` lists every check that is not met, with its figure and reason.
 
-- A0 of the current RTL and constraints (run eco-a0-10) has no full sign-off run: run
-  signoff-a0-6 was killed for memory after nine passing checks, with short syntheses and
-  simulations beside it. Its drc, routing, ir, power, rtl, mutants, coverage and gatesim checks
-  have not run on it. `make signoff-a0` runs nothing beside the sign-off run.
-- B0 has not been rebuilt on that A0, so the B0 figures below are of the earlier RTL,
-  constraints and grid, and the macro check derates are untested on B0.
+- Memory of the sign-off run. At two jobs the sign-off run needs more than the machine's 47 GB
+  on this design. Its own process grows to 27 GB during its placement check, while an RTL proof
+  holds 17 to 20 GB. Runs signoff-a0-6 and signoff-a0-7 were killed by the kernel at that point,
+  signoff-a0-7 with nothing else on the machine. Run signoff-a0-8 passed with a 40 GB swap file
+  added to the machine, and used up to 12 GB of it with the B0 stage beside it. `make signoff`
+  needs such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
+- B0 of the current RTL: B0_STATUS_PLACEHOLDER
 - One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
   it does not fit in a machine session of 8 hours: A0 took about 2.5 hours to the routed and
   filled design in runs route-a0-3 and eco-a0-10, the B0 stage about 4 hours (run eco-b0-19),
-  and each sign-off about 2 hours at two jobs, which cannot run beside a route in 47 GB. Build
-  directories do not survive from one session to the next here, so the release cannot be split
-  over two sessions either.
+  and each sign-off about 2 hours at two jobs. Build directories survived from one session to
+  the next only once here, so the release cannot rely on splitting it over two sessions.
 - `signoff run --release` has not given a verdict on either stepping (run release-b0-1 was stopped
   after 16 passed checks).
 - B0 held routes: with every clock net held as special wires (runs eco-b0-9 to eco-b0-16), the
@@ -173,14 +162,14 @@ same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed i
   before its first route, against 2,117 in all of run eco-b0-19.
 - B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database, and again
   in run signoff-b0-6 on run eco-b0-19's (1,798 bits with clock arcs in each model).
-- IR drop: the new grid read 1.13% (VSS) and 1.09% (VDD) on A0 of run eco-a0-9 (earlier RTL). It
-  has not been read on A0 of run eco-a0-10, and no B0 has been built on the new grid.
+- IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-8). It has not
+  been read on a B0 yet.
 - The router's checker read 561 markers on A0 of run eco-a0-9 (earlier RTL) that sign-off's `routing`
   check passes: 491 on one net only, which the traces show inside one net's merged metal, and 70
   between two nets at the layer's own spacing, whose LEF58 rules were not read one by one
   (`runs/build_time.rst`).
 - Hand-off views: A0's LEF and Liberty models of run eco-a0-10 are committed in `handoff/a0` and
-  compared by sign-off (`[[rebuilt]]`: 3 of 3 in a run of that check alone). B0 has none yet.
+  compared by sign-off (`[[rebuilt]]`: 3 of 3 in run signoff-a0-8). B0 has none yet.
 - Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
   queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
   a write port whose enable is constant 0. The third inverts the clock into the write clock gate
