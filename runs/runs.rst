@@ -156,13 +156,20 @@ commit 8a2a862, from an empty ``build/``; route-a0-3's WNS and hold are the
 global-route hook's, both corners loaded. eco-a0-10's WNS (SS) and hold (FF)
 are sign-off's, from run signoff-a0-6-timing. Run signoff-a0-6, the full
 sign-off of that database, was killed for memory after nine passing checks
-(``runs/a0_width_change.rst``).
+(``runs/a0_width_change.rst``). On the next session, with ``build/`` kept,
+``make eco`` at commit eac06a6 took that database as it stood. Run
+signoff-a0-7 (``make signoff-a0`` at eac06a6) passed the project's own
+scripts, and its sign-off run was killed for memory with nothing beside it.
+Run signoff-a0-8 (the sign-off run alone at commit 3785b07, with swap added
+to the machine) gave SIGNOFF PASS with 29 checks.
 
 Records:
 
 - ``a0_width_change.rst``: A0 with the transposer's width-change mend and the
   macros' check derates (cts-explore-1, route-a0-3, eco-a0-10, signoff-a0-6
-  and its runs of single groups).
+  and its runs of single groups, signoff-a0-7, signoff-a0-8).
+- ``signoff_a0_8_excerpts.txt``: the slack, electrical, clocks and ir items
+  of run signoff-a0-8.
 
 - ``build_time.rst``: the build time, the new grid, the hold repair before
   detailed routing, the window routes of the ECO stages, and the classes of
