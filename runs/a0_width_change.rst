@@ -209,3 +209,38 @@ mW, the bench's width-change rate 1,000. The IR check read 1.13% on VSS
 (7.94 mV) and 1.09% on VDD. The mutants check's one survivor is the
 inverted write clock of an index-queue SRAM, as in earlier runs; the drc
 check ran its deck on 47 of the die's 234 windows.
+
+The B0 stage on this A0 (run eco-b0-21)
+---------------------------------------
+
+``make b0`` at commit 3785b07, 14 threads, started at 01:58 UTC beside run
+signoff-a0-8 (until 03:32) and stopped by hand at 04:45, after 2 h 47 min,
+during its second clean-up route, so that the session could end between
+runs. It has no result database, no timing after the routes and no ECO
+budget check. Excerpts are in ``runs/eco_b0_21_excerpts.txt``.
+
+- Before: A0 at B0's figures has 3,617 pins over the 100 ps transition limit
+  at SS and +0.7 ps of hold at FF with the 10 ps uncertainty.
+- The slow-corner repair added 2,188 cells and resized 200, the fast-corner
+  repair 84 more (55,010 to 57,282 cells). Run eco-b0-19 added 2,117 in all on
+  the earlier A0, which was 2.99% of the 3% area budget, so ECO budget item 1
+  may not be met by this stage; it was not measured.
+- The first route, of every signal net around the held clock wires, closed
+  to 0 violations in eight passes (23,983 after the first). With the sign-off
+  run beside it, its session took 69 minutes. All 874 clock nets kept their
+  wires.
+- On its extraction at SS: setup +43.0 ps, hold +18.2 ps, 8 transition
+  misses. So, by commit 3785b07, the stage left out the last repair and the
+  last route and went on from the first route.
+- Check 1: 728 checker markers, 7 between a clock wire and a signal wire.
+  The clean-up route (every signal net, 29 blockages) closed to 0 violations
+  in 58 minutes alone. Check 2: 690 markers, 1 between a clock wire and a
+  signal wire, so a second clean-up route began; it would have ended after the
+  session's six hours.
+
+The conditional last route saved the 57 minutes of run eco-b0-19's last
+route, but the clean-up routes that the checker's markers call for each cost
+a full route, and two were needed here, as in runs eco-b0-18 and eco-b0-19.
+By this run the stage takes about 4 hours on its own (first route 55 to 70
+minutes, two clean-up routes of 58, the final repair of the 8 or more
+transition misses, the checks and the finish).

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run below was made from the commit named in its record, with
-``NUM_CORES = 8`` (the B0 stage's sessions from run eco-b0-9 on: 12 threads). Setup slack is at SS, 0.63 V, 100 °C in the ``func`` mode,
+``NUM_CORES = 8`` (the B0 stage's sessions from run eco-b0-9 on: 12 threads, from run eco-b0-21 on: 14). Setup slack is at SS, 0.63 V, 100 °C in the ``func`` mode,
 with 5% OCV, 35 ps of uncertainty and ideal clocks before the clock tree.
 Hold, global-route overflow and DRC are not measured before those stages
 exist, and the table says "not run" for them.
@@ -41,6 +41,7 @@ eco-b0-20           B0 1st route not run    not run  not run  not run    0 (DRT)
 cts-explore-1       clock tree   +41.3      0        +10.0    not run    not run not read     stage not run
 route-a0-3          routed       +10.7      not run  +10.0    0          0 (DRT) 54,986 stage not run
 eco-a0-10           A0 ECO       +48.8      0        +5.7     not run    0 (DRT) 55,010 stage not run
+eco-b0-21           B0 1st route +43.0      0        +18.2    not run    0 (DRT) 57,282 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -161,7 +162,10 @@ sign-off of that database, was killed for memory after nine passing checks
 signoff-a0-7 (``make signoff-a0`` at eac06a6) passed the project's own
 scripts, and its sign-off run was killed for memory with nothing beside it.
 Run signoff-a0-8 (the sign-off run alone at commit 3785b07, with swap added
-to the machine) gave SIGNOFF PASS with 29 checks.
+to the machine) gave SIGNOFF PASS with 29 checks. Run eco-b0-21 is ``make b0`` at
+commit 3785b07 on that A0; its figures are the stage's own on its first
+route's extraction (SS setup and hold, 8 transition misses), and it was
+stopped during its second clean-up route (``runs/a0_width_change.rst``).
 
 Records:
 

@@ -136,10 +136,19 @@ in `runs/runs.rst`.
   signoff-a0-7 with nothing else on the machine. Run signoff-a0-8 passed with a 40 GB swap file
   added to the machine, and used up to 12 GB of it with the B0 stage beside it. `make signoff`
   needs such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
-- B0 of the current RTL: B0_STATUS_PLACEHOLDER
+- B0 of the current RTL has not been built to the end. The B0 stage on A0 of run eco-a0-10 (run
+  eco-b0-21, `runs/a0_width_change.rst`) was stopped after 2 h 47 min, during its second
+  clean-up route, so that the session could end between runs. Its first route closed to 0
+  violations with every clock net's wires kept, with setup +43.0 ps and 8 transition misses at SS
+  on its extraction. The checker then found 7 and, after one clean-up route, 1 marker between a
+  clock wire and a signal wire. Its repairs added 2,272 cells, against 2,117 (2.99% of the 3%
+  budget) in run eco-b0-19, so ECO budget item 1 may fail. So the macro check derates and the new
+  grid have not been tried on B0, and the B0 rows of the targets table are of the earlier RTL, constraints and
+  grid.
 - One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
   it does not fit in a machine session of 8 hours: A0 took about 2.5 hours to the routed and
-  filled design in runs route-a0-3 and eco-a0-10, the B0 stage about 4 hours (run eco-b0-19),
+  filled design in runs route-a0-3 and eco-a0-10, the B0 stage about 4 hours (runs eco-b0-19 and
+  eco-b0-21),
   and each sign-off about 2 hours at two jobs. Build directories survived from one session to
   the next only once here, so the release cannot rely on splitting it over two sessions.
 - `signoff run --release` has not given a verdict on either stepping (run release-b0-1 was stopped
@@ -156,10 +165,10 @@ in `runs/runs.rst`.
 - B0 ECO budget (`signoff/pending`, row `eco_budget`): item 6 now allows 5 ps on each clock's
   mean insertion delay at the port registers and on the growth of its spread (the plan's
   Steppings section). The last B0 (run eco-b0-19: core_clk +0.27 ps, spread -1.67 ps, csr_clk
-  +1.48 ps) would meet it, but no B0 of the current flow exists to check. The new bad case, A0 with
+  +1.48 ps) would meet it, but no B0 of the current flow and RTL exists to check. The new bad case, A0 with
   its clock root buffer resized, fails item 6 at +22.78 ps. Item 1 (added buffers and delay cells)
-  was at 2.99% against 3% in run eco-b0-19; the current B0 stage added 1,963 cells in its repairs
-  before its first route, against 2,117 in all of run eco-b0-19.
+  was at 2.99% against 3% in run eco-b0-19; the B0 stage on the current A0 (run eco-b0-21) added
+  2,272 cells in its repairs before its first route, against 2,117 in all of run eco-b0-19.
 - B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database, and again
   in run signoff-b0-6 on run eco-b0-19's (1,798 bits with clock arcs in each model).
 - IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-8). It has not
