@@ -7,7 +7,9 @@
 # and a last route, which routes every signal net again around the held clock wires and moves the
 # cells of the first route's markers against them. Where a route's tries end with violations,
 # every signal net is routed again. The router's checker then reads the routed design, and the
-# signal nets of its markers against clock wires are routed again.
+# signal nets of its markers against clock wires are routed again: first those nets and the
+# signal nets next to the blockages over the markers alone, and every signal net only where that
+# route leaves violations.
 
 set source_odb $::env(ECO_SOURCE)
 set results $::env(ECO_RESULTS)
@@ -1039,6 +1041,69 @@ proc eco_marker_blocks {reports} {
   return [list $blocks [dict values $nets]]
 }
 
+# Signal nets to free for a clean-up route of the marked nets only: the signal nets given, and
+# every signal net with a wire or via shape within the layer's pitch of a blockage over a marker,
+# on the blockage's layer. In a trial on run eco-b0-21's first route, a route of the 4 signal nets
+# of its check's markers alone ended at 23 violations, each between a blockage and the kept wire
+# of another signal net. Nets with a non-default rule, the clock tree's root nets, keep their wires.
+proc eco_block_nets {blocks nets} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach obstruction $blocks {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    set grow [$layer getPitch]
+    dict lappend boxes [$layer getName] [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+  }
+  set found {}
+  foreach net $nets {
+    dict set found [$net getName] $net
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"
+        || [dict exists $found [$net getName]]} {
+      continue
+    }
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {!$hit && [$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+          if {![dict exists $boxes $layer]} {
+            continue
+          }
+          foreach box [dict get $boxes $layer] {
+            lassign $box x1 y1 x2 y2
+            if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      dict set found [$net getName] $net
+    }
+  }
+  return [dict values $found]
+}
+
 # The router's markers between the clean-up route's blockages over checker markers and held clock
 # wires: a blockage of eco_marker_blocks abuts the clock wire whose marker it covers, and the
 # router counts that as a short or an end-of-line marker between the blockage and the clock net
@@ -1106,7 +1171,8 @@ proc eco_drop_block_markers {report blocks} {
 # "window", those and the signal nets within the window margin of the cells that the repairs of
 # this route added, resized or moved; "all", every signal net; "markers", none besides those
 # below; "clean", every signal net, around blockages over the markers against clock wires in the
-# checker reports listed in $markers_file.
+# checker reports listed in $markers_file; "marked", around the same blockages, only the signal
+# nets of those markers and the signal nets next to the blockages (eco_block_nets).
 # A trial route of the 146 signal nets of such markers alone, on run eco-b0-16's database, stood
 # at 281 violations from its sixth pass to its tenth, nearly all against the kept wires of other
 # signal nets, while the full routes of that run ended at 0. With a router report in $markers_file for the other scopes, the signal nets
@@ -1156,10 +1222,17 @@ proc eco_held_route {label scope passes try {markers_file ""}} {
         $::window_margin um of them unrouted"
   }
   set blocks {}
-  if {$scope eq "clean"} {
+  if {$scope in {clean marked}} {
     lassign [eco_marker_blocks $markers_file] blocks nets
     puts "eco: $label, try $try: [llength $nets] signal nets of markers against held clock wires among them,\
         [llength $blocks] blockages over the markers of [llength $markers_file] checks"
+    if {$scope eq "marked"} {
+      set nets [eco_block_nets $blocks $nets]
+      foreach net $nets {
+        eco_unroute $net
+      }
+      puts "eco: $label, try $try: [llength $nets] signal nets of the markers and next to their blockages unrouted"
+    }
   } elseif {$markers_file ne ""} {
     set nets [eco_marker_nets [eco_markers $markers_file]]
     set moved [eco_move_off_clocks $markers_file $label]
@@ -1526,7 +1599,23 @@ switch $session {
         if {![eco_check_markers $check_try] || $tries > $check_tries} {
           break
         }
+        # The clean-up route frees the signal nets of the markers and those next to the
+        # blockages over them only. Each full clean-up route of run eco-b0-21 took 58 minutes.
+        # A trial of this route on that run's first route and first check freed 15 signal nets
+        # and ended at 0 violations, in 40 minutes on 8 threads beside another stage's full
+        # route on 14; the same trial with the 4 signal nets of the markers alone ended at 23
+        # violations, each between a blockage and another signal net's kept wire.
+        # Where it leaves violations, every signal net is routed again around the same
+        # blockages, in a session of its own.
+        set ::env(ECO_CLEAN_SCOPE) marked
         eco_session clean
+        if {[eco_route_markers last]} {
+          puts "eco: clean-up route of the marked nets: [eco_route_markers last] routing violations, so every\
+              signal net is routed again"
+          set ::env(ECO_CLEAN_SCOPE) clean
+          eco_session clean
+        }
+        unset ::env(ECO_CLEAN_SCOPE)
         eco_reroute last
       }
       foreach name {after_fast after_slow} {
@@ -1730,15 +1819,17 @@ switch $session {
 
   clean {
     # Route the signal nets of the checks' markers against clock wires again, the clock nets held,
-    # with blockages over every marker of the checks so far
+    # with blockages over every marker of the checks so far: the marked nets only (scope "marked")
+    # or every signal net (scope "clean")
     set try $::env(ECO_CHECK_TRY)
+    set scope $::env(ECO_CLEAN_SCOPE)
     read_db $target_odb
     remove_fillers
     set checks {}
     for {set index 1} {$index <= $try} {incr index} {
       lappend checks $reports/5_eco_check_try$index.rpt
     }
-    eco_held_route last clean $route_passes clean$try $checks
+    eco_held_route last $scope $route_passes $scope$try $checks
     eco_write $target_odb
   }
 
