@@ -1445,10 +1445,47 @@ switch $session {
       error "eco: no source database $source_odb"
     }
     file mkdir $results
-    foreach name [list $target_odb $target_sdc $figures_file $source_spef $repair_odb $repair_spef \
-        $routed_odb $routed_spef $route_spef $results/5_eco_cut_pins_first.txt $results/5_eco_cut_pins_last.txt \
-        $results/5_eco_moved_first.txt $results/5_eco_moved_last.txt \
-        {*}[glob -nocomplain $reports/5_eco_check_try*.rpt]] {
+    # ECO_RESUME=repair_fast starts the stage after the session repair_fast, from the database and
+    # figures that the sessions up to it wrote, once a later session or the stage's own process
+    # has stopped and before any later try of the first route has rewritten that database. The
+    # stage's script must not change while a session runs: openroad reads it as
+    # it goes, and the session repair_fast of run eco-b0-22 wrote its database and then stopped on
+    # the edited file's text.
+    set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
+    set earlier [list $source_spef $repair_odb $repair_spef $routed_odb $figures_file \
+        $results/5_eco_moved_first.txt]
+    set later [list $target_odb $target_sdc $routed_spef $route_spef $results/5_eco_cut_pins_last.txt \
+        $results/5_eco_moved_last.txt {*}[glob -nocomplain $reports/5_eco_check_try*.rpt]]
+    if {$resume eq ""} {
+      lappend later {*}$earlier $results/5_eco_cut_pins_first.txt
+    } elseif {$resume eq "repair_fast"} {
+      foreach name $earlier {
+        if {![file exists $name]} {
+          error "eco: no [file tail $name] to resume after the session repair_fast"
+        }
+      }
+      set fin [open $figures_file]
+      set text [read $fin]
+      close $fin
+      # The figures of the sessions up to repair_fast stay, those of any later session go
+      set kept {}
+      foreach line [split $text "\n"] {
+        lappend kept $line
+        if {[regexp {^routing first \{try 1, all nets\} \d+$} $line]} {
+          break
+        }
+      }
+      if {![regexp {^routing first } [lindex $kept end]]} {
+        error "eco: no first route in [file tail $figures_file] to resume after the session repair_fast"
+      }
+      set out [open $figures_file w]
+      puts $out [join $kept "\n"]
+      close $out
+      puts "eco: resumed after the session repair_fast, from [file tail $routed_odb] and [file tail $figures_file]"
+    } else {
+      error "eco: ECO_RESUME $resume is not repair_fast"
+    }
+    foreach name $later {
       file delete -force $name
     }
 
@@ -1544,8 +1581,10 @@ switch $session {
       error "eco: no timing of the first route at the slow corner in $::figures_file"
     }
 
-    foreach name {before repair_slow extract_repair repair_fast} {
-      eco_session $name
+    if {$resume eq ""} {
+      foreach name {before repair_slow extract_repair repair_fast} {
+        eco_session $name
+      }
     }
     # One later try of the first route, on the nets around its markers, with the cells of its
     # markers against held clock wires moved, and the route of its cut pins. Runs eco-b0-18 and
