@@ -1325,11 +1325,21 @@ proc eco_net_misses {net limit} {
   return $count
 }
 
+# Drive strength of an ASAP7 cell's size field: 2 for x2, 1.5 for x1p5, 0.67 for xp67
+proc eco_drive {field} {
+  set value [string map {p .} $field]
+  if {[string index $value 0] eq "."} {
+    set value 0$value
+  }
+  return $value
+}
+
 # The final repair: each transition or capacitance miss of the routed design is mended by sizing
-# its net's driver up within its family (BUF or INV of the same threshold voltage), to the
-# smallest size that keeps every pin of the net within the margin (%) of its limit on the loaded
-# parasitics. No cell is added, and only the sized cells may move. A miss whose driver is not a
-# buffer or an inverter, or that no size mends, stops the stage.
+# its net's driver up within its family (the same function, as BUF, INV or AO32, and the same
+# threshold voltage), to the smallest size that keeps every pin of the net within the margin (%)
+# of its limit on the loaded parasitics. No cell is added, and only the sized cells may move. A
+# miss whose driver has no larger size that mends it stops the stage. Run eco-b0-22's first
+# final repair stopped at an AO32x1 driver, when only buffers and inverters were sized.
 proc eco_size_drivers {margin} {
   set limit [expr {$::max_transition * (1 - $margin / 100.0)}]
   set nets {}
@@ -1362,19 +1372,19 @@ proc eco_size_drivers {margin} {
     }
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
-    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $master - kind size - vt]} {
-      error "eco: final repair: the driver [get_full_name $inst] of net $name is a $master, not a buffer or an inverter"
+    if {![regexp {^([A-Z0-9]+)x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_(\w+)$} $master - kind size vt]} {
+      error "eco: final repair: the driver [get_full_name $inst] of net $name is a $master, whose size is not read"
     }
     set candidates {}
-    foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_$vt] {
+    foreach cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
       set cell_name [get_name $cell]
-      if {[regexp {^(BUF|INV)x([0-9]+)(f?)_} $cell_name - - cell_size] && $cell_size > $size
-          && ![eco_dont_use $cell_name]} {
-        lappend candidates [list $cell_size $cell_name]
+      if {[regexp {^[A-Z0-9]+x(p?[0-9]+(?:p[0-9]+)?)f?_} $cell_name - cell_size]
+          && [eco_drive $cell_size] > [eco_drive $size] && ![eco_dont_use $cell_name]} {
+        lappend candidates [list [eco_drive $cell_size] $cell_name]
       }
     }
     set done 0
-    foreach candidate [lsort -integer -index 0 $candidates] {
+    foreach candidate [lsort -real -index 0 $candidates] {
       replace_cell $inst [lindex $candidate 1]
       if {![eco_net_misses $net $limit]} {
         puts "eco: final repair: [get_full_name $inst] $master to [lindex $candidate 1], net $name within $limit ps"
@@ -1450,7 +1460,9 @@ switch $session {
     # has stopped and before any later try of the first route has rewritten that database. The
     # stage's script must not change while a session runs: openroad reads it as
     # it goes, and the session repair_fast of run eco-b0-22 wrote its database and then stopped on
-    # the edited file's text.
+    # the edited file's text. ECO_RESUME=repair_final starts it at the first final repair, from the
+    # database, parasitics and figures of the checks and the timing after them, where that repair
+    # stopped without writing (run eco-b0-22, at a driver that it could not size then).
     set resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : ""}]
     set earlier [list $source_spef $repair_odb $repair_spef $routed_odb $figures_file \
         $results/5_eco_moved_first.txt]
@@ -1482,8 +1494,29 @@ switch $session {
       puts $out [join $kept "\n"]
       close $out
       puts "eco: resumed after the session repair_fast, from [file tail $routed_odb] and [file tail $figures_file]"
+    } elseif {$resume eq "repair_final"} {
+      foreach name [list $target_odb $target_sdc $route_spef $figures_file] {
+        if {![file exists $name]} {
+          error "eco: no [file tail $name] to resume at the first final repair"
+        }
+      }
+      set fin [open $figures_file]
+      set text [read $fin]
+      close $fin
+      if {![regexp -line {^figures after slow } $text] || ![regexp -line {^figures after fast } $text]} {
+        error "eco: no timing after the checks in [file tail $figures_file] to resume at the first final repair"
+      }
+      if {[regexp -line {^changes \{final repair} $text]} {
+        error "eco: [file tail $figures_file] holds a final repair already, so the stage cannot resume before it"
+      }
+      set resume_checks [regexp -all -line {^check \{try \d+\}} $text]
+      if {!$resume_checks} {
+        error "eco: no check in [file tail $figures_file] to resume at the first final repair"
+      }
+      set later {}
+      puts "eco: resumed at the first final repair, after $resume_checks checks, from [file tail $target_odb]"
     } else {
-      error "eco: ECO_RESUME $resume is not repair_fast"
+      error "eco: ECO_RESUME $resume is neither repair_fast nor repair_final"
     }
     foreach name $later {
       file delete -force $name
@@ -1586,41 +1619,43 @@ switch $session {
         eco_session $name
       }
     }
-    # One later try of the first route, on the nets around its markers, with the cells of its
-    # markers against held clock wires moved, and the route of its cut pins. Runs eco-b0-18 and
-    # eco-b0-19 ended their first route with one violation each, and their last route moved one
-    # slew buffer off a held clock wire.
-    eco_reroute first $first_route_tries
-    foreach name {extract_routed routed} {
-      eco_session $name
-    }
-    # The last repair and the last route follow only where the first route has violations left or
-    # misses setup at the slow corner. Otherwise the final repair after the checks sizes the
-    # drivers of any transition or capacitance miss in place and routes their nets alone. In run
-    # eco-b0-19 the first route left 2 transition misses at SS, and the last route took 57 minutes.
-    set first_markers [eco_route_markers first]
-    set routed_setup [eco_routed_setup]
-    if {$first_markers || $routed_setup < 0} {
-      puts "eco: first route: $first_markers routing violations, setup $routed_setup ps at SS, so the last\
-          repair and the last route follow"
-      eco_session repair_last
-      eco_reroute last
-      # Where the last route's later tries leave violations, every signal net is routed once more
-      # before the stage gives up
-      if {[eco_route_markers last]} {
-        puts "eco: last route: [eco_route_markers last] routing violations after $route_tries tries, so every\
-            signal net is routed again"
-        set ::env(ECO_ROUTE_LABEL) last
-        set ::env(ECO_ROUTE_TRY) full
-        set ::env(ECO_ROUTE_SCOPE) all
-        eco_session reroute
-        unset ::env(ECO_ROUTE_SCOPE)
-        eco_reroute last
+    if {$resume ne "repair_final"} {
+      # One later try of the first route, on the nets around its markers, with the cells of its
+      # markers against held clock wires moved, and the route of its cut pins. Runs eco-b0-18 and
+      # eco-b0-19 ended their first route with one violation each, and their last route moved one
+      # slew buffer off a held clock wire.
+      eco_reroute first $first_route_tries
+      foreach name {extract_routed routed} {
+        eco_session $name
       }
-    } else {
-      puts "eco: first route: 0 routing violations, setup $routed_setup ps at SS, so the stage goes on from it\
-          without the last repair and route"
-      file copy -force $routed_odb $target_odb
+      # The last repair and the last route follow only where the first route has violations left or
+      # misses setup at the slow corner. Otherwise the final repair after the checks sizes the
+      # drivers of any transition or capacitance miss in place and routes their nets alone. In run
+      # eco-b0-19 the first route left 2 transition misses at SS, and the last route took 57 minutes.
+      set first_markers [eco_route_markers first]
+      set routed_setup [eco_routed_setup]
+      if {$first_markers || $routed_setup < 0} {
+        puts "eco: first route: $first_markers routing violations, setup $routed_setup ps at SS, so the last\
+            repair and the last route follow"
+        eco_session repair_last
+        eco_reroute last
+        # Where the last route's later tries leave violations, every signal net is routed once more
+        # before the stage gives up
+        if {[eco_route_markers last]} {
+          puts "eco: last route: [eco_route_markers last] routing violations after $route_tries tries, so every\
+              signal net is routed again"
+          set ::env(ECO_ROUTE_LABEL) last
+          set ::env(ECO_ROUTE_TRY) full
+          set ::env(ECO_ROUTE_SCOPE) all
+          eco_session reroute
+          unset ::env(ECO_ROUTE_SCOPE)
+          eco_reroute last
+        }
+      } else {
+        puts "eco: first route: 0 routing violations, setup $routed_setup ps at SS, so the stage goes on from it\
+            without the last repair and route"
+        file copy -force $routed_odb $target_odb
+      }
     }
     # The router's checker with the clock nets ordinary again, and routes of the signal nets of
     # its markers against clock wires, until none is left
@@ -1629,36 +1664,39 @@ switch $session {
     # routes their nets alone, followed by the checks again: run eco-b0-18 ended its second
     # clean-up route with output port l1_req_addr[45] at 100.39 ps at SS, where the last route
     # had left it under 95 ps.
-    set check_try 0
+    set check_try [expr {$resume eq "repair_final" ? $resume_checks : 0}]
     for {set round 0} {1} {incr round} {
-      for {set tries 1} {1} {incr tries} {
-        incr check_try
-        set ::env(ECO_CHECK_TRY) $check_try
-        eco_session check
-        if {![eco_check_markers $check_try] || $tries > $check_tries} {
-          break
-        }
-        # The clean-up route frees the signal nets of the markers and those next to the
-        # blockages over them only. Each full clean-up route of run eco-b0-21 took 58 minutes.
-        # A trial of this route on that run's first route and first check freed 15 signal nets
-        # and ended at 0 violations, in 40 minutes on 8 threads beside another stage's full
-        # route on 14; the same trial with the 4 signal nets of the markers alone ended at 23
-        # violations, each between a blockage and another signal net's kept wire.
-        # Where it leaves violations, every signal net is routed again around the same
-        # blockages, in a session of its own.
-        set ::env(ECO_CLEAN_SCOPE) marked
-        eco_session clean
-        if {[eco_route_markers last]} {
-          puts "eco: clean-up route of the marked nets: [eco_route_markers last] routing violations, so every\
-              signal net is routed again"
-          set ::env(ECO_CLEAN_SCOPE) clean
+      # A resume at the first final repair has its checks and timing after them
+      if {$resume ne "repair_final" || $round > 0} {
+        for {set tries 1} {1} {incr tries} {
+          incr check_try
+          set ::env(ECO_CHECK_TRY) $check_try
+          eco_session check
+          if {![eco_check_markers $check_try] || $tries > $check_tries} {
+            break
+          }
+          # The clean-up route frees the signal nets of the markers and those next to the
+          # blockages over them only. Each full clean-up route of run eco-b0-21 took 58 minutes.
+          # A trial of this route on that run's first route and first check freed 15 signal nets
+          # and ended at 0 violations, in 40 minutes on 8 threads beside another stage's full
+          # route on 14; the same trial with the 4 signal nets of the markers alone ended at 23
+          # violations, each between a blockage and another signal net's kept wire.
+          # Where it leaves violations, every signal net is routed again around the same
+          # blockages, in a session of its own.
+          set ::env(ECO_CLEAN_SCOPE) marked
           eco_session clean
+          if {[eco_route_markers last]} {
+            puts "eco: clean-up route of the marked nets: [eco_route_markers last] routing violations, so every\
+                signal net is routed again"
+            set ::env(ECO_CLEAN_SCOPE) clean
+            eco_session clean
+          }
+          unset ::env(ECO_CLEAN_SCOPE)
+          eco_reroute last
         }
-        unset ::env(ECO_CLEAN_SCOPE)
-        eco_reroute last
-      }
-      foreach name {after_fast after_slow} {
-        eco_session $name
+        foreach name {after_fast after_slow} {
+          eco_session $name
+        }
       }
       if {![eco_after_misses] || $round >= $final_rounds} {
         break
