@@ -652,10 +652,12 @@ try in a new openroad session moves the repair's cells off a held clock wire
 that a marker names and routes the nets around the markers again. A second
 repair on the first route's parasitics, and a last route of every signal net
 after it, follow only where the first route keeps violations or misses setup
-at the slow corner. Otherwise a final repair sizes the drivers of any
-transition miss in place and routes their nets alone. The router's checker
-then reads the result, and where it finds markers between clock and signal
-wires, every signal net is routed again with blockages over them.
+at the slow corner. The router's checker then reads the result. Where it
+finds markers between clock and signal wires, the signal nets of those
+markers and those next to blockages laid over them are routed again, and
+every signal net only where that route keeps violations. Last, a final
+repair sizes the driver of any transition miss in place, within its own
+function's sizes, and routes its net alone, followed by the checker again.
 
 =============================== ================== =================================
 Figure                          A0                 B0

@@ -244,3 +244,52 @@ a full route, and two were needed here, as in runs eco-b0-18 and eco-b0-19.
 By this run the stage takes about 4 hours on its own (first route 55 to 70
 minutes, two clean-up routes of 58, the final repair of the 8 or more
 transition misses, the checks and the finish).
+
+The B0 stage on this A0 (run eco-b0-22)
+---------------------------------------
+
+``make b0`` on the same A0, 14 threads, in three parts on 2026-12-25.
+Excerpts are in ``runs/eco_b0_22_excerpts.txt``.
+
+- Part 1, at commit c909e6e (the stage script of run eco-b0-21), from
+  05:22 UTC. Its first route is byte for byte that of run eco-b0-21
+  (``5_eco_routed.odb`` compared with ``cmp``), so the stage repeats at a
+  pinned thread count. A trial route on 8 threads ran beside it (below).
+  The stage script was edited while the session ``repair_fast`` ran, for
+  the clean-up route below (commit 4e24539). openroad reads its script as it
+  goes: the session wrote its database and then stopped on the edited text,
+  and the stage stopped with it.
+- Part 2, ``ECO_RESUME=repair_fast make b0`` at commit 7c6c346, which adds
+  that resume point: the stage went on from the first route's database and
+  figures. Check 1 found the same 7 markers between a clock wire and a
+  signal wire as in run eco-b0-21. The clean-up route of the marked nets
+  (15 signal nets, 29 blockages) closed to 0 violations in 21 minutes, and
+  check 2 found no marker against a clock wire (722 in all, none with a
+  clock net). On the extraction after it: setup +43.0 ps and hold +18.2 ps
+  at SS, hold +1.9 ps at FF, and 8 transition misses at SS on 3 nets. The
+  final repair then stopped at the first net whose driver was not a buffer
+  or an inverter (an AO32x1), without writing.
+- Part 3, ``ECO_RESUME=repair_final make b0`` at commit 6840123, in which
+  the final repair sizes a driver within its own function's sizes and the
+  stage can resume at that repair: BUFx2 to BUFx3, AO32x1 to AO32x2 and
+  AND3x1 to AND3x2, 15 nets routed again with 0 violations in 20 minutes.
+  Check 3 found no marker against a clock wire. Stage timing after it:
+  setup +43.0 ps and hold +18.1 ps at SS, hold +2.3 ps at FF, no transition
+  or capacitance miss. Then the finish and GDS steps.
+
+In all: 2,272 cells added and 203 resized, none moved (55,010 to 57,282
+cells), and the wires of all 874 clock nets as in A0 after every route. The
+stage's sessions took about 2 h 50 min in all, of which the first route's
+session took 75 minutes with the trial beside it; the clean-up route took
+21 minutes, against 58 minutes for each full clean-up route of run
+eco-b0-21. No single ``make b0`` call built this database: the part 1 and
+2 sessions ran code that the later commits leave as it was, apart from the
+final repair, which ran only in part 3.
+
+The trial before the change ran the clean-up session by hand, 8 threads,
+on a copy of run eco-b0-21's first route and check 1 (with the 14-thread
+stage beside it). With the marked nets alone (4 signal nets) it ended at
+23 violations after 10 passes, each between a blockage and another signal
+net's kept wire. With the signal nets next to the blockages freed as well
+(15 nets) it ended at 0 violations in a session of 38 minutes, and the checker then found
+no marker against a clock wire. The stage's own route gave the same counts.
