@@ -241,8 +241,9 @@ the build before release.
        B0's 10 ps hold uncertainty (the plan's Steppings section).
      - The second case of ``make eco-budget-bad``, a copy of A0 whose clock
        root buffer is resized to BUFx2, fails item 6 at +22.78 ps (its
-       commands run by hand on A0 of run eco-a0-9). No B0 of the current
-       flow has been checked.
+       commands run by hand on A0 of run eco-a0-9) and at +22.31 ps on A0
+       of run eco-a0-10. The B0 of run eco-b0-22 passes item 6: core_clk
+       mean +0.86 ps, spread -0.52 ps, csr_clk mean +0.51 ps.
    * - T3
      - Release. IR drop of 2.96% (A0) and 2.995% (B0) on VSS against 3%,
        with the last 21 um of the core east of the last band without M7

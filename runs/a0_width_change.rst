@@ -293,3 +293,27 @@ stage beside it). With the marked nets alone (4 signal nets) it ended at
 net's kept wire. With the signal nets next to the blockages freed as well
 (15 nets) it ended at 0 violations in a session of 38 minutes, and the checker then found
 no marker against a clock wire. The stage's own route gave the same counts.
+
+The B0 project checks on run eco-b0-22
+--------------------------------------
+
+The steps of ``make signoff-b0`` ran one by one on this database, from
+08:53 UTC, with the sign-off run (signoff-b0-7, below) beside them:
+
+- ``make eco-budget``: items 2 to 6 pass, item 1 fails. Buffers and delay
+  cells added: 2,272 cells, 235.3 um², 3.03% of A0's 7,770.6 um² (limit 3%).
+  Moved: 74 instances, 0.12%. Hold buffers: 3.20% of B0's cell area. SLVT:
+  272 of 57,266 cells. All 874 clock nets with A0's wires and pins, 1,505
+  tree cells unchanged. Insertion delay at the port registers at SS:
+  core_clk mean +0.86 ps and spread -0.52 ps, csr_clk mean +0.51 ps and
+  spread -0.12 ps (tolerance 5 ps).
+- ``make eco-budget-bad``: both damaged copies of A0 fail as they must
+  (item 5; items 5 and 6 with core_clk +22.31 ps).
+- ``make scan-shift`` on the B0 netlist: 16 chains of 496 or 497 flops,
+  every flop chained, 1,013 cycles, every chain's bits as sent.
+- ``make check-layout LAYOUT_VARIANT=b0``: every item passes; utilization
+  43.2% without the macros (52.1% with them), SLVT 0.5%, 0 ports off their
+  edge, the M7 bands empty.
+- ``make views VIEWS_VARIANT=b0``: written and checked (1,798 bits with
+  clock arcs in each model).
+- ``make route-image IMAGE_VARIANT=b0``: ``runs/bianca_vlsu_b0_route.png``.

@@ -105,9 +105,10 @@ in `runs/runs.rst`.
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
   (`make eco-budget-bad`, whose second case, A0 with its clock root buffer resized, fails item 6
-  at +22.78 ps on A0 of the current flow). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
-  eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6
-  (insertion delay at the port registers).
+  at +22.31 ps on A0 of run eco-a0-10). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
+  eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6 at the
+  1 ps it then allowed. On run eco-b0-22 it passes items 2 to 6 and fails item 1 (3.03% against
+  3%).
 - `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-5, on run eco-b0-18): B0's own scripts
   (ECO budget, scan shift, check-layout, views) and its full sign-off run at two jobs; every step
   runs even after a failure. SIGNOFF PASS with 28 checks passed; the ECO budget check failed item 6.
@@ -136,20 +137,19 @@ in `runs/runs.rst`.
   signoff-a0-7 with nothing else on the machine. Run signoff-a0-8 passed with a 40 GB swap file
   added to the machine, and used up to 12 GB of it with the B0 stage beside it. `make signoff`
   needs such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
-- B0 of the current RTL has not been built to the end. The B0 stage on A0 of run eco-a0-10 (run
-  eco-b0-21, `runs/a0_width_change.rst`) was stopped after 2 h 47 min, during its second
-  clean-up route, so that the session could end between runs. Its first route closed to 0
-  violations with every clock net's wires kept, with setup +43.0 ps and 8 transition misses at SS
-  on its extraction. The checker then found 7 and, after one clean-up route, 1 marker between a
-  clock wire and a signal wire. Its repairs added 2,272 cells, against 2,117 (2.99% of the 3%
-  budget) in run eco-b0-19, so ECO budget item 1 may fail. So the macro check derates and the new
-  grid have not been tried on B0, and the B0 rows of the targets table are of the earlier RTL, constraints and
-  grid.
+- B0 of the current RTL (run eco-b0-22, `runs/a0_width_change.rst`) was not built by one
+  `make b0` call. The stage script was edited while a session ran, and openroad, which reads its
+  script as it goes, stopped that session after it had written its database. The stage then
+  went on with `ECO_RESUME=repair_fast` (commit 7c6c346), stopped in its final repair at a
+  driver that the repair could not size then, and went on with `ECO_RESUME=repair_final` at
+  commit 6840123. The first route's database is byte for byte that of run eco-b0-21, and the
+  sessions before the final repair ran code that the later commits did not change. A clean run
+  of `make b0` at the last commit has not been made.
 - One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
   it does not fit in a machine session of 8 hours: A0 took about 2.5 hours to the routed and
-  filled design in runs route-a0-3 and eco-a0-10, the B0 stage about 4 hours (runs eco-b0-19 and
-  eco-b0-21),
-  and each sign-off about 2 hours at two jobs. Build directories survived from one session to
+  filled design in runs route-a0-3 and eco-a0-10, the B0 stage about 3 hours (its sessions took
+  2 h 50 min in run eco-b0-22, with a trial route beside the first route), and each sign-off
+  about 2 hours at two jobs. Build directories survived from one session to
   the next only once here, so the release cannot rely on splitting it over two sessions.
 - `signoff run --release` has not given a verdict on either stepping (run release-b0-1 was stopped
   after 16 passed checks).
@@ -162,13 +162,14 @@ in `runs/runs.rst`.
   report. The same checker reads 585 markers of the same kinds on A0's signed-off database, six of
   them between a clock wire and a signal wire (`runs/eco_b0.rst`); they were not traced one by
   one.
-- B0 ECO budget (`signoff/pending`, row `eco_budget`): item 6 now allows 5 ps on each clock's
-  mean insertion delay at the port registers and on the growth of its spread (the plan's
-  Steppings section). The last B0 (run eco-b0-19: core_clk +0.27 ps, spread -1.67 ps, csr_clk
-  +1.48 ps) would meet it, but no B0 of the current flow and RTL exists to check. The new bad case, A0 with
-  its clock root buffer resized, fails item 6 at +22.78 ps. Item 1 (added buffers and delay cells)
-  was at 2.99% against 3% in run eco-b0-19; the B0 stage on the current A0 (run eco-b0-21) added
-  2,272 cells in its repairs before its first route, against 2,117 in all of run eco-b0-19.
+- B0 ECO budget (`signoff/pending`, row `eco_budget`): item 1 fails on run eco-b0-22. Its
+  repairs added 2,272 buffers and delay cells, 235.3 um² or 3.03% of A0's cell area against the
+  3% limit, 2.2 um² over. 2,188 of them come from the stage's slow-corner session, where A0
+  has 3,617 pins over B0's 100 ps data limit at SS. Items 2 to 6 pass: 74 instances moved
+  (0.12%), hold buffers 3.20%, SLVT 0.47%, all 874 clock nets unchanged, and insertion delay at
+  the port registers core_clk +0.86 ps (spread -0.52 ps) and csr_clk +0.51 ps against the 5 ps
+  that item 6 allows. The bad case, A0 with its clock root buffer resized, fails item 6 at
+  +22.31 ps.
 - B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database, and again
   in run signoff-b0-6 on run eco-b0-19's (1,798 bits with clock arcs in each model).
 - IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-8). It has not
@@ -220,7 +221,7 @@ Icarus Verilog, Python 3 with pytest, and Debian's `rumur` for `make model`.
 | `make bench` | Lock, design and bench checks on the RTL |
 | `make place`, `make cts`, `make route`, `make final` | The flow's stages into `build/flow/` (variant `base`) |
 | `make eco` | The A0 ECO stage on the routed database, then the finish and GDS of variant `a0` |
-| `make b0` | The B0 ECO stage on variant `a0`, then the finish and GDS of variant `b0` |
+| `make b0` | The B0 ECO stage on variant `a0`, then the finish and GDS of variant `b0`; with `ECO_RESUME=repair_fast` or `ECO_RESUME=repair_final` in the environment, the stage resumes after its first route or at its first final repair, from the files that a stopped run left |
 | `make views`, `make views VIEWS_VARIANT=b0` | The hand-off views of A0 or B0 into `build/views/` |
 | `make route-image` | The routed layout picture of a variant for `runs/` |
 | `make check-floorplan`, `make check-floorplan-legal`, `make check-layout` | The project's floorplan checks on the globally and the detail-placed database, and its layout checks |
