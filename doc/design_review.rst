@@ -231,7 +231,11 @@ the build before release.
      - A0 in about 2 hours (runs route-a0-2 and eco-a0-9,
        ``runs/build_time.rst``). Not settled for B0: its first window route
        (run eco-b0-20) took as long as a full route and changed two held
-       clock nets. No whole ``make signoff`` has run.
+       clock nets. Its clean-up route after the router's checker now frees
+       only the marked nets and those next to the blockages, 21 minutes
+       against 58 for a full route, and the stage's sessions took 2 h 50 min
+       in run eco-b0-22, with its first route still a full route. No whole
+       ``make signoff`` has run.
    * - T2
      - Release. ECO budget item 6 allowed 1.0 ps of change in the port
        registers' insertion delay, with no basis. Coupling alone moved it by
@@ -251,8 +255,9 @@ the build before release.
      - Serious
      - A second M7 pair in each band period, which also covers the east
        strip, and M8 straps at half the M9 pitch.
-     - Sign-off's ir check on A0 of run eco-a0-9 (``runs/build_time.rst``).
-       B0 of the current flow not yet checked.
+     - Sign-off's ir check on A0 of run eco-a0-9 (``runs/build_time.rst``),
+       and on A0 of run eco-a0-10 and B0 of run eco-b0-22: 1.13% on VSS and
+       1.09% on VDD in runs signoff-a0-8 and signoff-b0-7.
    * - T4
      - Release. The router's checker reads about 560 markers on a routed
        database that sign-off's routing and drc checks pass, and they were

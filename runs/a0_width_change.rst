@@ -317,3 +317,56 @@ The steps of ``make signoff-b0`` ran one by one on this database, from
 - ``make views VIEWS_VARIANT=b0``: written and checked (1,798 bits with
   clock arcs in each model).
 - ``make route-image IMAGE_VARIANT=b0``: ``runs/bianca_vlsu_b0_route.png``.
+
+The B0 sign-off (run signoff-b0-7)
+----------------------------------
+
+``signoff run signoff/bianca_vlsu_b0.toml -j 2 --record --out build/signoff/b0``,
+started at commit 6840123 at 08:53 UTC on the database of run eco-b0-22,
+with the project checks above beside it; 6,969 s, up to 5.3 GB of swap
+(sampled every 30 s). The commits made during it change only records,
+documents and the project's own pending row. Excerpts are in
+``runs/signoff_b0_7_excerpts.txt``. Verdict::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  grid         7 of 7 items passed, 92 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  frozen       6 of 6 items passed, 235 s
+    PASS  crossings    4 of 4 items passed, 320 s
+    PASS  lvs          7 of 7 items passed, 365 s
+    PASS  routing      6 of 6 items passed, 2469 s
+    PASS  equiv        6 of 6 items passed, 2625 s
+    PASS  power        3 of 3 items passed, 2720 s
+    PASS  parasitics   3 of 3 items passed, 3254 s
+    PASS  electrical   13 of 13 items passed, 3256 s
+    PASS  slack        36 of 36 items passed, 3257 s
+    PASS  corners      11 of 11 items passed, 3258 s
+    PASS  ir           2 of 2 items passed, 3885 s
+    PASS  macros       15 of 15 items passed, 3969 s
+    PASS  bench        15 of 15 items passed, 4326 s
+    PASS  coverage     3 of 3 items passed, 4488 s
+    PASS  exceptions   3 of 3 items passed, 5436 s
+    PASS  clocks       13 of 13 items passed, 5438 s
+    PASS  constrained  19 of 19 items passed, 5438 s
+    PASS  sdc          22 of 22 items passed, 5443 s
+    PASS  rtl          6 of 6 items passed, 5656 s
+    PASS  gatesim      24 of 24 items passed, 5838 s
+    PASS  drc          3 of 3 items passed, 6536 s
+    PASS  mutants      2 of 2 items passed, 6822 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bianca_vlsu_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures (``runs/signoff.csv``): setup slack +43.0 ps at SS (+238.6 at
+TT, +324.1 at FF), hold slack +18.1 / +8.5 / +2.3 ps in the ``func`` mode
+and +2.2 ps in the ``shift`` mode at FF, against B0's 10 ps of hold
+uncertainty; worst data transition 99.1 ps at SS against 100 ps; IR drop
+1.13% on VSS and 1.09% on VDD at 69.5 mW; 8,008.9 um² of cell area; the
+width-change rate 1,000. ``frozen`` passes 6 of 6 against A0.

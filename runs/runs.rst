@@ -42,6 +42,7 @@ cts-explore-1       clock tree   +41.3      0        +10.0    not run    not run
 route-a0-3          routed       +10.7      not run  +10.0    0          0 (DRT) 54,986 stage not run
 eco-a0-10           A0 ECO       +48.8      0        +5.7     not run    0 (DRT) 55,010 stage not run
 eco-b0-21           B0 1st route +43.0      0        +18.2    not run    0 (DRT) 57,282 stage not run
+eco-b0-22           B0 ECO       +43.0      0        +2.3     not run    0       57,282 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -166,6 +167,13 @@ to the machine) gave SIGNOFF PASS with 29 checks. Run eco-b0-21 is ``make b0`` a
 commit 3785b07 on that A0; its figures are the stage's own on its first
 route's extraction (SS setup and hold, 8 transition misses), and it was
 stopped during its second clean-up route (``runs/a0_width_change.rst``).
+Run eco-b0-22 is the B0 stage on the same A0, made in three parts: ``make
+b0`` from commit c909e6e, then ``ECO_RESUME=repair_fast make b0`` at commit
+7c6c346 and ``ECO_RESUME=repair_final make b0`` at commit 6840123
+(``runs/a0_width_change.rst``). Its figures are sign-off's, from run
+signoff-b0-7 (``signoff run signoff/bianca_vlsu_b0.toml -j 2 --record``
+started at commit 6840123): SS setup, FF hold in the ``func`` mode, DRC
+from the drc check.
 
 Records:
 
@@ -174,6 +182,9 @@ Records:
   and its runs of single groups, signoff-a0-7, signoff-a0-8).
 - ``signoff_a0_8_excerpts.txt``: the slack, electrical, clocks and ir items
   of run signoff-a0-8.
+- ``eco_b0_22_excerpts.txt``: the B0 stage's output in run eco-b0-22.
+- ``signoff_b0_7_excerpts.txt``: the slack, electrical, clocks, ir, frozen,
+  routing and drc items of run signoff-b0-7.
 
 - ``build_time.rst``: the build time, the new grid, the hold repair before
   detailed routing, the window routes of the ECO stages, and the classes of

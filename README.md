@@ -13,7 +13,8 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 
 **Status: A0, with the transposer's width-change mend and the macros' check derates, is signed
 off: SIGNOFF PASS, 29 checks, in run signoff-a0-8 at commit 3785b07. B0 of the current RTL and
-constraints has no sign-off verdict. There is no release.**
+constraints, built on that A0 in run eco-b0-22, is signed off too: SIGNOFF PASS, 29 checks, in run
+signoff-b0-7, with ECO budget item 1 open (3.03% against 3%). There is no release.**
 
 Two changes since the earlier sign-offs reached the layout together (`runs/a0_width_change.rst`):
 
@@ -30,9 +31,12 @@ signoff-a0-7), whose sign-off run was then killed for memory. The sign-off run a
 repeated at commit 3785b07, which changes only the B0 stage's script. The sign-off run at two
 jobs needs more memory than the machine's 47 GB (see Open items).
 
-B0 has not been signed off on this A0. Its stage was run once on it (run eco-b0-21, see Open
-items). The last B0 verdict stands on a database of the earlier RTL, constraints and grid: SIGNOFF
-PASS in run signoff-b0-6 (commit 1043e4b, on run eco-b0-19's database).
+B0 (run eco-b0-22, on A0 of run eco-a0-10) passed sign-off in run signoff-b0-7: `signoff run
+signoff/bianca_vlsu_b0.toml -j 2 --record`, started at commit 6840123, with 29 checks passed and
+none failed or pending. The commits made during that run change only records, documents and the
+project's own pending row. The project's own B0 scripts ran beside it and passed, except the ECO
+budget's item 1: the repairs added 3.03% of A0's cell area in buffers and delay cells, against 3%
+(see Open items). No single `make b0` call built this database (see Open items).
 
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone, and is not
 declared (see Open items).
@@ -53,9 +57,8 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 A0 rows are those of run signoff-a0-8 (`runs/signoff_a0_8_excerpts.txt`), on A0 of runs
 route-a0-3 and eco-a0-10, together with the project's layout check in run signoff-a0-7 on the same
-database. B0 rows are of the earlier RTL, constraints and grid: run signoff-b0-5 on the B0
-database of run eco-b0-18, built from the earlier A0. Run signoff-b0-6 on run eco-b0-19's
-database gave the same figures within 0.1 ps (`runs/signoff_b0_6_excerpts.txt`). Runs are listed
+database. B0 rows are those of run signoff-b0-7 on the B0 database of run eco-b0-22
+(`runs/signoff_b0_7_excerpts.txt`), with the ECO budget check on the same database. Runs are listed
 in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
@@ -82,12 +85,12 @@ in `runs/runs.rst`.
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-8 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-8 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
-| Hold, B0 (earlier RTL) | 10 ps uncertainty, every corner, both modes | +19.8 / +10.1 / +4.1 ps (SS / TT / FF), the same in shift mode; all 36 slack items pass | signoff-b0-5 |
-| Setup, B0 (earlier RTL) | 850 MHz at SS | +54.9 ps at SS, +245.4 at TT, +326.5 at FF | signoff-b0-5 |
-| Max transition, B0 (earlier RTL) | 100 ps data, 100 ps clock | 0 pins over, worst 95.5 ps at SS (`_76993_/A1`); 13 of 13 electrical items pass | signoff-b0-5 |
-| B0 clock wiring (earlier RTL) | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,488 tree cells unchanged (ECO budget item 5); `routing` and `drc` pass (0 router violations, 0 DRC) | eco-b0-18, signoff-b0-5 |
-| B0 ECO extent (earlier RTL) | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay unchanged | `frozen` passes (6 of 6); 2,117 buffers and delay cells, 229.0 um² (2.99%); 61 instances moved (0.10%); insertion delay at the port registers core_clk +0.23 ps with spread -1.62 ps, csr_clk +1.49 ps (item 6 then allowed 1 ps) | eco-b0-18 and its ECO budget check in signoff-b0-5 |
-| IR drop, B0 (earlier grid) | at most 3% | 2.995% (21.0 mV, VSS), 2.73% on VDD, at 69.3 mW | signoff-b0-5 |
+| Hold, B0 | 10 ps uncertainty, every corner, both modes | +18.1 / +8.5 / +2.3 ps (SS / TT / FF); shift mode +2.2 at FF; 36 of 36 slack items pass | signoff-b0-7 |
+| Setup, B0 | 850 MHz at SS, with the macros' check derates | +43.0 ps at SS, +238.6 at TT, +324.1 at FF | signoff-b0-7 |
+| Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 99.1 ps at SS (`_65052_/B2`); 13 of 13 electrical items pass | signoff-b0-7 |
+| B0 clock wiring | A0's clock-net wires kept exactly | all 874 clock nets with A0's wires and pins, 1,505 tree cells unchanged (ECO budget item 5); `routing` 6 of 6 and `drc` 3 of 3 pass | eco-b0-22 and its ECO budget check, signoff-b0-7 |
+| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay within 5 ps | `frozen` passes (6 of 6); **2,272 buffers and delay cells, 235.3 um² (3.03%), over the 3% (pending)**; 74 instances moved (0.12%); insertion delay at the port registers core_clk +0.86 ps with spread -0.52 ps, csr_clk +0.51 ps | eco-b0-22 and its ECO budget check |
+| IR drop, B0 | at most 3% | 1.13% on VSS (7.94 mV), 1.09% on VDD, at 69.5 mW | signoff-b0-7 |
 
 ## What is verified
 
@@ -109,6 +112,10 @@ in `runs/runs.rst`.
   eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6 at the
   1 ps it then allowed. On run eco-b0-22 it passes items 2 to 6 and fails item 1 (3.03% against
   3%).
+- B0 of the current RTL (run eco-b0-22): the steps of `make signoff-b0` one by one (ECO budget,
+  its bad cases, scan shift, check-layout, views), all passing but ECO budget item 1, and beside
+  them `signoff run signoff/bianca_vlsu_b0.toml -j 2 --record` (run signoff-b0-7): SIGNOFF PASS
+  with 29 checks passed and none failed or pending (`runs/a0_width_change.rst`).
 - `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-5, on run eco-b0-18): B0's own scripts
   (ECO budget, scan shift, check-layout, views) and its full sign-off run at two jobs; every step
   runs even after a failure. SIGNOFF PASS with 28 checks passed; the ECO budget check failed item 6.
@@ -135,7 +142,8 @@ in `runs/runs.rst`.
   on this design. Its own process grows to 27 GB during its placement check, while an RTL proof
   holds 17 to 20 GB. Runs signoff-a0-6 and signoff-a0-7 were killed by the kernel at that point,
   signoff-a0-7 with nothing else on the machine. Run signoff-a0-8 passed with a 40 GB swap file
-  added to the machine, and used up to 12 GB of it with the B0 stage beside it. `make signoff`
+  added to the machine, and used up to 12 GB of it with the B0 stage beside it. Run signoff-b0-7 used
+  up to 5.3 GB of it (sampled every 30 s) with the B0 project checks beside it. `make signoff`
   needs such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
 - B0 of the current RTL (run eco-b0-22, `runs/a0_width_change.rst`) was not built by one
   `make b0` call. The stage script was edited while a session ran, and openroad, which reads its
@@ -170,10 +178,11 @@ in `runs/runs.rst`.
   the port registers core_clk +0.86 ps (spread -0.52 ps) and csr_clk +0.51 ps against the 5 ps
   that item 6 allows. The bad case, A0 with its clock root buffer resized, fails item 6 at
   +22.31 ps.
-- B0's views were written and checked in run signoff-b0-5 on run eco-b0-18's database, and again
-  in run signoff-b0-6 on run eco-b0-19's (1,798 bits with clock arcs in each model).
-- IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-8). It has not
-  been read on a B0 yet.
+- B0's views were written and checked on run eco-b0-22's database (1,798 bits with clock arcs
+  in each model), as on runs eco-b0-18 and eco-b0-19 before. They are not committed as hand-off
+  views.
+- IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-8), and
+  1.13% (VSS) and 1.09% (VDD) on B0 (run signoff-b0-7).
 - The router's checker read 561 markers on A0 of run eco-a0-9 (earlier RTL) that sign-off's `routing`
   check passes: 491 on one net only, which the traces show inside one net's merged metal, and 70
   between two nets at the layer's own spacing, whose LEF58 rules were not read one by one
