@@ -170,6 +170,8 @@ in `runs/runs.rst`.
   report. The same checker reads 585 markers of the same kinds on A0's signed-off database, six of
   them between a clock wire and a signal wire (`runs/eco_b0.rst`); they were not traced one by
   one.
+- B0's hold slack at FF is +2.3 ps in the `func` mode and +2.2 ps in the `shift` mode (run
+  signoff-b0-7), on top of B0's 10 ps of uncertainty: the smallest margin of either stepping.
 - B0 ECO budget (`signoff/pending`, row `eco_budget`): item 1 fails on run eco-b0-22. Its
   repairs added 2,272 buffers and delay cells, 235.3 um² or 3.03% of A0's cell area against the
   3% limit, 2.2 um² over. 2,188 of them come from the stage's slow-corner session, where A0
