@@ -397,6 +397,7 @@ module bianca_vlsu_tb;
   int idx_to_req_max = 0;
   int idx_to_req_count = 0;
   int lowest_change_rate = 1000;
+  int lowest_wide_change_count = 4000;
 
   // Directed cases
   bit cases_mode = 0;

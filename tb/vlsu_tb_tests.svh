@@ -97,44 +97,58 @@
     endtask
 
     // ---------------------------------------------------------------------------
-    // Element width changes at full rate
+    // Element width changes
 
-    // Count the requests taken in the 1000 cycles after the 2000th, when any cycle lost at a width change
-    // has filled the ring. A full-rate stream takes one in every cycle, so the count must be exactly 1000.
-    static task width_change_rate(int nf, int eew_a, int eew_b, int blocks_a, int blocks_b);
-      string shape;
+    static function string change_shape(int nf_a, int eew_a, int vl_a, int nf_b, int eew_b, int vl_b);
+      if (nf_a == nf_b) begin
+        return $sformatf("nf %0d, EEW %0d with vl %0d and EEW %0d with vl %0d", nf_a, eew_a, vl_a, eew_b, vl_b);
+      end
+      return $sformatf("nf %0d with EEW %0d and vl %0d, nf %0d with EEW %0d and vl %0d", nf_a, eew_a, vl_a, nf_b, eew_b,
+                       vl_b);
+    endfunction
+
+    // Count the requests taken in the given number of cycles after the 2000th, when any cycle lost at a change
+    // of operation has filled the ring. Operations of shapes a and b are offered in turn.
+    static task count_requests(int nf_a, int eew_a, int vl_a, int nf_b, int eew_b, int vl_b, int cycles,
+                               output int count);
       int taken;
       int window;
-      int rate;
       int ops;
       bit request;
-      shape = $sformatf("nf %0d, EEW %0d with vl %0d and EEW %0d with vl %0d", nf, eew_a, blocks_a * depth, eew_b,
-                        blocks_b * depth);
       taken = 0;
       window = -1;
-      rate = 0;
+      count = 0;
       ops = 0;
 
-      // Offer operations of both widths in turn until the window closes
-      while (window < 1000) begin
+      // Offer operations of both shapes in turn until the window closes
+      while (window < cycles) begin
         while (issue_queue.size() < 2) begin
           bit second;
           second = ops % 2 == 1;
-          void'(issue(make_op(random64(), (second ? blocks_b : blocks_a) * depth, 0, ops % 256, (ops % 3) * 8,
-                              random_range(FIRST_INDEX_REG, NUM_REGS - 1), nf, 16, second ? eew_b : eew_a)));
+          void'(issue(make_op(random64(), second ? vl_b : vl_a, 0, ops % 256, (ops % 3) * 8,
+                              random_range(FIRST_INDEX_REG, NUM_REGS - 1), second ? nf_b : nf_a, 16,
+                              second ? eew_b : eew_a)));
           ops++;
         end
         @(posedge clk);
         request = l1_req_valid && l1_req_ready;
         if (window >= 0) begin
           window++;
-          if (request) rate++;
+          if (request) count++;
         end else if (request) begin
           taken++;
           if (taken == 2000) window = 0;
         end
       end
-      wait_idle($sformatf("the operations of %s", shape));
+      wait_idle($sformatf("the operations of %s", change_shape(nf_a, eew_a, vl_a, nf_b, eew_b, vl_b)));
+    endtask
+
+    // A full-rate stream takes a request in every cycle, so 1000 cycles must take exactly 1000
+    static task width_change_rate(int nf, int eew_a, int eew_b, int blocks_a, int blocks_b);
+      string shape;
+      int rate;
+      shape = change_shape(nf, eew_a, blocks_a * depth, nf, eew_b, blocks_b * depth);
+      count_requests(nf, eew_a, blocks_a * depth, nf, eew_b, blocks_b * depth, 1000, rate);
 
       // Compare with full rate
       if (eew_a != eew_b && rate < lowest_change_rate) lowest_change_rate = rate;
@@ -143,6 +157,61 @@
                                depth, rate));
       end else begin
         note($sformatf("width change: %s at depth %0d, %0d requests in 1000 cycles", shape, depth, rate));
+      end
+    endtask
+
+    // Above the depth a block waits for both old fields that share its row, so full blocks are written back at
+    // one segment in two cycles and the freed tags let requests out a block at a time. The window is 4000
+    // cycles so that this granularity stays small, and it must take at least 2000 requests.
+    static task wide_change_rate(int nf, int eew_a, int eew_b, int vl_a, int vl_b);
+      string shape;
+      int count;
+      shape = change_shape(nf, eew_a, vl_a, nf, eew_b, vl_b);
+      count_requests(nf, eew_a, vl_a, nf, eew_b, vl_b, 4000, count);
+
+      // Compare with half rate
+      if (eew_a != eew_b && count < lowest_wide_change_count) lowest_wide_change_count = count;
+      if (count < 2000) begin
+        report_error($sformatf("width change: %s at depth %0d, %0d requests in 4000 cycles, expected at least 2000",
+                               shape, depth, count));
+      end else begin
+        note($sformatf("width change: %s at depth %0d, %0d requests in 4000 cycles", shape, depth, count));
+      end
+    endtask
+
+    // Operations with nf up to the depth alternate with operations above it, in whole blocks. The same sequence
+    // at one width sets the expected count, and each width change must keep it, in both directions. The two
+    // counts may differ by one block because a window edge can split a block's requests differently.
+    static task mixed_change_rates(int nf_low, int vl_low, int nf_high, int vl_high, int narrow, int wide);
+      string shape;
+      int expected;
+      int one_width;
+      int count;
+      int widths [2][2] = '{'{narrow, wide}, '{wide, narrow}};
+
+      // Measure the sequence at one width, where blocks above the depth take two cycles a segment
+      expected = 4000 * (vl_low + vl_high) / (vl_low + 2 * vl_high);
+      shape = change_shape(nf_low, wide, vl_low, nf_high, wide, vl_high);
+      count_requests(nf_low, wide, vl_low, nf_high, wide, vl_high, 4000, one_width);
+      if (one_width < expected - depth) begin
+        report_error($sformatf("width change: %s at depth %0d, %0d requests in 4000 cycles, expected at least %0d",
+                               shape, depth, one_width, expected - depth));
+      end else begin
+        note($sformatf("width change: %s at depth %0d, %0d requests in 4000 cycles, the reference", shape, depth,
+                       one_width));
+      end
+
+      // Change the width towards the larger nf and away from it
+      foreach (widths[w]) begin
+        shape = change_shape(nf_low, widths[w][0], vl_low, nf_high, widths[w][1], vl_high);
+        count_requests(nf_low, widths[w][0], vl_low, nf_high, widths[w][1], vl_high, 4000, count);
+        if (count < one_width - depth) begin
+          report_error($sformatf("width change: %s at depth %0d, %0d requests in 4000 cycles, expected at least %0d",
+                                 shape, depth, count, one_width - depth));
+        end else begin
+          note($sformatf("width change: %s at depth %0d, %0d requests in 4000 cycles, %0d at one width", shape, depth,
+                         count, one_width));
+        end
       end
     endtask
 
@@ -177,6 +246,40 @@
       width_change_rate(4, 32, 64, odd, 2);
 
       $display("FIGURE width_change_reqs_per_kcycle %0d", lowest_change_rate);
+
+      // Measure nf above the depth, which only depth 4 has
+      if (depth < 8) begin
+        note("width change: nf above the depth, at least 2000 requests in the 4000 cycles after the 2000th");
+        lowest_wide_change_count = 4000;
+
+        // Raise the watchdog because each of these cases runs about 9,000 cycles
+        watchdog_cycles = cycle + 160000;
+
+        // One width, for the reference
+        wide_change_rate(8, 64, 64, 8, 8);
+        wide_change_rate(5, 8, 8, 12, 8);
+
+        // Runs of an even block count
+        wide_change_rate(8, 16, 64, 8, 8);
+        wide_change_rate(8, 16, 64, 16, 16);
+        wide_change_rate(8, 16, 64, 32, 32);
+        wide_change_rate(6, 8, 16, 16, 16);
+
+        // Runs of an odd block count
+        wide_change_rate(6, 8, 32, 12, 12);
+        wide_change_rate(7, 64, 8, 12, 12);
+
+        // Odd and even block counts in turn
+        wide_change_rate(5, 8, 64, 12, 8);
+
+        $display("FIGURE width_change_wide_reqs_per_4kcycle %0d", lowest_wide_change_count);
+
+        // Mix nf up to the depth with nf above it
+        mixed_change_rates(4, 12, 8, 8, 8, 64);
+      end else begin
+        note($sformatf("width change: nf never exceeds the depth at depth %0d, so the cases above it are skipped",
+                       depth));
+      end
       check_counters("after the width changes");
     endtask
 
