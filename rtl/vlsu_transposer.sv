@@ -37,22 +37,50 @@ module vlsu_transposer #(
   // The buffer holds one block being emitted and the next block being
   // collected. Blocks alternate between row layout (segment in a row, field f
   // of every row read as a column) and column layout (field k of a segment at
-  // cell row k mod DEPTH, column (k / DEPTH) * DEPTH + element row, field f
-  // read as a row), so that each emitted field frees the cells that the next
-  // block's segments need.
+  // cell row k mod DEPTH, field f read as a row), so that each emitted field
+  // frees the cells that the next block's segments need. In the column layout
+  // fields below DEPTH take cells at the foot of the row, and fields from DEPTH
+  // on take cells from bit UPPER_BASE, clear of the old fields that a narrower
+  // old block leaves there.
   localparam logic LAYOUT_ROW = 1'b0;
   localparam logic LAYOUT_COLUMN = 1'b1;
+  localparam int UPPER_BASE = DEPTH * 64;
+  localparam int OLD_FIELDS_WIDE = DEPTH < 8 ? 8 : DEPTH;
 
-  // A column block of elements wider than the emitted block's is rotated by
-  // max(1, DEPTH >> width step) cells, which puts its first elements past the
-  // old fields and its last ones on cells whose fields have left by then.
-  function automatic int rotation_for(int step);
-    return (DEPTH >> step) > 1 ? (DEPTH >> step) : 1;
+  // Rotate a column block of wider elements than the emitted block's so that
+  // no element's cell holds an old field that leaves after the element
+  // arrives. Element r may arrive once old field r has left, or field r + DEPTH
+  // when the old block has more than DEPTH fields.
+  function automatic int rotation_for(int step, bit wide);
+    int ratio;
+    int fields;
+    int lead;
+    ratio = 1 << step;
+    fields = wide ? OLD_FIELDS_WIDE : DEPTH;
+    lead = wide ? DEPTH : 0;
+    for (int rotation = 0; rotation < DEPTH; rotation++) begin
+      bit clear;
+      clear = 1'b1;
+      for (int element = 0; element < DEPTH; element++) begin
+        int slot;
+        int last;
+        slot = (element + rotation) % DEPTH;
+        last = slot * ratio + ratio - 1 < fields - 1 ? slot * ratio + ratio - 1 : fields - 1;
+        if (slot * ratio < fields && last > element + lead) begin
+          clear = 1'b0;
+        end
+      end
+      if (clear) begin
+        return rotation;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic bit rotation_used(int eew, int rotation_log2);
     for (int step = 1; step <= eew; step++) begin
-      if (rotation_for(step) == (1 << rotation_log2)) begin
+      if (rotation_for(step, 1'b0) == (1 << rotation_log2)
+          || (DEPTH < 8 && rotation_for(step, 1'b1) == (1 << rotation_log2))) begin
         return 1'b1;
       end
     end
@@ -95,37 +123,36 @@ module vlsu_transposer #(
 
   // Check that the old fields under the incoming row's cells have been emitted
   // or will be at this edge. Whatever the widths, these are fields up to row,
-  // and also row + DEPTH when the old block has more than DEPTH fields. Blocks
-  // of different widths with more than DEPTH fields wait for the whole block.
+  // and up to row + DEPTH when the old block has more than DEPTH fields.
   logic [DEPTH_LOG2-1:0] row;
   logic [DEPTH-1:0]      row_bit;
+  logic                  emit_wide;
   logic [3:0]            row_last_field;
-  logic                  row_mixed;
   logic                  row_free;
 
   assign row = seg_elem[DEPTH_LOG2-1:0];
   assign row_bit = DEPTH'(1) << row;
-  assign row_last_field = {{(4 - DEPTH_LOG2){1'b0}}, row}
-                          + ((DEPTH < 8 && {1'b0, emit_q.nf_m1} >= 4'(DEPTH)) ? 4'(DEPTH) : 4'd0);
-  assign row_mixed = (emit_q.eew != seg_eew)
-                     & ({1'b0, emit_q.nf_m1} >= 4'(DEPTH) | {1'b0, seg_nf_m1} >= 4'(DEPTH));
-  assign row_free = emit_free | (~row_mixed & (emit_taken > row_last_field));
+  assign emit_wide = DEPTH < 8 && {1'b0, emit_q.nf_m1} >= 4'(DEPTH);
+  assign row_last_field = {{(4 - DEPTH_LOG2){1'b0}}, row} + (emit_wide ? 4'(DEPTH) : 4'd0);
+  assign row_free = emit_free | (emit_taken > row_last_field);
 
   assign seg_ready = ~collect_closed_q & (~seg_write | row_free);
 
   // Choose the rotation when the block opens
   logic [1:0]            eew_step;
-  logic [DEPTH_LOG2:0]   rotation_shift;
   logic [DEPTH_LOG2-1:0] start_rotation;
   logic [DEPTH_LOG2-1:0] collect_rotation;
 
   assign eew_step = seg_eew - emit_q.eew;
-  assign rotation_shift = (DEPTH_LOG2 + 1)'(DEPTH) >> eew_step;
 
   always_comb begin
     start_rotation = '0;
-    if (collect_layout_q == LAYOUT_COLUMN && seg_eew > emit_q.eew && {1'b0, seg_nf_m1} < 4'(DEPTH)) begin
-      start_rotation = rotation_shift > 1 ? rotation_shift[DEPTH_LOG2-1:0] : DEPTH_LOG2'(1);
+    if (collect_layout_q == LAYOUT_COLUMN && seg_eew > emit_q.eew) begin
+      for (int step = 1; step < 4; step++) begin
+        if (eew_step == 2'(step)) begin
+          start_rotation = emit_wide ? DEPTH_LOG2'(rotation_for(step, 1'b1)) : DEPTH_LOG2'(rotation_for(step, 1'b0));
+        end
+      end
     end
   end
 
@@ -202,8 +229,8 @@ module vlsu_transposer #(
 
   assign seg_fields = 8'hFF >> (3'd7 - seg_nf_m1);
 
-  // Find the cell of the element row, rotated or not. Cells from DEPTH on
-  // hold fields from DEPTH on, which a rotated block does not have.
+  // Find the cell of the element row, rotated or not. Cells of the fields
+  // from DEPTH on, at slots DEPTH and up, are never rotated.
   for (genvar u = 0; u < DEPTH; u++) begin : g_cell_row
     assign cell_row[u] = (row == DEPTH_LOG2'(u) - collect_rotation);
   end
@@ -238,11 +265,13 @@ module vlsu_transposer #(
 
       for (genvar c = 0; c < 4; c++) begin : g_eew
         localparam int WIDTH = 8 << c;
-        localparam int CELL = p / WIDTH;
 
-        if (CELL < 8) begin : g_cell
-          assign cell_hit[c] = cell_enable[i][c][CELL];
-          assign cell_data[c] = seg_data[(i + DEPTH * (CELL / DEPTH)) * WIDTH + p % WIDTH];
+        if (p < DEPTH * WIDTH) begin : g_lower
+          assign cell_hit[c] = cell_enable[i][c][p / WIDTH];
+          assign cell_data[c] = seg_data[i * WIDTH + p % WIDTH];
+        end else if (p >= UPPER_BASE && p < UPPER_BASE + DEPTH * WIDTH) begin : g_upper
+          assign cell_hit[c] = cell_enable[i][c][DEPTH + (p - UPPER_BASE) / WIDTH];
+          assign cell_data[c] = seg_data[(i + DEPTH) * WIDTH + p % WIDTH];
         end else begin : g_none
           assign cell_hit[c] = 1'b0;
           assign cell_data[c] = 1'b0;
@@ -265,7 +294,7 @@ module vlsu_transposer #(
   // Select the emitted field: a column of the row layout or a row of the
   // column layout. Bits above DEPTH x EEW are not used by the write packer.
   logic [3:0][7:0]            select_row;
-  logic [3:0][7:0]            select_column_upper;
+  logic [7:0]                 select_column_upper;
   logic [7:0]                 select_column;
   logic                       select_straight;
   logic [3:0][DEPTH_LOG2-1:0] select_rotated;
@@ -286,19 +315,14 @@ module vlsu_transposer #(
   for (genvar f = 0; f < 8; f++) begin : g_select
     for (genvar c = 0; c < 4; c++) begin : g_eew
       assign select_row[c][f] = (emit_q.layout == LAYOUT_ROW) & (emit_q.eew == 2'(c)) & (emit_field_q == 3'(f));
-
-      if (f >= DEPTH) begin : g_upper
-        assign select_column_upper[c][f] = (emit_q.layout == LAYOUT_COLUMN) & (emit_q.eew == 2'(c))
-                                           & (emit_field_q == 3'(f));
-      end else begin : g_lower
-        assign select_column_upper[c][f] = 1'b0;
-      end
     end
 
     if (f < DEPTH) begin : g_column
       assign select_column[f] = (emit_q.layout == LAYOUT_COLUMN) & (emit_field_q == 3'(f));
-    end else begin : g_no_column
+      assign select_column_upper[f] = 1'b0;
+    end else begin : g_upper
       assign select_column[f] = 1'b0;
+      assign select_column_upper[f] = (emit_q.layout == LAYOUT_COLUMN) & (emit_field_q == 3'(f));
     end
   end
 
@@ -322,7 +346,7 @@ module vlsu_transposer #(
   // Gather each chunk bit from its candidate cells
   for (genvar q = 0; q < 512; q++) begin : g_chunk_bit
     logic [3:0][7:0]            row_source;
-    logic [3:0][7:0]            upper_source;
+    logic [7:0]                 upper_source;
     logic [3:0][DEPTH_LOG2-1:0] rotated_source;
 
     for (genvar f = 0; f < 8; f++) begin : g_field
@@ -334,12 +358,12 @@ module vlsu_transposer #(
         end else begin : g_unused
           assign row_source[c][f] = 1'b0;
         end
+      end
 
-        if (q < DEPTH * WIDTH && f >= DEPTH) begin : g_upper
-          assign upper_source[c][f] = buffer_q[f % DEPTH][(f / DEPTH) * DEPTH * WIDTH + q];
-        end else begin : g_lower
-          assign upper_source[c][f] = 1'b0;
-        end
+      if (f >= DEPTH && UPPER_BASE + q < 512) begin : g_upper
+        assign upper_source[f] = buffer_q[f % DEPTH][UPPER_BASE + q];
+      end else begin : g_lower
+        assign upper_source[f] = 1'b0;
       end
     end
 
@@ -366,18 +390,23 @@ module vlsu_transposer #(
   // Find whether a byte of the buffer holds an old field still to be emitted
   function automatic logic byte_pending(input int row_index, input int byte_index);
     int                    slot;
+    int                    upper_slot;
     logic [DEPTH_LOG2-1:0] element;
     int                    field;
     slot = (8 * byte_index) >> (3 + emit_q.eew);
+    upper_slot = (8 * byte_index - UPPER_BASE) >> (3 + emit_q.eew);
     if (emit_q.layout == LAYOUT_ROW) begin
       element = DEPTH_LOG2'(row_index);
       field = slot;
-    end else if (emit_q.rotation != '0) begin
+    end else if (slot < DEPTH) begin
       element = DEPTH_LOG2'(slot) - emit_q.rotation;
-      field = slot < DEPTH ? row_index : 8;
+      field = row_index;
+    end else if (8 * byte_index >= UPPER_BASE && upper_slot < DEPTH) begin
+      element = DEPTH_LOG2'(upper_slot);
+      field = row_index + DEPTH;
     end else begin
-      element = DEPTH_LOG2'(slot);
-      field = slot < 8 ? row_index + DEPTH * (slot / DEPTH) : 8;
+      element = '0;
+      field = 8;
     end
     return emit_q.rows[element] && field <= int'(emit_q.nf_m1) && field >= int'(emit_taken);
   endfunction
@@ -399,20 +428,25 @@ module vlsu_transposer #(
   // Find whether a byte of the buffer holds an old field still to be emitted
   function automatic logic byte_pending(input int row_index, input int byte_index);
     int                    slot;
+    int                    upper_slot;
     logic [DEPTH_LOG2-1:0] element;
     int                    field;
     logic [DEPTH-1:0]      rows;
     rows = emit_q.rows;
     slot = (8 * byte_index) >> (3 + emit_q.eew);
+    upper_slot = (8 * byte_index - UPPER_BASE) >> (3 + emit_q.eew);
     if (emit_q.layout == LAYOUT_ROW) begin
       element = DEPTH_LOG2'(row_index);
       field = slot;
-    end else if (emit_q.rotation != '0) begin
+    end else if (slot < DEPTH) begin
       element = DEPTH_LOG2'(slot) - emit_q.rotation;
-      field = slot < DEPTH ? row_index : 8;
+      field = row_index;
+    end else if (8 * byte_index >= UPPER_BASE && upper_slot < DEPTH) begin
+      element = DEPTH_LOG2'(upper_slot);
+      field = row_index + DEPTH;
     end else begin
-      element = DEPTH_LOG2'(slot);
-      field = slot < 8 ? row_index + DEPTH * (slot / DEPTH) : 8;
+      element = '0;
+      field = 8;
     end
     return rows[element] && field <= int'(emit_q.nf_m1) && field >= int'(emit_taken);
   endfunction
