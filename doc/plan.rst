@@ -274,18 +274,36 @@ Throughput
 Each stage passes one segment a cycle, and the index queue and return buffer
 each take one write and one read a cycle. A block of segments costs nf write
 beats. The transposer has one block buffer, written by rows and by columns
-in alternate blocks, chosen by area at the first synthesis. A row of the new
-block can be written once every field of the old block that maps to it has
-left, also when the element width changes between operations. A write in the
-row layout replaces whole cell rows, which hold the same old fields whatever
-the widths. A column block of wider elements than the old block's is rotated
-by the larger of 1 and the depth divided by the width ratio, in cells, so that
-its first elements land past the old fields and its last ones on cells whose
-fields have left by then. Where a block of either width has more fields than
-the depth, the new block waits for the whole old block. At depth 8 every field maps to its own row, so the rate for full blocks
-is one segment a cycle for every nf. At depth 4 with nf above 4, fields f and
-f + 4 share a row, so a new block waits for the second of them and the rate is
-one half. Two block buffers would give min(1, 4 / nf) there, at about the
+in alternate blocks, chosen by area at the first synthesis. In the row layout
+a segment fills one cell row. In the column layout field k of the element in
+row r lies in cell row k mod depth. Fields below the depth take cells from
+bit 0 up, and fields from the depth on take cells from bit depth × 64 up,
+above every field that a narrower block in the row layout holds.
+
+A row of the new block can be written once the old fields that share its
+cells have left. These are the fields up to the element's row, or up to the
+row plus the depth when the old block has more fields than the depth, and
+the rule holds whatever the two element widths are. A write in the row layout
+replaces a whole cell row, which holds the same old fields whatever the
+widths. A column block of wider elements than the old block's is rotated by
+a number of cells that is chosen at elaboration for each width ratio, so that
+no element lands on an old field that leaves after the element arrives. The
+rotation also depends on whether the old block has more fields than the
+depth. At depth 4 it is:
+
+=========== =============== ===============
+Width ratio Old nf 1 to 4   Old nf 5 to 8
+=========== =============== ===============
+2           2               0
+4           1               2
+8           1               1
+=========== =============== ===============
+
+A change of element width between operations therefore costs no write beat.
+At depth 8 every field maps to its own row, so the rate for full blocks is
+one segment a cycle for every nf. At depth 4 with nf above 4, fields f and
+f + 4 share a row, so a new block waits for the second of them and the rate
+is one half. Two block buffers would give min(1, 4 / nf) there, at about the
 flip-flop count of depth 8.
 
 ========== ========= =========
@@ -321,9 +339,14 @@ The workload run measures the rate (``FIGURE segs_per_kcycle``, goal at least
 1,000 at depth 8) with an L1 model that answers within 40 cycles. The
 width-change run sends operations of whole blocks, at least 8 segments long,
 with the element width alternating. Odd and even block counts in turn make
-both directions meet both buffer layouts, for nf 1 to 4. The run
-fails unless 1,000 requests are taken in the 1,000 cycles after the 2,000th
-(``FIGURE width_change_reqs_per_kcycle``, the lowest case).
+both directions meet both buffer layouts. For nf 1 to 4 the run fails unless
+1,000 requests are taken in the 1,000 cycles after the 2,000th
+(``FIGURE width_change_reqs_per_kcycle``, the lowest case). At depth 4 it
+also runs nf 5 to 8, which must take at least 2,000 requests in the 4,000
+cycles after the 2,000th (``FIGURE width_change_wide_reqs_per_4kcycle``), and
+operations of nf 4 and nf 8 in turn, which must take the count of the same
+sequence at one width, less one block. The window is longer there because at
+one half the requests leave a block at a time.
 
 Memories
 --------
