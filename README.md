@@ -202,13 +202,15 @@ in `runs/runs.rst`.
 - The width-change run counts requests at the L1 port, so a stall shows only once it has used
   up the tag ring's spare tags; a loss of one cycle in more than about 60 would not show in its
   window. The bench now has twelve runs, the most that sign-off takes.
+- The width-change cases above the depth cannot tell a stall at nf = 5: there a block waits for
+  the whole old block at one width too, and that wait still gives one half. The nf 4 and nf 8
+  mixes allow one block (4 requests) below the count at one width, for the window's edge. The
+  cases above the depth run only at depth 4, and no run measures nf 5 to 8 at depth 8. They
+  make the width-change run about three quarters of the bench's simulated cycles (130,442), so
+  each mutant and gate-level run repeats them.
 - Icarus Verilog runs an unrolled form of the transposer's overwrite assertion (under
   `__ICARUS__`); every other tool reads the form that was synthesized. The four-state compile
   takes up to ten minutes on a loaded machine.
-- At depth 4 with nf above 4, a change of element width makes the new block wait for the whole
-  old block, and the rate measured in simulation across such changes at nf = 8 was 452 segments
-  per 1,000 cycles, below the one half that the interface specification gives for nf above the
-  depth. No bench run covers this case.
 - The interface specification leaves two cases open: a counter read whose address is taken at
   the fourth core edge after a clearing write still returns the old count, and `STATUS` busy can
   read 0 after a flush while up to two requests or a write beat are still held on the ports.
