@@ -1,0 +1,116 @@
+A0 and B0 with the width-change mend above the depth (runs route-a0-4, eco-a0-11, eco-b0-23)
+==============================================================================================
+
+The fault
+---------
+
+At depth 4, a change of element width between operations held the new block
+until the whole old block had left whenever either block had more than four
+fields. With one width, row r of the new block waits only for old fields r
+and r + 4, so the change cost about three write cycles at nf = 8. The rate
+across such changes fell below the one half that the interface specification
+gives for nf above the depth. The plan described the wait, and the README
+listed 452 segments per 1,000 cycles for it.
+
+The wait protected real data. In the column layout the fields from the depth
+on lay at cell (k / depth) × depth + r in units of the element width, so a
+narrower column block after a wider row block wrote into old fields above
+row + 4, and a wider one into old fields that the rotation of the shorter
+case did not clear.
+
+The mend (commit 3d3c571)
+-------------------------
+
+- The column layout puts fields from the depth on at bit depth × 64 of their
+  cell row (bit 256 at depth 4), whatever the width. A row block narrower
+  than 64 bits with at most eight fields never reaches there, and a 64-bit
+  one holds only fields 4 to 7 there.
+- The rotation of a wider column block is now found at elaboration, for each
+  width ratio, as the smallest rotation that leaves every element clear of
+  old fields that leave after it. It depends on whether the old block has
+  more fields than the depth (table in the plan, Throughput).
+- A row of the new block is free once old fields up to its row, or up to
+  row + depth for an old block above the depth, have left, for every pair of
+  widths. The transposer's overwrite assertion checks every write against
+  the new layout.
+- The upper fields' read no longer depends on the element width, which
+  removes a mux level. Synthesis gave 46,877 cells against 47,502 for the
+  RTL of commit ea9d855.
+
+Bench
+-----
+
+The width-change run gained cases above the depth at depth 4, counted over
+the 4,000 cycles after the 2,000th request (commit b7f850a). Built with
+Verilator, seeds 1, 2, 3 and 12 alike::
+
+    case (requests in 4,000 cycles)          RTL b5a8d93   RTL 3d3c571
+    nf 8, EEW 64 only, vl 8                         2000          2000
+    nf 5, EEW 8 only, vl 12 and 8                   2000          2000
+    nf 8, EEW 16 and 64, vl 8                       1680          2000
+    nf 8, EEW 16 and 64, vl 16                      1827          2000
+    nf 8, EEW 16 and 64, vl 32                      1910          2000
+    nf 6, EEW 8 and 16, vl 16                       1938          2000
+    nf 6, EEW 8 and 32, vl 12                       1920          2000
+    nf 7, EEW 64 and 8, vl 12                       1846          2000
+    nf 5, EEW 8 and 64, vl 12 and 8                 2000          2000
+    nf 4 (vl 12) and nf 8 (vl 8), EEW 64            2856          2856
+    the same, EEW 8 then 64                         2351          2856
+    the same, EEW 64 then 8                         2351          2856
+
+The nf 5 case cannot fail, since a block at nf = 5 waits for the whole old
+block at one width too. The nf 1 to 4 cases stay at 1,000 requests per 1,000
+cycles. ``make function`` at commit 3083872 (16 min 43 s, beside the flow)
+passed lock, design, bench (15 of 15), coverage (100% of lines and branches)
+and mutants (2 of 2, with the one survivor of earlier runs, the inverted
+write clock of an index-queue SRAM). ``make fourstate`` passed 23 items.
+At depth 8 (a copy of the RTL with the parameter changed) the width_change,
+random, cases, workload, short, flush and stall runs passed.
+
+Flow to the routed design (run route-a0-4)
+------------------------------------------
+
+``make eco`` from the RTL of commit 3d3c571 with the flow inputs of commit
+b5a8d93 (the same as commit 3083872's), 8 threads and 14 for the router,
+on the kept machine. The base variant's stages all ran again, because the
+synthesis stamp had changed::
+
+    step                                           time    peak GB
+    base/1_2_yosys                              0:08:25        1.9
+    base/3_3_place_gp                           0:08:23        1.2
+    base/4_1_cts                                0:02:32        1.3
+    base/5_1_grt                                0:10:30        2.0
+    base/5_2_route                              0:44:23       22.6
+    a0/5_eco                                    0:40:25       25.0
+    a0/6_report                                 0:05:15        2.1
+    make eco, whole                             2:11:20
+
+The floorplan step counted 46,877 cells (7,946 flops). Setup at placement
+was +137.0 ps at SS. The clock tree step added 2,526 hold buffers. Global
+routing ended without overflow (25.5% of the resources used), at +62.66 ps
+setup and +10.03 ps hold. The flow's repair added 112 hold buffers, then the
+hook buffered the ``scan_en`` and ``rf_wr_beat[3]`` ports and added 2 more.
+The detailed route converged in seven passes (19,612, 3,094, 2,370, 60, 1,
+1 and 0 violations).
+
+A0's ECO stage (run eco-a0-11)
+------------------------------
+
+The same ``make eco``, 14 threads::
+
+    eco: before  fast           314.2 (0)            2.3 (0)        0.0           0           0   54457
+    eco: before  slow            69.7 (0)           20.5 (0)        0.0           6           0   54457
+    eco: design  fast           315.0 (0)            2.3 (0)        0.0           0           0   54466
+    eco: 14 cells new or moved, 25 nets changed, 985 signal and clock nets within 1.0 um of the cells and root nets unrouted too
+    eco: after, fast: setup 315.1 ps (0 failing), hold 5.3 ps (0 failing, TNS 0.0 ps), transition 0, capacitance 0, cells 54471
+    eco: after, slow: setup 68.5 ps (0 failing), hold 20.0 ps (0 failing, TNS 0.0 ps), transition 0, capacitance 0, cells 54471
+
+The slow-corner repair added 9 cells for 6 transition misses, the
+fast-corner one 5 for hold. The window route converged in eight passes
+(7,877 to 0 violations) in a session of 33 minutes. Against run eco-a0-10
+on the earlier RTL, setup at SS is 19.7 ps better and hold at FF 0.2 ps
+better, by the stage's own figures.
+
+``make handoff`` then rewrote A0's committed views (commit 222c8c6), and the
+layout picture ``runs/bianca_vlsu_a0_route.png`` was drawn from this
+database.
