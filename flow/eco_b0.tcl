@@ -1337,9 +1337,11 @@ proc eco_drive {field} {
 # The final repair: each transition or capacitance miss of the routed design is mended by sizing
 # its net's driver up within its family (the same function, as BUF, INV or AO32, and the same
 # threshold voltage), to the smallest size that keeps every pin of the net within the margin (%)
-# of its limit on the loaded parasitics. No cell is added, and only the sized cells may move. A
-# miss whose driver has no larger size that mends it stops the stage. Run eco-b0-22's first
-# final repair stopped at an AO32x1 driver, when only buffers and inverters were sized.
+# of its limit on the loaded parasitics. Only the sized cells may move. A net whose driver has no
+# larger size that mends it keeps its driver and is buffered by the resizer's repair of that one
+# net, with buffers only, and a miss left after that stops the stage. Run eco-b0-22's first final
+# repair stopped at an AO32x1 driver, when only buffers and inverters were sized, and run
+# eco-b0-23's at an OR3x4, the largest OR3, whose net missed at SS by up to 2.3 ps.
 proc eco_size_drivers {margin} {
   set limit [expr {$::max_transition * (1 - $margin / 100.0)}]
   set nets {}
@@ -1365,6 +1367,7 @@ proc eco_size_drivers {margin} {
     }
   }
   set sized 0
+  set buffer {}
   dict for {name net} $nets {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
@@ -1394,10 +1397,33 @@ proc eco_size_drivers {margin} {
       }
     }
     if {!$done} {
-      error "eco: final repair: no size of $master mends net $name"
+      replace_cell $inst $master
+      dict set buffer $name $net
     }
   }
-  puts "eco: final repair: [dict size $nets] nets with misses, $sized drivers sized"
+
+  # Buffer the nets that no size of their driver mends
+  set delay_cells [get_lib_cells */HB*]
+  set_dont_use $delay_cells
+  est::check_parasitics
+  dict for {name net} $buffer {
+    set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
+    set before [eco_cell_count]
+    rsz::repair_net_cmd $net 0 $margin $margin
+    puts "eco: final repair: net $name buffered, [expr {[eco_cell_count] - $before}] cells added"
+    set split {}
+    foreach load $loads {
+      dict set split [get_full_name [get_nets -of_objects [get_pins $load]]] 1
+    }
+    foreach part [dict keys $split] {
+      if {[eco_net_misses [get_nets $part] $limit]} {
+        error "eco: final repair: net $part, a part of net $name, still misses after buffering"
+      }
+    }
+  }
+  unset_dont_use $delay_cells
+  puts "eco: final repair: [dict size $nets] nets with misses, $sized drivers sized, [dict size $buffer] nets\
+      buffered"
 }
 
 # Repair transitions and capacitance with buffers only. Left free, repair_design buffered with
