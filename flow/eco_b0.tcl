@@ -1405,7 +1405,6 @@ proc eco_size_drivers {margin} {
   # Buffer the nets that no size of their driver mends
   set delay_cells [get_lib_cells */HB*]
   set_dont_use $delay_cells
-  est::check_parasitics
   dict for {name net} $buffer {
     set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
     set before [eco_cell_count]
