@@ -1338,8 +1338,8 @@ proc eco_drive {field} {
 # its net's driver up within its family (the same function, as BUF, INV or AO32, and the same
 # threshold voltage), to the smallest size that keeps every pin of the net within the margin (%)
 # of its limit on the loaded parasitics. Only the sized cells may move. A net whose driver has no
-# larger size that mends it keeps its driver and is buffered by the resizer's repair of that one
-# net, with buffers only, and a miss left after that stops the stage. Run eco-b0-22's first final
+# larger size that mends it keeps its driver, and a buffer at its loads' centre drives the loads.
+# A miss left after that stops the stage. Run eco-b0-22's first final
 # repair stopped at an AO32x1 driver, when only buffers and inverters were sized, and run
 # eco-b0-23's at an OR3x4, the largest OR3, whose net missed at SS by up to 2.3 ps.
 proc eco_size_drivers {margin} {
@@ -1402,25 +1402,51 @@ proc eco_size_drivers {margin} {
     }
   }
 
-  # Buffer the nets that no size of their driver mends
-  set delay_cells [get_lib_cells */HB*]
-  set_dont_use $delay_cells
-  dict for {name net} $buffer {
-    set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {get_full_name $pin}]
-    set before [eco_cell_count]
-    rsz::repair_net_cmd $net 0 $margin $margin
-    puts "eco: final repair: net $name buffered, [expr {[eco_cell_count] - $before}] cells added"
-    set split {}
-    foreach load $loads {
-      dict set split [get_full_name [get_nets -of_objects [get_pins $load]]] 1
-    }
-    foreach part [dict keys $split] {
-      if {[eco_net_misses [get_nets $part] $limit]} {
-        error "eco: final repair: net $part, a part of net $name, still misses after buffering"
-      }
+  # Buffer the loads of each net that no size of its driver mends, at their centre, with the
+  # smallest buffer from BUFx4 up that mends both nets. The resizer's own net repair stops on the
+  # parasitics state here (EST-0104).
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach cell [get_lib_cells */BUFx*_ASAP7_75t_L] {
+    set cell_name [get_name $cell]
+    if {[regexp {^BUFx(p?[0-9]+(?:p[0-9]+)?)f?_} $cell_name - cell_size] && [eco_drive $cell_size] >= 4
+        && ![eco_dont_use $cell_name]} {
+      lappend buffers [list [eco_drive $cell_size] $cell_name]
     }
   }
-  unset_dont_use $delay_cells
+  set index 0
+  dict for {name net} $buffer {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [[[$block findITerm [get_full_name $load]] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / double([llength $loads]) / $micron}] \
+        [expr {$y / double([llength $loads]) / $micron}]]
+    incr index
+    set candidates [lsort -real -index 0 $buffers]
+    insert_buffer -net $net -load_pins $loads -buffer_cell [lindex $candidates 0 1] -location $location \
+        -buffer_name final_buffer$index -net_name final_net$index
+    set load_net [get_nets -of_objects [lindex $loads 0]]
+    set inst [get_cells -of_objects [get_pins -of_objects $load_net -filter "direction == output"]]
+    set done 0
+    foreach candidate $candidates {
+      replace_cell $inst [lindex $candidate 1]
+      if {![eco_net_misses $net $limit] && ![eco_net_misses $load_net $limit]} {
+        puts "eco: final repair: net $name buffered by [get_full_name $inst], a [lindex $candidate 1], at\
+            [format "%.1f %.1f" {*}$location] um"
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      error "eco: final repair: no buffer at the loads' centre mends net $name"
+    }
+  }
   puts "eco: final repair: [dict size $nets] nets with misses, $sized drivers sized, [dict size $buffer] nets\
       buffered"
 }
