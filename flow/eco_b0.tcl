@@ -1403,8 +1403,11 @@ proc eco_size_drivers {margin} {
   }
 
   # Buffer the loads of each net that no size of its driver mends, at their centre, with the
-  # smallest buffer from BUFx4 up that mends both nets. The resizer's own net repair stops on the
-  # parasitics state here (EST-0104).
+  # smallest buffer from BUFx4 up that mends both nets. The resizer stops on extracted
+  # parasitics read over estimates (EST-0104), so the buffers are chosen on placement estimates.
+  if {[dict size $buffer]} {
+    estimate_parasitics -placement
+  }
   set block [ord::get_db_block]
   set buffers {}
   foreach cell [get_lib_cells */BUFx*_ASAP7_75t_L] {
