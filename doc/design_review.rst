@@ -62,7 +62,9 @@ the build before release.
      - Bench run test=workload with the goal on ``segs_per_kcycle``: 500
        against 1,000 in run signoff-a0-2, open at depth 4. It runs one seed,
        and no run covers several seeds. Bench run test=width_change: 1,000
-       requests per 1,000 cycles in each case, run signoff-a0-8 (full sign-off).
+       requests per 1,000 cycles in each case with nf up to the depth, and
+       2,000 per 4,000 cycles in each case above it at depth 4, run
+       signoff-a0-9 (full sign-off).
    * - R5
      - Depth 4, nf = 5. The rate is 0.8, not the one half stated for every nf
        above 4.

@@ -43,6 +43,8 @@ route-a0-3          routed       +10.7      not run  +10.0    0          0 (DRT)
 eco-a0-10           A0 ECO       +48.8      0        +5.7     not run    0 (DRT) 55,010 stage not run
 eco-b0-21           B0 1st route +43.0      0        +18.2    not run    0 (DRT) 57,282 stage not run
 eco-b0-22           B0 ECO       +43.0      0        +2.3     not run    0       57,282 stage not run
+route-a0-4          routed       +62.7      not run  +10.0    0          0 (DRT) 54,457 stage not run
+eco-a0-11           A0 ECO       +68.5      0        +5.3     not run    0 (DRT) 54,471 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -175,8 +177,20 @@ signoff-b0-7 (``signoff run signoff/bianca_vlsu_b0.toml -j 2 --record``
 started at commit 6840123): SS setup, FF hold in the ``func`` mode, DRC
 from the drc check.
 
+Runs route-a0-4 and eco-a0-11 are ``make eco`` with the RTL of commit
+3d3c571 (the width-change mend above the depth) and the flow inputs of
+commit b5a8d93, on the kept machine (``runs/width_change_wide.rst``).
+route-a0-4's WNS and hold are the global-route hook's, both corners loaded,
+and eco-a0-11's are sign-off's, from run signoff-a0-9 (``make signoff-a0
+SIGNOFF_ARGS=--record``, SIGNOFF PASS with 29 checks), which equal the
+stage's own after its window route.
+
 Records:
 
+- ``width_change_wide.rst``: A0 and B0 with the width-change mend above the
+  depth (route-a0-4, eco-a0-11, signoff-a0-9, eco-b0-23).
+- ``signoff_a0_9_excerpts.txt``: the slack, electrical, clocks, ir and
+  coverage items of run signoff-a0-9.
 - ``a0_width_change.rst``: A0 with the transposer's width-change mend and the
   macros' check derates (cts-explore-1, route-a0-3, eco-a0-10, signoff-a0-6
   and its runs of single groups, signoff-a0-7, signoff-a0-8).

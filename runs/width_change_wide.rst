@@ -114,3 +114,42 @@ better, by the stage's own figures.
 ``make handoff`` then rewrote A0's committed views (commit 222c8c6), and the
 layout picture ``runs/bianca_vlsu_a0_route.png`` was drawn from this
 database.
+
+Sign-off of this A0 (run signoff-a0-9)
+--------------------------------------
+
+``make signoff-a0 SIGNOFF_ARGS=--record``, started at commit 222c8c6 with the
+B0 stage beside it. The project's own scripts all passed (``fourstate``,
+``check-floorplan-legal``, ``scan-shift``, ``check-layout``,
+``check-layout-bad``, ``scan-shift-cut``, ``views``), and the sign-off run
+(2 h 11 min at two jobs, from commit 0e48b56) gave::
+
+    PASS  slack        36 of 36 items passed, 3565 s
+    PASS  routing      6 of 6 items passed, 4082 s
+    PASS  bench        15 of 15 items passed, 4755 s
+    PASS  coverage     3 of 3 items passed, 5116 s
+    PASS  drc          3 of 3 items passed, 6527 s
+    PASS  mutants      2 of 2 items passed, 6754 s
+    SIGNOFF PASS bianca_vlsu_a0: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+================ ========== ========== ==========
+Worst slack (ps) SS         TT         FF
+================ ========== ========== ==========
+setup, func      +68.5      +240.2     +315.0
+hold, func       +20.0      +10.4      +5.3
+hold, shift      +19.9      +10.4      +5.3
+================ ========== ========== ==========
+
+The worst setup path at SS runs from the transposer's field counter to the
+write packer's data register. The worst transition is 148.8 ps at SS on the
+``rf_wr_reg[2]`` port, and IR drop is 1.13% on VSS and 1.09% on VDD at
+69.4 mW. Against run signoff-a0-8 (earlier RTL), setup at SS is 19.7 ps
+better and hold at FF 0.4 ps worse. The cell area is 7,720.6 um², against
+7,770.6, and the wire 414,088 um, against 424,625.
+
+Coverage fell to 99.7% of lines (690 of 692) and branches (305 of 306): no
+bench run now reaches the retire unit's second report slot, which earlier
+runs reached by their timing. The same two lines were missed in ``make
+function`` at commit 3083872, with the RTL and bench of this run. The
+mutants check kept its one survivor, the inverted write clock of an
+index-queue SRAM. Excerpts are in ``runs/signoff_a0_9_excerpts.txt``.

@@ -9,34 +9,24 @@ ASAP7 at 850 MHz, with 16 two-port register-file macros and about 55,000 placed 
 at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst`,
 `integration.rst`, `design_review.rst`).
 
-![Routed layout of A0 (run eco-a0-10)](runs/bianca_vlsu_a0_route.png)
+![Routed layout of A0 (run eco-a0-11)](runs/bianca_vlsu_a0_route.png)
 
-**Status: A0, with the transposer's width-change mend and the macros' check derates, is signed
-off: SIGNOFF PASS, 29 checks, in run signoff-a0-8 at commit 3785b07. B0 of the current RTL and
-constraints, built on that A0 in run eco-b0-22, is signed off too: SIGNOFF PASS, 29 checks, in run
-signoff-b0-7, with ECO budget item 1 open (3.03% against 3%). There is no release.**
+**Status: A0 of the current RTL, with the transposer's width-change mend above the depth, is signed
+off: SIGNOFF PASS, 29 checks, in run signoff-a0-9. B0 of this RTL (run eco-b0-23) is not signed
+off yet. The last B0 sign-off, run signoff-b0-7, was of B0 on the earlier RTL. There is no
+release.**
 
-Two changes since the earlier sign-offs reached the layout together (`runs/a0_width_change.rst`):
+The current RTL (commit 3d3c571) no longer stalls the transposer at a change of element width
+when either operation has more fields than the depth. The bench's width-change run now also
+measures nf 5 to 8 at depth 4, which take 2,000 requests in 4,000 cycles, the one half of one
+width, where the earlier RTL gave 1,680 to 1,938 (`runs/width_change_wide.rst`). The earlier
+change, which removed the stall for nf up to the depth, and the macros' check derates are
+described in `runs/a0_width_change.rst`.
 
-- A change of element width between operations no longer stalls the transposer. The bench's
-  width-change run takes 1,000 requests per 1,000 cycles in every case, where the earlier RTL
-  gave 768 to 941 at depth 4.
-- The SDC now derates the macros' setup and hold checks (1.38 at the slow corner) and puts the
-  5% OCV on their delays (late 1.45, early 0.72). Before, the macro inputs were checked against
-  the typical 50 ps at SS and the read arcs carried no OCV.
-
-A0 (runs route-a0-3 and eco-a0-10, from an empty `build/`) meets every target in the table
-below. The project's own scripts passed on it in `make signoff-a0` at commit eac06a6 (run
-signoff-a0-7), whose sign-off run was then killed for memory. The sign-off run alone was then
-repeated at commit 3785b07, which changes only the B0 stage's script. The sign-off run at two
-jobs needs more memory than the machine's 47 GB (see Open items).
-
-B0 (run eco-b0-22, on A0 of run eco-a0-10) passed sign-off in run signoff-b0-7: `signoff run
-signoff/bianca_vlsu_b0.toml -j 2 --record`, started at commit 6840123, with 29 checks passed and
-none failed or pending. The commits made during that run change only records, documents and the
-project's own pending row. The project's own B0 scripts ran beside it and passed, except the ECO
-budget's item 1: the repairs added 3.03% of A0's cell area in buffers and delay cells, against 3%
-(see Open items). No single `make b0` call built this database (see Open items).
+A0 (runs route-a0-4 and eco-a0-11, `make eco` on the kept machine) meets every target in the
+table below. `make signoff-a0 SIGNOFF_ARGS=--record` (run signoff-a0-9) ran the project's own
+scripts and then the sign-off run at two jobs, with the B0 stage beside it, and everything
+passed. The sign-off run at two jobs needs more memory than the machine's 47 GB (see Open items).
 
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone, and is not
 declared (see Open items).
@@ -44,9 +34,10 @@ declared (see Open items).
 ## RTL freeze
 
 The RTL is frozen at commit 8fd527b, which registers the fault-counter events. Later RTL changes
-need a reason from a report, a review or a failing test. The one since, in the transposer
-(commits ea9d855 and 45ce090), follows the failing width-change bench run. The core outline is fixed from that
-RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 times the width):
+need a reason from a report, a review or a failing test. The two since, both in the transposer,
+follow failing width-change bench runs: commits ea9d855 and 45ce090 for nf up to the depth, and
+commit 3d3c571 for nf above it. The core outline is fixed from the synthesis of the RTL before
+them (46,555 standard cells at 46% starting utilization, height 1.4 times the width):
 
 | Item | Width (um) | Height (um) | Area (um²) |
 |---|---|---|---|
@@ -55,35 +46,36 @@ RTL's synthesis (46,555 standard cells at 46% starting utilization, height 1.4 t
 
 ## Targets and measured results
 
-A0 rows are those of run signoff-a0-8 (`runs/signoff_a0_8_excerpts.txt`), on A0 of runs
-route-a0-3 and eco-a0-10, together with the project's layout check in run signoff-a0-7 on the same
-database. B0 rows are those of run signoff-b0-7 on the B0 database of run eco-b0-22
-(`runs/signoff_b0_7_excerpts.txt`), with the ECO budget check on the same database. Runs are listed
+A0 rows are those of run signoff-a0-9 (`runs/signoff_a0_9_excerpts.txt`), on A0 of runs
+route-a0-4 and eco-a0-11, together with the project's layout and floorplan checks in the same
+`make signoff-a0`. B0 rows are those of run signoff-b0-7 on the B0 database of run eco-b0-22, B0
+of the earlier RTL (`runs/signoff_b0_7_excerpts.txt`), with the ECO budget check on the same
+database. Runs are listed
 in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps setup uncertainty, with the macros' check derates | setup slack +48.8 ps at SS, +243.6 at TT, +326.5 at FF | signoff-a0-8 |
-| Hold, A0 | 5 ps uncertainty, every corner, both modes | +17.8 / +10.5 / +5.7 ps (SS / TT / FF); shift mode +5.5 at FF; 36 of 36 slack items pass | signoff-a0-8 |
-| Max transition, A0 | 150 ps data, 100 ps clock | 0 pins over, worst 147.0 ps at SS (`place13710/A`); 13 of 13 electrical items pass | signoff-a0-8 |
-| Input buffers | every input port buffered | 0 ports unbuffered | signoff-a0-8 |
-| Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | core_clk port registers within 12.3 ps of the mean at SS, clock-pin slew 16.7 ps at TT | signoff-a0-8 |
-| Cells | about 48,000 (limit file: 96,000) | 47,502 synthesized (47,486 by sign-off's count), 55,010 placed and routed | route-a0-3, eco-a0-10 |
+| Core clock | 850 MHz (1,176 ps) at SS, 5% OCV, 35 ps setup uncertainty, with the macros' check derates | setup slack +68.5 ps at SS, +240.2 at TT, +315.0 at FF | signoff-a0-9 |
+| Hold, A0 | 5 ps uncertainty, every corner, both modes | +20.0 / +10.4 / +5.3 ps (SS / TT / FF); shift mode +5.3 at FF; 36 of 36 slack items pass | signoff-a0-9 |
+| Max transition, A0 | 150 ps data, 100 ps clock | 0 pins over, worst 148.8 ps at SS (`rf_wr_reg[2]`); 13 of 13 electrical items pass | signoff-a0-9 |
+| Input buffers | every input port buffered | 0 ports unbuffered | signoff-a0-9 |
+| Clock tree | one tree, port registers within 30 ps of the mean, clock-pin slew at most 60 ps at TT | core_clk port registers within 11.7 ps of the mean at SS, clock-pin slew 17.0 ps at TT | signoff-a0-9 |
+| Cells | about 48,000 (limit file: 96,000) | 46,877 synthesized, 54,471 placed and routed | route-a0-4, eco-a0-11 |
 | Transposer depth | 4 to 8, nearest 48,000 cells | 4 (63,331 cells at 8, 49,583 at 4) | synth-depth{8,4}-first |
-| Throughput, workload nf = 8 x 64 bits | at least 500 segments per 1,000 cycles at depth 4 | 500 | signoff-a0-8 |
-| Throughput, nf = 4 | at least 1,000 segments per 1,000 cycles | 1,000 | signoff-a0-8 |
-| Throughput across changes of element width | one segment a cycle for full blocks with nf at most the depth | 1,000 requests per 1,000 cycles in every case of the width-change run | signoff-a0-8 |
-| First request after first index beat | at most 7 cycles | 5 | signoff-a0-8 |
-| Outline | die 22,577 to 22,579 um², height 1.4 x width | 22,578 um², core 1.4005 | check-layout in signoff-a0-7 |
-| Utilization | 46% at the start | 46.0% at placement; 51.0% after routing, macros counted | place-a0, check-layout in signoff-a0-7 |
-| SLVT share | at most 25% of cells | 0.3% (148 cells) | check-layout in signoff-a0-7 |
-| Pins | west, east, north; south none | as planned | check-layout in signoff-a0-7 |
-| M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-7 |
-| IR drop | at most 3% (release aim 2.8%) | 1.13% on VSS (7.94 mV), 1.09% on VDD, at 69.2 mW | signoff-a0-8 |
-| DRC, LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 (0 violations, 0 shorts, 0 opens) | signoff-a0-8 |
-| Coverage | 90% of lines and branches | 100% (667 lines) and 100% (298 branches) | signoff-a0-8 |
-| Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-8 |
-| RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-8 |
+| Throughput, workload nf = 8 x 64 bits | at least 500 segments per 1,000 cycles at depth 4 | 500 | signoff-a0-9 |
+| Throughput, nf = 4 | at least 1,000 segments per 1,000 cycles | 1,000 | signoff-a0-9 |
+| Throughput across changes of element width | the rate of one width for full blocks: one segment a cycle with nf at most the depth, one half above it | 1,000 requests per 1,000 cycles in every case with nf at most 4; 2,000 per 4,000 cycles in every case with nf 5 to 8; the nf 4 and nf 8 mixes at the count of one width (2,856) | signoff-a0-9 |
+| First request after first index beat | at most 7 cycles | 5 | signoff-a0-9 |
+| Outline | die 22,577 to 22,579 um², height 1.4 x width | 22,578 um², core 1.4005 | check-layout in signoff-a0-9 |
+| Utilization | 46% at the start | 48.2% at placement (check-floorplan-legal); 50.7% after routing, macros counted | signoff-a0-9 |
+| SLVT share | at most 25% of cells | 0.3% (164 cells) | check-layout in signoff-a0-9 |
+| Pins | west, east, north; south none | as planned | check-layout in signoff-a0-9 |
+| M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-9 |
+| IR drop | at most 3% (release aim 2.8%) | 1.13% on VSS (7.94 mV), 1.09% on VDD, at 69.4 mW | signoff-a0-9 |
+| DRC, LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 (0 violations, 0 shorts, 0 opens) | signoff-a0-9 |
+| Coverage | 90% of lines and branches | 99.7% (690 of 692 lines) and 99.7% (305 of 306 branches); the retire unit's second report slot is not reached (see Open items) | signoff-a0-9 |
+| Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-9 |
+| RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-9 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +18.1 / +8.5 / +2.3 ps (SS / TT / FF); shift mode +2.2 at FF; 36 of 36 slack items pass | signoff-b0-7 |
 | Setup, B0 | 850 MHz at SS, with the macros' check derates | +43.0 ps at SS, +238.6 at TT, +324.1 at FF | signoff-b0-7 |
@@ -94,13 +86,13 @@ in `runs/runs.rst`.
 
 ## What is verified
 
-- A0 of the current RTL (run eco-a0-10): `make signoff-a0 SIGNOFF_ARGS=--record` at commit
-  eac06a6 (run signoff-a0-7) ran the project's own scripts on it, and all passed:
-  `fourstate`, `check-floorplan-legal`, `scan-shift`, `check-layout`, `check-layout-bad`,
-  `scan-shift-cut` and `views`. Its sign-off run was killed for memory after eight passing
-  checks. `signoff run signoff/bianca_vlsu_a0.toml -j 2 --record` alone at commit 3785b07 (run
-  signoff-a0-8), which changes only the B0 stage's script, gave SIGNOFF PASS with 29 checks
-  passed and none failed or pending. Its figures are in `runs/signoff.csv`.
+- A0 of the current RTL (runs route-a0-4 and eco-a0-11): `make signoff-a0 SIGNOFF_ARGS=--record`
+  (run signoff-a0-9) ran the project's own scripts on it, and all passed: `fourstate`,
+  `check-floorplan-legal`, `scan-shift`, `check-layout`, `check-layout-bad`, `scan-shift-cut` and
+  `views`. Its sign-off run gave SIGNOFF PASS with 29 checks passed and none failed or pending.
+  Its figures are in `runs/signoff.csv`.
+- A0 of the earlier RTL (runs route-a0-3 and eco-a0-10): SIGNOFF PASS in run signoff-a0-8, with
+  the project's own scripts passing in run signoff-a0-7.
 - Earlier A0 databases: run signoff-a0-4 (SIGNOFF PASS, 28 checks, in a clean clone) on the
   earlier RTL and grid, and run signoff-a0-5-layout (`--only layout,decks,timing`) on the
   current grid with the earlier RTL.
@@ -142,7 +134,8 @@ in `runs/runs.rst`.
   on this design. Its own process grows to 27 GB during its placement check, while an RTL proof
   holds 17 to 20 GB. Runs signoff-a0-6 and signoff-a0-7 were killed by the kernel at that point,
   signoff-a0-7 with nothing else on the machine. Run signoff-a0-8 passed with a 40 GB swap file
-  added to the machine, and used up to 12 GB of it with the B0 stage beside it. Run signoff-b0-7 used
+  added to the machine, and used up to 12 GB of it with the B0 stage beside it. Run signoff-a0-9,
+  with the B0 stage beside it, had 25 GB of it in use at the highest of a few readings. Run signoff-b0-7 used
   up to 5.3 GB of it (sampled every 30 s) with the B0 project checks beside it. `make signoff`
   needs such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
 - B0 of the current RTL (run eco-b0-22, `runs/a0_width_change.rst`) was not built by one
@@ -183,14 +176,14 @@ in `runs/runs.rst`.
 - B0's views were written and checked on run eco-b0-22's database (1,798 bits with clock arcs
   in each model), as on runs eco-b0-18 and eco-b0-19 before. They are not committed as hand-off
   views.
-- IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-8), and
-  1.13% (VSS) and 1.09% (VDD) on B0 (run signoff-b0-7).
+- IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-9), and
+  1.13% (VSS) and 1.09% (VDD) on B0 of the earlier RTL (run signoff-b0-7).
 - The router's checker read 561 markers on A0 of run eco-a0-9 (earlier RTL) that sign-off's `routing`
   check passes: 491 on one net only, which the traces show inside one net's merged metal, and 70
   between two nets at the layer's own spacing, whose LEF58 rules were not read one by one
   (`runs/build_time.rst`).
-- Hand-off views: A0's LEF and Liberty models of run eco-a0-10 are committed in `handoff/a0` and
-  compared by sign-off (`[[rebuilt]]`: 3 of 3 in run signoff-a0-8). B0 has none yet.
+- Hand-off views: A0's LEF and Liberty models of run eco-a0-11 are committed in `handoff/a0` and
+  compared by sign-off (`[[rebuilt]]`: 3 of 3 in run signoff-a0-9). B0 has none yet.
 - Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
   queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
   a write port whose enable is constant 0. The third inverts the clock into the write clock gate
@@ -202,6 +195,10 @@ in `runs/runs.rst`.
 - The width-change run counts requests at the L1 port, so a stall shows only once it has used
   up the tag ring's spare tags; a loss of one cycle in more than about 60 would not show in its
   window. The bench now has twelve runs, the most that sign-off takes.
+- Coverage of the current RTL (run signoff-a0-9, and `make function` at commit 3083872) misses
+  the retire unit's second report slot (`vlsu_retire.sv` lines 116 and 117, a report pushed
+  while the one held is not taken): 99.7% of lines and branches, against 100% on the earlier RTL.
+  No bench run reaches it now that the transposer's timing has changed.
 - The width-change cases above the depth cannot tell a stall at nf = 5: there a block waits for
   the whole old block at one width too, and that wait still gives one half. The nf 4 and nf 8
   mixes allow one block (4 requests) below the count at one width, for the window's edge. The
