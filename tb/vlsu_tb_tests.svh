@@ -607,7 +607,42 @@
       set_stalls(100);
       fault_permille = 0;
       auto_flush_on_trap = 0;
+      stall_two_reports();
       check_counters("after the stalled operations");
+    endtask
+
+    // The second report enters the retire unit while the first waits on the port with retire_ready low
+    static task stall_two_reports();
+      int first_seq;
+      int second_seq;
+      vlsu_op first;
+      vlsu_op second;
+      note("stall: two short operations complete while retire_ready is held low");
+
+      // Hold the port, then issue both operations
+      retire_percent = 0;
+      first_seq = issue(make_op(region(140), 8, 0, 90, 0, 30, 1, 64, 64));
+      second_seq = issue(make_op(region(141), 8, 0, 91, 8, 29, 1, 64, 64));
+      wait_issued(first_seq, first);
+      wait_issued(second_seq, second);
+
+      // Wait for the first report and the second operation's last write and response
+      for (int c = 0; c < 2000 && !(first.retire_presented && second.predicted && second.wr_taken == second.writes.size()
+                                     && tags_outstanding == 0); c++) begin
+        @(posedge clk);
+      end
+      if (!first.retire_presented) timeout($sformatf("no retire report from %s", op_name(first)));
+      if (second.wr_taken < second.writes.size()) timeout($sformatf("%s did not finish its writes", op_name(second)));
+
+      // Give the second report time to reach the retire unit
+      wait_cycles(10);
+      if (first.retired || second.retired) report_error("stall: a report was taken with retire_ready low");
+
+      // Release the port and take both reports in issue order
+      retire_percent = 100;
+      wait_retired(second);
+      if (!first.retired) report_error($sformatf("%s retired before %s", op_name(second), op_name(first)));
+      note($sformatf("stall: reports of ids %0d and %0d taken in order after the hold", first.word.id, second.word.id));
     endtask
 
     // ---------------------------------------------------------------------------
