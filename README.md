@@ -73,7 +73,7 @@ in `runs/runs.rst`.
 | M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-9 |
 | IR drop | at most 3% (release aim 2.8%) | 1.13% on VSS (7.94 mV), 1.09% on VDD, at 69.4 mW | signoff-a0-9 |
 | DRC, LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 (0 violations, 0 shorts, 0 opens) | signoff-a0-9 |
-| Coverage | 90% of lines and branches | 99.7% (690 of 692 lines) and 99.7% (305 of 306 branches); the retire unit's second report slot is not reached (see Open items) | signoff-a0-9 |
+| Coverage | 90% of lines and branches | 99.7% (690 of 692 lines) and 99.7% (305 of 306 branches) in signoff-a0-9; 100% (692 lines) and 100% (306 branches) with the stall run of commit 66f2b8f | signoff-a0-9; `signoff run --only lock,design,bench,coverage` at 66f2b8f |
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-9 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-9 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
@@ -195,10 +195,13 @@ in `runs/runs.rst`.
 - The width-change run counts requests at the L1 port, so a stall shows only once it has used
   up the tag ring's spare tags; a loss of one cycle in more than about 60 would not show in its
   window. The bench now has twelve runs, the most that sign-off takes.
-- Coverage of the current RTL (run signoff-a0-9, and `make function` at commit 3083872) misses
-  the retire unit's second report slot (`vlsu_retire.sv` lines 116 and 117, a report pushed
-  while the one held is not taken): 99.7% of lines and branches, against 100% on the earlier RTL.
-  No bench run reaches it now that the transposer's timing has changed.
+- Coverage of the current RTL in run signoff-a0-9 (and in `make function` at commit 3083872)
+  missed the retire unit's second report slot (`vlsu_retire.sv` lines 116 and 117, a report
+  pushed while the one held is not taken), since no bench run reached it once the transposer's
+  timing had changed. The stall run of commit 66f2b8f reaches it by a directed sequence that
+  holds `retire_ready` low while two short operations complete, and coverage is back to 100%
+  there. The sequence reaches the slot once, and the bench cannot see how many reports the
+  retire unit holds, so only coverage would show a later timing change that misses it again.
 - The width-change cases above the depth cannot tell a stall at nf = 5: there a block waits for
   the whole old block at one width too, and that wait still gives one half. The nf 4 and nf 8
   mixes allow one block (4 requests) below the count at one width, for the window's edge. The
