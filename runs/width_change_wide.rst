@@ -153,3 +153,9 @@ runs reached by their timing. The same two lines were missed in ``make
 function`` at commit 3083872, with the RTL and bench of this run. The
 mutants check kept its one survivor, the inverted write clock of an
 index-queue SRAM. Excerpts are in ``runs/signoff_a0_9_excerpts.txt``.
+
+Commit 66f2b8f adds a directed sequence to the stall run that holds
+``retire_ready`` low while two short operations complete. ``signoff run
+signoff/bianca_vlsu_a0.toml --only lock,design,bench,coverage -j 4`` at that
+commit passed with 100% of lines (692) and branches (306), and the bench's
+fifteen items.
