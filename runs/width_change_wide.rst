@@ -159,3 +159,61 @@ Commit 66f2b8f adds a directed sequence to the stall run that holds
 signoff/bianca_vlsu_a0.toml --only lock,design,bench,coverage -j 4`` at that
 commit passed with 100% of lines (692) and branches (306), and the bench's
 fifteen items.
+
+The B0 stage on this A0 (run eco-b0-23)
+---------------------------------------
+
+``make b0`` at commit 3083872, 14 threads, from 13:46 UTC beside run
+signoff-a0-9. Excerpts are in ``runs/eco_b0_23_excerpts.txt``.
+
+- Before: A0 at B0's figures has 2,973 pins over the 100 ps transition limit
+  at SS (3,617 on A0 of the earlier RTL) and +0.3 ps of hold at FF with the
+  10 ps uncertainty.
+- The slow-corner repair added 1,838 cells and resized 198, the fast-corner
+  repair 104 more (54,471 to 56,413 cells), against 2,272 in run eco-b0-22.
+- The first route of every signal net around the held clock wires closed to
+  0 violations, with all 871 clock nets keeping their wires. Its session took
+  53 minutes beside the sign-off run. On its extraction at SS: setup
+  +53.6 ps, hold +21.9 ps, 6 transition misses, so the stage went on from it.
+- Check 1: 753 checker markers, 3 between a clock wire and a signal wire. The
+  clean-up route of the 8 marked nets closed to 0 violations in 22 minutes,
+  and check 2 read 746 markers, none against a clock wire.
+- The timing after the checks had the same 6 transition misses at SS (up
+  to 102.3 ps), and the first final repair stopped the stage at net
+  ``_41271_``, whose driver is an OR3x4, the largest OR3. The stage script
+  then learned to buffer such a net (commits 886130f to f4f4556). The
+  resizer's own net repair and its buffer insertion both stop on extracted
+  parasitics read over estimates (EST-0104), so the buffer is now inserted
+  at the loads' centre on placement estimates. Each try resumed the stage
+  with ``ECO_RESUME=repair_final``.
+- At commit f4f4556 the final repair sized ``output2387`` from BUFx2 to
+  BUFx3 for the ``rf_wr_data[231]`` port and put a BUFx4 at the loads of
+  ``_41271_``. The route of its 11 nets, the clock nets held, ended at one
+  violation after ten passes. The second try, on the 64 nets around that
+  marker, closed to 0 in a session of 21 minutes. Check 3 read 750 markers,
+  none against a clock wire.
+- After: setup +53.6 ps and hold +22.0 ps at SS, hold +2.7 ps at FF, no
+  transition or capacitance miss, 56,414 cells (1,943 added, 199 resized,
+  none moved). The resumed part took 53 minutes, and the first part 1 h 44
+  min, so the stage's sessions took about 2 h 40 min in all.
+
+So no single ``make b0`` call built this database either. Part 1 ran the
+stage script of commit 3083872 up to its first final repair, and part 2
+the script of commit f4f4556 from there on. The two differ only in the
+final repair.
+
+``make eco-budget`` on this B0 against A0 of run eco-a0-11 passed all six
+items in 89 seconds::
+
+    eco_budget: PASS 1 buffers and delay cells added: 209.6 um2 in 1943 cells, 2.71% of A0's 7720.6 um2 (limit 3%)
+    eco_budget: PASS 2 instances moved: 57 moved, 0.10% of A0's 58888 placed instances (limit 1%); 0 removed
+    eco_budget: PASS 3 hold buffer area in B0: 278.4 um2 in 2749 cells, 3.51% of B0's 7931.5 um2 (limit under 10%)
+    eco_budget: PASS 4 SLVT share in B0: 258 of 56398, 0.46% (limit 25%)
+    eco_budget: PASS 5 clock nets unchanged: 871 clock nets compared: 0 with other wires, 0 with other pins, 0 missing in B0, 0 new in B0; 1506 tree cells compared, 0 changed
+    eco_budget: PASS 6 clock insertion delay at the port registers: core_clk mean -0.20 ps, spread -1.62 ps; csr_clk mean -0.49 ps, spread +0.00 ps (tolerance 5.0 ps)
+
+Item 1, which run eco-b0-22 missed at 3.03%, passes because this A0 has
+fewer pins over B0's transition limit at SS. The picture
+``runs/bianca_vlsu_b0_route.png`` was drawn from this database. B0's
+sign-off run, its scan shift, check-layout and views, and
+``make eco-budget-bad`` on this A0 have not been run.

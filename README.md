@@ -12,9 +12,9 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 ![Routed layout of A0 (run eco-a0-11)](runs/bianca_vlsu_a0_route.png)
 
 **Status: A0 of the current RTL, with the transposer's width-change mend above the depth, is signed
-off: SIGNOFF PASS, 29 checks, in run signoff-a0-9. B0 of this RTL (run eco-b0-23) is not signed
-off yet. The last B0 sign-off, run signoff-b0-7, was of B0 on the earlier RTL. There is no
-release.**
+off: SIGNOFF PASS, 29 checks, in run signoff-a0-9. B0 of this RTL is built (run eco-b0-23) but not
+signed off: its sign-off run has not been made. The last B0 sign-off, run signoff-b0-7, was of B0
+on the earlier RTL. There is no release.**
 
 The current RTL (commit 3d3c571) no longer stalls the transposer at a change of element width
 when either operation has more fields than the depth. The bench's width-change run now also
@@ -27,6 +27,14 @@ A0 (runs route-a0-4 and eco-a0-11, `make eco` on the kept machine) meets every t
 table below. `make signoff-a0 SIGNOFF_ARGS=--record` (run signoff-a0-9) ran the project's own
 scripts and then the sign-off run at two jobs, with the B0 stage beside it, and everything
 passed. The sign-off run at two jobs needs more memory than the machine's 47 GB (see Open items).
+
+B0 of the current RTL (run eco-b0-23, on A0 of run eco-a0-11) ends its stage with setup +53.6 ps
+and hold +22.0 ps at SS, hold +2.7 ps at FF with B0's 10 ps uncertainty, no transition miss at the
+100 ps limit, and all 871 clock nets with A0's wires, by the stage's own figures. It was built in
+two parts: the first final repair stopped at a net that no driver size mends, and the stage
+resumed there (`ECO_RESUME=repair_final`) once the repair could buffer such a net
+(`runs/width_change_wide.rst`). Its sign-off run, its own scripts other than the ECO budget, and
+its hand-off views are the next work.
 
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone, and is not
 declared (see Open items).
@@ -80,8 +88,8 @@ in `runs/runs.rst`.
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +18.1 / +8.5 / +2.3 ps (SS / TT / FF); shift mode +2.2 at FF; 36 of 36 slack items pass | signoff-b0-7 |
 | Setup, B0 | 850 MHz at SS, with the macros' check derates | +43.0 ps at SS, +238.6 at TT, +324.1 at FF | signoff-b0-7 |
 | Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 99.1 ps at SS (`_65052_/B2`); 13 of 13 electrical items pass | signoff-b0-7 |
-| B0 clock wiring | A0's clock-net wires kept exactly | all 874 clock nets with A0's wires and pins, 1,505 tree cells unchanged (ECO budget item 5); `routing` 6 of 6 and `drc` 3 of 3 pass | eco-b0-22 and its ECO budget check, signoff-b0-7 |
-| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay within 5 ps | `frozen` passes (6 of 6); **2,272 buffers and delay cells, 235.3 um² (3.03%), over the 3% (pending)**; 74 instances moved (0.12%); insertion delay at the port registers core_clk +0.86 ps with spread -0.52 ps, csr_clk +0.51 ps | eco-b0-22 and its ECO budget check |
+| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,506 tree cells unchanged (ECO budget item 5) on eco-b0-23; on B0 of the earlier RTL `routing` 6 of 6 and `drc` 3 of 3 pass | eco-b0-23 and its ECO budget check; signoff-b0-7 |
+| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay within 5 ps | 1,943 buffers and delay cells, 209.6 um² (2.71%); 57 instances moved (0.10%); insertion delay at the port registers core_clk -0.20 ps with spread -1.62 ps, csr_clk -0.49 ps; `frozen` 6 of 6 on B0 of the earlier RTL | eco-b0-23 and its ECO budget check; signoff-b0-7 |
 | IR drop, B0 | at most 3% | 1.13% on VSS (7.94 mV), 1.09% on VDD, at 69.5 mW | signoff-b0-7 |
 
 ## What is verified
@@ -102,8 +110,8 @@ in `runs/runs.rst`.
   (`make eco-budget-bad`, whose second case, A0 with its clock root buffer resized, fails item 6
   at +22.31 ps on A0 of run eco-a0-10). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
   eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6 at the
-  1 ps it then allowed. On run eco-b0-22 it passes items 2 to 6 and fails item 1 (3.03% against
-  3%).
+  1 ps it then allowed. On run eco-b0-22 (earlier RTL) it passed items 2 to 6 and failed item 1
+  (3.03% against 3%). On run eco-b0-23 (current RTL) all six items pass (`make eco-budget`, 89 s).
 - B0 of the current RTL (run eco-b0-22): the steps of `make signoff-b0` one by one (ECO budget,
   its bad cases, scan shift, check-layout, views), all passing but ECO budget item 1, and beside
   them `signoff run signoff/bianca_vlsu_b0.toml -j 2 --record` (run signoff-b0-7): SIGNOFF PASS
@@ -138,14 +146,13 @@ in `runs/runs.rst`.
   with the B0 stage beside it, had 25 GB of it in use at the highest of a few readings. Run signoff-b0-7 used
   up to 5.3 GB of it (sampled every 30 s) with the B0 project checks beside it. `make signoff`
   needs such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
-- B0 of the current RTL (run eco-b0-22, `runs/a0_width_change.rst`) was not built by one
-  `make b0` call. The stage script was edited while a session ran, and openroad, which reads its
-  script as it goes, stopped that session after it had written its database. The stage then
-  went on with `ECO_RESUME=repair_fast` (commit 7c6c346), stopped in its final repair at a
-  driver that the repair could not size then, and went on with `ECO_RESUME=repair_final` at
-  commit 6840123. The first route's database is byte for byte that of run eco-b0-21, and the
-  sessions before the final repair ran code that the later commits did not change. A clean run
-  of `make b0` at the last commit has not been made.
+- B0 of the current RTL (run eco-b0-23, `runs/width_change_wide.rst`) was not built by one
+  `make b0` call. `make b0` at commit 3083872 stopped in its first final repair at net
+  `_41271_`, whose OR3x4 driver has no larger size. After three script changes that each
+  stopped on the resizer's parasitics state (EST-0104), `ECO_RESUME=repair_final make b0` at
+  commit f4f4556 buffered that net and finished. The two scripts differ only in the final
+  repair. A clean run of `make b0` at the last commit has not been made. B0 of the earlier RTL
+  (run eco-b0-22) was also built in parts (`runs/a0_width_change.rst`).
 - One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
   it does not fit in a machine session of 8 hours: A0 took about 2.5 hours to the routed and
   filled design in runs route-a0-3 and eco-a0-10, the B0 stage about 3 hours (its sessions took
@@ -163,17 +170,19 @@ in `runs/runs.rst`.
   report. The same checker reads 585 markers of the same kinds on A0's signed-off database, six of
   them between a clock wire and a signal wire (`runs/eco_b0.rst`); they were not traced one by
   one.
-- B0's hold slack at FF is +2.3 ps in the `func` mode and +2.2 ps in the `shift` mode (run
-  signoff-b0-7), on top of B0's 10 ps of uncertainty: the smallest margin of either stepping.
-- B0 ECO budget (`signoff/pending`, row `eco_budget`): item 1 fails on run eco-b0-22. Its
-  repairs added 2,272 buffers and delay cells, 235.3 um² or 3.03% of A0's cell area against the
-  3% limit, 2.2 um² over. 2,188 of them come from the stage's slow-corner session, where A0
-  has 3,617 pins over B0's 100 ps data limit at SS. Items 2 to 6 pass: 74 instances moved
-  (0.12%), hold buffers 3.20%, SLVT 0.47%, all 874 clock nets unchanged, and insertion delay at
-  the port registers core_clk +0.86 ps (spread -0.52 ps) and csr_clk +0.51 ps against the 5 ps
-  that item 6 allows. The bad case, A0 with its clock root buffer resized, fails item 6 at
-  +22.31 ps.
-- B0's views were written and checked on run eco-b0-22's database (1,798 bits with clock arcs
+- B0's hold slack at FF was +2.3 ps in the `func` mode and +2.2 ps in the `shift` mode on the
+  earlier RTL (run signoff-b0-7), and is +2.7 ps by the stage's own figures on run eco-b0-23, on
+  top of B0's 10 ps of uncertainty: the smallest margin of either stepping.
+- B0 ECO budget: on run eco-b0-22 (earlier RTL) item 1 failed at 3.03% of A0's cell area
+  against 3%, and `signoff/pending` listed it. On run eco-b0-23 (current RTL) all six items pass:
+  1,943 buffers and delay cells, 209.6 um² or 2.71% of A0's 7,720.6 um², since A0 of the current
+  RTL has 2,973 pins over B0's 100 ps data limit at SS against 3,617; 57 instances moved (0.10%),
+  hold buffers 3.51%, SLVT 0.46%, all 871 clock nets unchanged, and insertion delay at the port
+  registers core_clk -0.20 ps (spread -1.62 ps) and csr_clk -0.49 ps. The row has left
+  `signoff/pending`, which is now empty. The bad case, A0 with its clock root buffer resized,
+  failed item 6 at +22.31 ps on A0 of run eco-a0-10; `make eco-budget-bad` has not run on the
+  current A0.
+- B0's views were written and checked on run eco-b0-22's database (earlier RTL) (1,798 bits with clock arcs
   in each model), as on runs eco-b0-18 and eco-b0-19 before. They are not committed as hand-off
   views.
 - IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-9), and
