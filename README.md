@@ -112,7 +112,7 @@ in `runs/runs.rst`.
   eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6 at the
   1 ps it then allowed. On run eco-b0-22 (earlier RTL) it passed items 2 to 6 and failed item 1
   (3.03% against 3%). On run eco-b0-23 (current RTL) all six items pass (`make eco-budget`, 89 s).
-- B0 of the current RTL (run eco-b0-22): the steps of `make signoff-b0` one by one (ECO budget,
+- B0 of the earlier RTL (run eco-b0-22): the steps of `make signoff-b0` one by one (ECO budget,
   its bad cases, scan shift, check-layout, views), all passing but ECO budget item 1, and beside
   them `signoff run signoff/bianca_vlsu_b0.toml -j 2 --record` (run signoff-b0-7): SIGNOFF PASS
   with 29 checks passed and none failed or pending (`runs/a0_width_change.rst`).
