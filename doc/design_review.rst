@@ -235,9 +235,11 @@ the build before release.
        (run eco-b0-20) took as long as a full route and changed two held
        clock nets. Its clean-up route after the router's checker now frees
        only the marked nets and those next to the blockages, 21 minutes
-       against 58 for a full route, and the stage's sessions took 2 h 50 min
-       in run eco-b0-22, with its first route still a full route. No whole
-       ``make signoff`` has run.
+       against 58 for a full route. On the current RTL, A0 took 2 h 11 min
+       (runs route-a0-4 and eco-a0-11), the B0 stage about 2 h 40 min in two
+       parts (run eco-b0-23, with its first route still a full route), and
+       the sign-off runs 2 h 12 min (A0) and 1 h 42 min (B0), together more
+       than 8 hours. No whole ``make signoff`` has run.
    * - T2
      - Release. ECO budget item 6 allowed 1.0 ps of change in the port
        registers' insertion delay, with no basis. Coupling alone moved it by
@@ -247,9 +249,10 @@ the build before release.
        B0's 10 ps hold uncertainty (the plan's Steppings section).
      - The second case of ``make eco-budget-bad``, a copy of A0 whose clock
        root buffer is resized to BUFx2, fails item 6 at +22.78 ps (its
-       commands run by hand on A0 of run eco-a0-9) and at +22.31 ps on A0
-       of run eco-a0-10. The B0 of run eco-b0-22 passes item 6: core_clk
-       mean +0.86 ps, spread -0.52 ps, csr_clk mean +0.51 ps.
+       commands run by hand on A0 of run eco-a0-9) and at +23.14 ps on A0
+       of run eco-a0-11 (run signoff-b0-8). The B0 of run eco-b0-23 passes
+       item 6: core_clk mean -0.20 ps, spread -1.62 ps, csr_clk mean
+       -0.49 ps.
    * - T3
      - Release. IR drop of 2.96% (A0) and 2.995% (B0) on VSS against 3%,
        with the last 21 um of the core east of the last band without M7
@@ -258,8 +261,9 @@ the build before release.
      - A second M7 pair in each band period, which also covers the east
        strip, and M8 straps at half the M9 pitch.
      - Sign-off's ir check on A0 of run eco-a0-9 (``runs/build_time.rst``),
-       and on A0 of run eco-a0-10 and B0 of run eco-b0-22: 1.13% on VSS and
-       1.09% on VDD in runs signoff-a0-8 and signoff-b0-7.
+       and on A0 of run eco-a0-11 and B0 of run eco-b0-23: 1.13% (A0) and
+       1.14% (B0) on VSS and 1.09% on VDD in runs signoff-a0-9 and
+       signoff-b0-8.
    * - T4
      - Release. The router's checker reads about 560 markers on a routed
        database that sign-off's routing and drc checks pass, and they were

@@ -164,7 +164,11 @@ not look for them. A0's views were written again in runs signoff-a0-3 and
 signoff-a0-4, B0's in run signoff-b0-5 from the database of run eco-b0-18,
 which sign-off passes, and again in run signoff-b0-6 from the database of
 run eco-b0-19, which ``make b0`` built in one go; each passed the check with
-clock arcs on every timed port (1,798 bits in each of B0's models).
+clock arcs on every timed port (1,798 bits in each of B0's models). On the
+current RTL, A0's views of run eco-a0-11 are the ones in ``handoff/a0``, which
+run signoff-a0-9 compared (``[[rebuilt]]``, 3 of 3), and B0's were written in run signoff-b0-8 from the database of
+run eco-b0-23 and passed the check (1,798 bits with clock arcs in each model);
+B0's are not in the repository.
 
 =============================== =========================== ================================= =================================
 View                            File                        A0                                B0

@@ -45,7 +45,7 @@ eco-b0-21           B0 1st route +43.0      0        +18.2    not run    0 (DRT)
 eco-b0-22           B0 ECO       +43.0      0        +2.3     not run    0       57,282 stage not run
 route-a0-4          routed       +62.7      not run  +10.0    0          0 (DRT) 54,457 stage not run
 eco-a0-11           A0 ECO       +68.5      0        +5.3     not run    0 (DRT) 54,471 stage not run
-eco-b0-23           B0 ECO       +53.6      0        +2.7     not run    0 (DRT) 56,414 stage not run
+eco-b0-23           B0 ECO       +53.6      0        +2.7     not run    0       56,414 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -186,17 +186,21 @@ and eco-a0-11's are sign-off's, from run signoff-a0-9 (``make signoff-a0
 SIGNOFF_ARGS=--record``, SIGNOFF PASS with 29 checks), which equal the
 stage's own after its window route. Run eco-b0-23 is the B0 stage on that
 A0, made in two parts (``make b0`` at commit 3083872, then
-``ECO_RESUME=repair_final make b0`` at commit f4f4556); its figures are the
-stage's own after its last route (SS setup, FF hold with B0's 10 ps
-uncertainty), and no sign-off run has read it.
+``ECO_RESUME=repair_final make b0`` at commit f4f4556); its figures are
+sign-off's, from run signoff-b0-8 (``make signoff-b0 SIGNOFF_ARGS=--record``
+at commit f959348, SIGNOFF PASS with 29 checks): SS setup, FF hold in the
+``func`` mode with B0's 10 ps uncertainty, DRC from the drc check. They
+equal the stage's own after its last route.
 
 Records:
 
 - ``width_change_wide.rst``: A0 and B0 with the width-change mend above the
-  depth (route-a0-4, eco-a0-11, signoff-a0-9, eco-b0-23).
+  depth (route-a0-4, eco-a0-11, signoff-a0-9, eco-b0-23, signoff-b0-8).
 - ``signoff_a0_9_excerpts.txt``: the slack, electrical, clocks, ir and
   coverage items of run signoff-a0-9.
 - ``eco_b0_23_excerpts.txt``: the B0 stage's output in run eco-b0-23.
+- ``signoff_b0_8_excerpts.txt``: the slack, electrical, clocks, ir, frozen,
+  routing and drc items of run signoff-b0-8.
 - ``a0_width_change.rst``: A0 with the transposer's width-change mend and the
   macros' check derates (cts-explore-1, route-a0-3, eco-a0-10, signoff-a0-6
   and its runs of single groups, signoff-a0-7, signoff-a0-8).

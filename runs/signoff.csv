@@ -24,15 +24,16 @@ bianca_vlsu_b0,bench_short_segs_per_kcycle,500
 bianca_vlsu_b0,bench_short_segs_per_kcycle_nf4,1000
 bianca_vlsu_b0,bench_short_segs_per_kcycle_nf5,502
 bianca_vlsu_b0,bench_width_change_reqs_per_kcycle,1000
-bianca_vlsu_b0,cell_area_um2,8008.94
+bianca_vlsu_b0,bench_width_change_wide_reqs_per_4kcycle,2000
+bianca_vlsu_b0,cell_area_um2,7931.51
 bianca_vlsu_b0,core_area_um2,21924.4
 bianca_vlsu_b0,die_area_um2,22577.8
 bianca_vlsu_b0,excepted_endpoints,0
 bianca_vlsu_b0,exceptions,1
-bianca_vlsu_b0,hold_slack_ns,0.002174
+bianca_vlsu_b0,hold_slack_ns,0.002744
 bianca_vlsu_b0,period_ns,1.176
-bianca_vlsu_b0,power_mw,69.4802
-bianca_vlsu_b0,setup_slack_ns,0.043021
-bianca_vlsu_b0,synth_cells,47486
+bianca_vlsu_b0,power_mw,69.6269
+bianca_vlsu_b0,setup_slack_ns,0.053625
+bianca_vlsu_b0,synth_cells,46877
 bianca_vlsu_b0,timed_endpoints,43811
-bianca_vlsu_b0,wire_length_um,423796
+bianca_vlsu_b0,wire_length_um,413347

@@ -214,6 +214,43 @@ items in 89 seconds::
 
 Item 1, which run eco-b0-22 missed at 3.03%, passes because this A0 has
 fewer pins over B0's transition limit at SS. The picture
-``runs/bianca_vlsu_b0_route.png`` was drawn from this database. B0's
-sign-off run, its scan shift, check-layout and views, and
-``make eco-budget-bad`` on this A0 have not been run.
+``runs/bianca_vlsu_b0_route.png`` was drawn from this database.
+
+B0 sign-off (signoff-b0-8)
+--------------------------
+
+``make signoff-b0 SIGNOFF_ARGS=--record`` at commit f959348, on the B0
+database of run eco-b0-23, with nothing else running on the machine, took
+1 h 42 min. It found every stage up to date by content and rebuilt none.
+The project's own B0 scripts all passed:
+
+- ``eco-budget``: the same six passing items as above.
+- ``eco-budget-bad`` on A0 of run eco-a0-11: the moved leaf buffer fails
+  item 5, and the resized root buffer fails items 5 and 6 (core_clk mean
+  +23.14 ps against the 5 ps tolerance).
+- ``scan-shift`` on variant ``b0``: 22 of 22 items, 16 chains of 496 or 497
+  flops.
+- ``check-layout`` on variant ``b0``: 10 of 10 items, SLVT 258 of 56,398
+  standard cells (0.5%), utilization 42.8% without the macros.
+- ``views`` on variant ``b0``: ``views_check: passed``.
+
+The sign-off run at two jobs gave SIGNOFF PASS with 29 checks passed and
+none failed or pending (not applicable: antenna, rebuilt, levels, faults,
+record). Its figures (``runs/signoff_b0_8_excerpts.txt``):
+
+- Setup +53.6 / +233.5 / +314.3 ps (SS / TT / FF).
+- Hold +22.0 / +10.6 / +2.7 ps in the ``func`` mode and +14.6 / +10.6 /
+  +2.7 ps in the ``shift`` mode, with B0's 10 ps uncertainty. The FF path
+  runs from ``u_tag_tracker.drain_nf_m1[2]`` to a read enable of a
+  return-buffer macro.
+- Worst transition 98.6 ps at SS (``l1_req_addr[50]``) against 100 ps,
+  0 pins over at every corner.
+- core_clk port registers within 11.4 ps of the mean at SS, clock-pin slew
+  17.2 ps at TT.
+- IR drop 1.14% on VSS (7.95 mV) and 1.09% on VDD, at 69.6 mW.
+- ``frozen`` 6 of 6, ``routing`` 6 of 6 (0 violations, 0 shorts, 0 opens),
+  ``drc`` 3 of 3.
+
+With the stepping's stage figures of run eco-b0-23, this signs off B0 of
+the current RTL. At its highest 30-second reading the run had all but
+33 MiB of the machine's memory in use, and up to 7,307 MiB of swap.

@@ -11,10 +11,9 @@ at TRANSPOSE_DEPTH 4. The specification is in `doc/` (`plan.rst`, `interface.rst
 
 ![Routed layout of A0 (run eco-a0-11)](runs/bianca_vlsu_a0_route.png)
 
-**Status: A0 of the current RTL, with the transposer's width-change mend above the depth, is signed
-off: SIGNOFF PASS, 29 checks, in run signoff-a0-9. B0 of this RTL is built (run eco-b0-23) but not
-signed off: its sign-off run has not been made. The last B0 sign-off, run signoff-b0-7, was of B0
-on the earlier RTL. There is no release.**
+**Status: A0 and B0 of the current RTL, with the transposer's width-change mend above the depth,
+are signed off: SIGNOFF PASS, 29 checks each, in runs signoff-a0-9 (A0) and signoff-b0-8 (B0).
+`signoff/pending` is empty. There is no release.**
 
 The current RTL (commit 3d3c571) no longer stalls the transposer at a change of element width
 when either operation has more fields than the depth. The bench's width-change run now also
@@ -28,13 +27,13 @@ table below. `make signoff-a0 SIGNOFF_ARGS=--record` (run signoff-a0-9) ran the 
 scripts and then the sign-off run at two jobs, with the B0 stage beside it, and everything
 passed. The sign-off run at two jobs needs more memory than the machine's 47 GB (see Open items).
 
-B0 of the current RTL (run eco-b0-23, on A0 of run eco-a0-11) ends its stage with setup +53.6 ps
-and hold +22.0 ps at SS, hold +2.7 ps at FF with B0's 10 ps uncertainty, no transition miss at the
-100 ps limit, and all 871 clock nets with A0's wires, by the stage's own figures. It was built in
-two parts: the first final repair stopped at a net that no driver size mends, and the stage
-resumed there (`ECO_RESUME=repair_final`) once the repair could buffer such a net
-(`runs/width_change_wide.rst`). Its sign-off run, its own scripts other than the ECO budget, and
-its hand-off views are the next work.
+B0 of the current RTL (run eco-b0-23, on A0 of run eco-a0-11) meets every B0 target in the table
+below. `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-8, 1 h 42 min) ran the ECO budget
+check and its bad cases, the scan shift, check-layout and the views, and then the sign-off run at
+two jobs, and everything passed. The B0 database was built in two parts: the first final repair
+stopped at a net that no driver size mends, and the stage resumed there
+(`ECO_RESUME=repair_final`) once the repair could buffer such a net
+(`runs/width_change_wide.rst`).
 
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone, and is not
 declared (see Open items).
@@ -56,10 +55,9 @@ them (46,555 standard cells at 46% starting utilization, height 1.4 times the wi
 
 A0 rows are those of run signoff-a0-9 (`runs/signoff_a0_9_excerpts.txt`), on A0 of runs
 route-a0-4 and eco-a0-11, together with the project's layout and floorplan checks in the same
-`make signoff-a0`. B0 rows are those of run signoff-b0-7 on the B0 database of run eco-b0-22, B0
-of the earlier RTL (`runs/signoff_b0_7_excerpts.txt`), with the ECO budget check on the same
-database. Runs are listed
-in `runs/runs.rst`.
+`make signoff-a0`. B0 rows are those of run signoff-b0-8 (`runs/signoff_b0_8_excerpts.txt`), on
+the B0 database of run eco-b0-23, with the ECO budget check in the same `make signoff-b0`. Runs are
+listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -85,12 +83,12 @@ in `runs/runs.rst`.
 | Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-9 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-9 |
 | CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
-| Hold, B0 | 10 ps uncertainty, every corner, both modes | +18.1 / +8.5 / +2.3 ps (SS / TT / FF); shift mode +2.2 at FF; 36 of 36 slack items pass | signoff-b0-7 |
-| Setup, B0 | 850 MHz at SS, with the macros' check derates | +43.0 ps at SS, +238.6 at TT, +324.1 at FF | signoff-b0-7 |
-| Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 99.1 ps at SS (`_65052_/B2`); 13 of 13 electrical items pass | signoff-b0-7 |
-| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,506 tree cells unchanged (ECO budget item 5) on eco-b0-23; on B0 of the earlier RTL `routing` 6 of 6 and `drc` 3 of 3 pass | eco-b0-23 and its ECO budget check; signoff-b0-7 |
-| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay within 5 ps | 1,943 buffers and delay cells, 209.6 um² (2.71%); 57 instances moved (0.10%); insertion delay at the port registers core_clk -0.20 ps with spread -1.62 ps, csr_clk -0.49 ps; `frozen` 6 of 6 on B0 of the earlier RTL | eco-b0-23 and its ECO budget check; signoff-b0-7 |
-| IR drop, B0 | at most 3% | 1.13% on VSS (7.94 mV), 1.09% on VDD, at 69.5 mW | signoff-b0-7 |
+| Hold, B0 | 10 ps uncertainty, every corner, both modes | +22.0 / +10.6 / +2.7 ps (SS / TT / FF); shift mode +2.7 at FF; 36 of 36 slack items pass | signoff-b0-8 |
+| Setup, B0 | 850 MHz at SS, with the macros' check derates | +53.6 ps at SS, +233.5 at TT, +314.3 at FF | signoff-b0-8 |
+| Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 98.6 ps at SS (`l1_req_addr[50]`); 13 of 13 electrical items pass | signoff-b0-8 |
+| B0 clock wiring | A0's clock-net wires kept exactly | all 871 clock nets with A0's wires and pins, 1,506 tree cells unchanged (ECO budget item 5); `routing` 6 of 6 and `drc` 3 of 3 pass | signoff-b0-8 and its ECO budget check |
+| B0 ECO extent | keep clock tree, macros, pins and grid; buffers and delay cells at most 3% of A0's cell area; moves at most 1%; port-register insertion delay within 5 ps | 1,943 buffers and delay cells, 209.6 um² (2.71%); 57 instances moved (0.10%); insertion delay at the port registers core_clk -0.20 ps with spread -1.62 ps, csr_clk -0.49 ps; `frozen` 6 of 6 | signoff-b0-8 and its ECO budget check |
+| IR drop, B0 | at most 3% | 1.14% on VSS (7.95 mV), 1.09% on VDD, at 69.6 mW | signoff-b0-8 |
 
 ## What is verified
 
@@ -99,6 +97,11 @@ in `runs/runs.rst`.
   `check-floorplan-legal`, `scan-shift`, `check-layout`, `check-layout-bad`, `scan-shift-cut` and
   `views`. Its sign-off run gave SIGNOFF PASS with 29 checks passed and none failed or pending.
   Its figures are in `runs/signoff.csv`.
+- B0 of the current RTL (run eco-b0-23): `make signoff-b0 SIGNOFF_ARGS=--record` (run
+  signoff-b0-8, at commit f959348) ran the project's own B0 scripts on it, and all passed:
+  `eco-budget` (six of six items), `eco-budget-bad`, `scan-shift`, `check-layout` and `views`. Its
+  sign-off run gave SIGNOFF PASS with 29 checks passed and none failed or pending. Its figures
+  are in `runs/signoff.csv`.
 - A0 of the earlier RTL (runs route-a0-3 and eco-a0-10): SIGNOFF PASS in run signoff-a0-8, with
   the project's own scripts passing in run signoff-a0-7.
 - Earlier A0 databases: run signoff-a0-4 (SIGNOFF PASS, 28 checks, in a clean clone) on the
@@ -108,10 +111,11 @@ in `runs/runs.rst`.
   A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
   rewired) and the port-register spread, and fails as it must on a damaged copy of A0
   (`make eco-budget-bad`, whose second case, A0 with its clock root buffer resized, fails item 6
-  at +22.31 ps on A0 of run eco-a0-10). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
+  at +23.14 ps on A0 of run eco-a0-11, in run signoff-b0-8). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
   eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6 at the
   1 ps it then allowed. On run eco-b0-22 (earlier RTL) it passed items 2 to 6 and failed item 1
-  (3.03% against 3%). On run eco-b0-23 (current RTL) all six items pass (`make eco-budget`, 89 s).
+  (3.03% against 3%). On run eco-b0-23 (current RTL) all six items pass (`make eco-budget`, 89 s,
+  and again in run signoff-b0-8).
 - B0 of the earlier RTL (run eco-b0-22): the steps of `make signoff-b0` one by one (ECO budget,
   its bad cases, scan shift, check-layout, views), all passing but ECO budget item 1, and beside
   them `signoff run signoff/bianca_vlsu_b0.toml -j 2 --record` (run signoff-b0-7): SIGNOFF PASS
@@ -144,8 +148,10 @@ in `runs/runs.rst`.
   signoff-a0-7 with nothing else on the machine. Run signoff-a0-8 passed with a 40 GB swap file
   added to the machine, and used up to 12 GB of it with the B0 stage beside it. Run signoff-a0-9,
   with the B0 stage beside it, had 25 GB of it in use at the highest of a few readings. Run signoff-b0-7 used
-  up to 5.3 GB of it (sampled every 30 s) with the B0 project checks beside it. `make signoff`
-  needs such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
+  up to 5.3 GB of it (sampled every 30 s) with the B0 project checks beside it, and run
+  signoff-b0-8, with nothing beside it, had all but 33 MiB of the machine's memory in use at
+  its highest reading (sampled every 30 s) and up to 7,307 MiB of swap. `make signoff` needs
+  such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
 - B0 of the current RTL (run eco-b0-23, `runs/width_change_wide.rst`) was not built by one
   `make b0` call. `make b0` at commit 3083872 stopped in its first final repair at net
   `_41271_`, whose OR3x4 driver has no larger size. After three script changes that each
@@ -154,11 +160,13 @@ in `runs/runs.rst`.
   repair. A clean run of `make b0` at the last commit has not been made. B0 of the earlier RTL
   (run eco-b0-22) was also built in parts (`runs/a0_width_change.rst`).
 - One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
-  it does not fit in a machine session of 8 hours: A0 took about 2.5 hours to the routed and
-  filled design in runs route-a0-3 and eco-a0-10, the B0 stage about 3 hours (its sessions took
-  2 h 50 min in run eco-b0-22, with a trial route beside the first route), and each sign-off
-  about 2 hours at two jobs. Build directories survived from one session to
-  the next only once here, so the release cannot rely on splitting it over two sessions.
+  it does not fit in a machine session of 8 hours: A0 took 2 h 11 min to the routed and filled
+  design in runs route-a0-4 and eco-a0-11, the B0 stage about 2 h 40 min in run eco-b0-23 (its two
+  parts, without the failed tries between them), and the sign-off of A0 2 h 12 min (run
+  signoff-a0-9, with the B0 stage beside it) and of B0 1 h 42 min (run signoff-b0-8), all at the
+  thread counts named in `runs/runs.rst`. A0 and B0 of the current RTL were built and signed off
+  over two sessions on a machine whose build directory was kept; a replaced machine starts
+  empty.
 - `signoff run --release` has not given a verdict on either stepping (run release-b0-1 was stopped
   after 16 passed checks).
 - B0 held routes: with every clock net held as special wires (runs eco-b0-9 to eco-b0-16), the
@@ -170,23 +178,22 @@ in `runs/runs.rst`.
   report. The same checker reads 585 markers of the same kinds on A0's signed-off database, six of
   them between a clock wire and a signal wire (`runs/eco_b0.rst`); they were not traced one by
   one.
-- B0's hold slack at FF was +2.3 ps in the `func` mode and +2.2 ps in the `shift` mode on the
-  earlier RTL (run signoff-b0-7), and is +2.7 ps by the stage's own figures on run eco-b0-23, on
-  top of B0's 10 ps of uncertainty: the smallest margin of either stepping.
+- B0's hold slack at FF is +2.7 ps in both modes (run signoff-b0-8; +2.3 and +2.2 ps on the
+  earlier RTL in run signoff-b0-7), on top of B0's 10 ps of uncertainty, from
+  `u_tag_tracker.drain_nf_m1[2]` to a read enable of a return-buffer macro: the smallest margin of
+  either stepping.
 - B0 ECO budget: on run eco-b0-22 (earlier RTL) item 1 failed at 3.03% of A0's cell area
   against 3%, and `signoff/pending` listed it. On run eco-b0-23 (current RTL) all six items pass:
   1,943 buffers and delay cells, 209.6 um² or 2.71% of A0's 7,720.6 um², since A0 of the current
   RTL has 2,973 pins over B0's 100 ps data limit at SS against 3,617; 57 instances moved (0.10%),
   hold buffers 3.51%, SLVT 0.46%, all 871 clock nets unchanged, and insertion delay at the port
   registers core_clk -0.20 ps (spread -1.62 ps) and csr_clk -0.49 ps. The row has left
-  `signoff/pending`, which is now empty. The bad case, A0 with its clock root buffer resized,
-  failed item 6 at +22.31 ps on A0 of run eco-a0-10; `make eco-budget-bad` has not run on the
-  current A0.
-- B0's views were written and checked on run eco-b0-22's database (earlier RTL) (1,798 bits with clock arcs
-  in each model), as on runs eco-b0-18 and eco-b0-19 before. They are not committed as hand-off
-  views.
+  `signoff/pending`, which is now empty. The same six figures came out in run signoff-b0-8.
+- B0's views were written and checked on run eco-b0-23's database in run signoff-b0-8, as on
+  runs eco-b0-18, eco-b0-19 and eco-b0-22 before. They are not committed as hand-off views, and
+  B0's sign-off configuration has no `[[rebuilt]]` entries.
 - IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-9), and
-  1.13% (VSS) and 1.09% (VDD) on B0 of the earlier RTL (run signoff-b0-7).
+  1.14% (VSS) and 1.09% (VDD) on B0 (run signoff-b0-8).
 - The router's checker read 561 markers on A0 of run eco-a0-9 (earlier RTL) that sign-off's `routing`
   check passes: 491 on one net only, which the traces show inside one net's merged metal, and 70
   between two nets at the layer's own spacing, whose LEF58 rules were not read one by one
