@@ -79,10 +79,10 @@ listed in `runs/runs.rst`.
 | M7 reserved for the top level | one third of the tracks, no power via in a band | bands over 33.3% of the core width, empty | check-layout in signoff-a0-9 |
 | IR drop | at most 3% (release aim 2.8%) | 1.13% on VSS (7.94 mV), 1.09% on VDD, at 69.4 mW | signoff-a0-9 |
 | DRC, LVS, routing | clean | `drc` 3 of 3, `lvs` 7 of 7, `routing` 6 of 6 (0 violations, 0 shorts, 0 opens) | signoff-a0-9 |
-| Coverage | 90% of lines and branches | 99.7% (690 of 692 lines) and 99.7% (305 of 306 branches) in signoff-a0-9; 100% (692 lines) and 100% (306 branches) with the stall run of commit 66f2b8f | signoff-a0-9; `signoff run --only lock,design,bench,coverage` at 66f2b8f |
-| Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-9 |
+| Coverage | 90% of lines and branches | 100% (692 of 692 lines) and 100% (306 of 306 branches); 99.7% and 99.7% in signoff-a0-9, before the stall run's directed sequence of commit 66f2b8f | signoff-b0-8 |
+| Mutants | 85% of all, 70% of control | 96.7% (29 of 30), 100% (20 of 20) | signoff-a0-9, signoff-b0-8 |
 | RTL proof in a full run | passes | 6 of 6 items at 2 jobs | signoff-a0-9 |
-| CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9 and 17.5 minutes (1,049 s) in that of commit c863dc6 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9 and c863dc6 |
+| CI time | 20 minutes | 21.3 minutes from a clean clone, beside an 8-thread flow run; 25.0 minutes (1,500 s) in the landing CI of commit f68aa5a, 22.7 minutes (1,360 s) in that of commit 7dba5f9, 17.5 minutes (1,049 s) in that of commit c863dc6 and 19.3 minutes (1,157 s) in that of commit f959348 | CI measurement of commit b0e98d8; landings of f68aa5a, 7dba5f9, c863dc6 and f959348 |
 | Hold, B0 | 10 ps uncertainty, every corner, both modes | +22.0 / +10.6 / +2.7 ps (SS / TT / FF); shift mode +2.7 at FF; 36 of 36 slack items pass | signoff-b0-8 |
 | Setup, B0 | 850 MHz at SS, with the macros' check derates | +53.6 ps at SS, +233.5 at TT, +314.3 at FF | signoff-b0-8 |
 | Max transition, B0 | 100 ps data, 100 ps clock | 0 pins over, worst 98.6 ps at SS (`l1_req_addr[50]`); 13 of 13 electrical items pass | signoff-b0-8 |
@@ -102,31 +102,19 @@ listed in `runs/runs.rst`.
   `eco-budget` (six of six items), `eco-budget-bad`, `scan-shift`, `check-layout` and `views`. Its
   sign-off run gave SIGNOFF PASS with 29 checks passed and none failed or pending. Its figures
   are in `runs/signoff.csv`.
-- A0 of the earlier RTL (runs route-a0-3 and eco-a0-10): SIGNOFF PASS in run signoff-a0-8, with
-  the project's own scripts passing in run signoff-a0-7.
-- Earlier A0 databases: run signoff-a0-4 (SIGNOFF PASS, 28 checks, in a clean clone) on the
-  earlier RTL and grid, and run signoff-a0-5-layout (`--only layout,decks,timing`) on the
-  current grid with the earlier RTL.
-- `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). It passes
-  A0 against itself, fails the B0 database of run eco-b0-1 on the clock-net wires (557 of 871
-  rewired) and the port-register spread, and fails as it must on a damaged copy of A0
-  (`make eco-budget-bad`, whose second case, A0 with its clock root buffer resized, fails item 6
-  at +23.14 ps on A0 of run eco-a0-11, in run signoff-b0-8). In `make signoff-b0` on the B0 databases of runs eco-b0-18 and
-  eco-b0-19 (runs signoff-b0-5 and signoff-b0-6) it passed items 1 to 5 and failed item 6 at the
-  1 ps it then allowed. On run eco-b0-22 (earlier RTL) it passed items 2 to 6 and failed item 1
-  (3.03% against 3%). On run eco-b0-23 (current RTL) all six items pass (`make eco-budget`, 89 s,
-  and again in run signoff-b0-8).
-- B0 of the earlier RTL (run eco-b0-22): the steps of `make signoff-b0` one by one (ECO budget,
-  its bad cases, scan shift, check-layout, views), all passing but ECO budget item 1, and beside
-  them `signoff run signoff/bianca_vlsu_b0.toml -j 2 --record` (run signoff-b0-7): SIGNOFF PASS
-  with 29 checks passed and none failed or pending (`runs/a0_width_change.rst`).
-- `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-5, on run eco-b0-18): B0's own scripts
-  (ECO budget, scan shift, check-layout, views) and its full sign-off run at two jobs; every step
-  runs even after a failure. SIGNOFF PASS with 28 checks passed; the ECO budget check failed item 6.
+- Sign-off runs of earlier RTL, flow and databases are listed in `runs/runs.rst` and its
+  records; none of their figures is used above.
+- `make eco-budget`: the ECO budget check of B0 against A0 (`scripts/eco_budget.py`). On B0 of
+  run eco-b0-23 all six items pass (run signoff-b0-8). It fails as it must on two damaged copies
+  of A0 (`make eco-budget-bad`): one with a clock buffer moved and a buffer added fails item 5,
+  and one with its clock root buffer resized fails items 5 and 6, item 6 at +23.14 ps on A0 of
+  run eco-a0-11 (run signoff-b0-8). It also failed the B0 database of run eco-b0-1 on the
+  clock-net wires (557 of 871 rewired) and the port-register spread. `make signoff-b0` runs every
+  step even after a failure.
 - `make function` (in CI): lock, design, the 12 bench runs, coverage and mutants.
 - `make scan-shift`: a shift simulation of every scan chain of the final netlist in Icarus. It
-  passes on variant `a0` (16 chains of 496 or 497 flops, no chain end on a synchronizer's first
-  stage) and fails as it must on a copy with one chain cut and one flop held out of shift
+  passes on variants `a0` and `b0` (runs signoff-a0-9 and signoff-b0-8; 16 chains of 496 or 497
+  flops, no chain end on a synchronizer's first stage) and fails as it must on a copy with one chain cut and one flop held out of shift
   (`make scan-shift-cut`).
 - `make check-layout`: outline, utilization, SLVT share, pin sides and the M7 bands on the final
   database, with the clock insertion delay and spread at the port registers as figures (the
@@ -157,8 +145,7 @@ listed in `runs/runs.rst`.
   `_41271_`, whose OR3x4 driver has no larger size. After three script changes that each
   stopped on the resizer's parasitics state (EST-0104), `ECO_RESUME=repair_final make b0` at
   commit f4f4556 buffered that net and finished. The two scripts differ only in the final
-  repair. A clean run of `make b0` at the last commit has not been made. B0 of the earlier RTL
-  (run eco-b0-22) was also built in parts (`runs/a0_width_change.rst`).
+  repair. A clean run of `make b0` at the last commit has not been made.
 - One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
   it does not fit in a machine session of 8 hours: A0 took 2 h 11 min to the routed and filled
   design in runs route-a0-4 and eco-a0-11, the B0 stage about 2 h 40 min in run eco-b0-23 (its two
@@ -182,42 +169,30 @@ listed in `runs/runs.rst`.
   earlier RTL in run signoff-b0-7), on top of B0's 10 ps of uncertainty, from
   `u_tag_tracker.drain_nf_m1[2]` to a read enable of a return-buffer macro: the smallest margin of
   either stepping.
-- B0 ECO budget: on run eco-b0-22 (earlier RTL) item 1 failed at 3.03% of A0's cell area
-  against 3%, and `signoff/pending` listed it. On run eco-b0-23 (current RTL) all six items pass:
-  1,943 buffers and delay cells, 209.6 um² or 2.71% of A0's 7,720.6 um², since A0 of the current
-  RTL has 2,973 pins over B0's 100 ps data limit at SS against 3,617; 57 instances moved (0.10%),
-  hold buffers 3.51%, SLVT 0.46%, all 871 clock nets unchanged, and insertion delay at the port
-  registers core_clk -0.20 ps (spread -1.62 ps) and csr_clk -0.49 ps. The row has left
-  `signoff/pending`, which is now empty. The same six figures came out in run signoff-b0-8.
-- B0's views were written and checked on run eco-b0-23's database in run signoff-b0-8, as on
-  runs eco-b0-18, eco-b0-19 and eco-b0-22 before. They are not committed as hand-off views, and
-  B0's sign-off configuration has no `[[rebuilt]]` entries.
-- IR drop: the new grid reads 1.13% (VSS) and 1.09% (VDD) on A0 (run signoff-a0-9), and
-  1.14% (VSS) and 1.09% (VDD) on B0 (run signoff-b0-8).
+- B0 ECO budget item 1 is at 2.71% of A0's cell area against 3%. Most of B0's buffers come from
+  the slow-corner transition repair: A0 has 2,973 pins over B0's 100 ps data limit at SS, and
+  the B0 of the earlier RTL, from an A0 with 3,617, missed the item at 3.03% (run eco-b0-22).
 - The router's checker read 561 markers on A0 of run eco-a0-9 (earlier RTL) that sign-off's `routing`
   check passes: 491 on one net only, which the traces show inside one net's merged metal, and 70
   between two nets at the layer's own spacing, whose LEF58 rules were not read one by one
   (`runs/build_time.rst`).
 - Hand-off views: A0's LEF and Liberty models of run eco-a0-11 are committed in `handoff/a0` and
-  compared by sign-off (`[[rebuilt]]`: 3 of 3 in run signoff-a0-9). B0 has none yet.
-- Three mutants survived in runs up to signoff-a0-2. Two cannot change any output: `in_op[127]` of the issue
-  queue holds a reserved, unread bit, and the transposer bit that the other holds at 1 belongs to
-  a write port whose enable is constant 0. The third inverts the clock into the write clock gate
-  of one index-queue SRAM, so that its writes land half a cycle late with the same address and
-  data. No test at the ports can see that, since the design never reads an address in the cycle
-  that writes it, and a bench check on the macro clock pins is refused by sign-off's design
-  check, which keeps the bench outside the design. In run signoff-a0-3 the first two were
-  proved equivalent and replaced, and the third is the one survivor.
+  compared by sign-off (`[[rebuilt]]`: 3 of 3 in run signoff-a0-9). B0's views were written and
+  checked on run eco-b0-23's database in run signoff-b0-8, but are not committed, and B0's
+  sign-off configuration has no `[[rebuilt]]` entries.
+- One mutant survives (runs signoff-a0-9 and signoff-b0-8): it inverts the clock into the write
+  clock gate of one index-queue SRAM, so that its writes land half a cycle late with the same
+  address and data. No test at the ports can see that, since the design never reads an address
+  in the cycle that writes it, and a bench check on the macro clock pins is refused by
+  sign-off's design check, which keeps the bench outside the design.
 - The width-change run counts requests at the L1 port, so a stall shows only once it has used
   up the tag ring's spare tags; a loss of one cycle in more than about 60 would not show in its
   window. The bench now has twelve runs, the most that sign-off takes.
-- Coverage of the current RTL in run signoff-a0-9 (and in `make function` at commit 3083872)
-  missed the retire unit's second report slot (`vlsu_retire.sv` lines 116 and 117, a report
-  pushed while the one held is not taken), since no bench run reached it once the transposer's
-  timing had changed. The stall run of commit 66f2b8f reaches it by a directed sequence that
-  holds `retire_ready` low while two short operations complete, and coverage is back to 100%
-  there. The sequence reaches the slot once, and the bench cannot see how many reports the
-  retire unit holds, so only coverage would show a later timing change that misses it again.
+- The retire unit's second report slot (`vlsu_retire.sv` lines 116 and 117, a report pushed
+  while the one held is not taken) is reached once, by a directed sequence in the stall run that
+  holds `retire_ready` low while two short operations complete. The bench cannot see how many
+  reports the retire unit holds, so only coverage would show a timing change that misses it, as
+  the transposer's change did before that sequence (99.7% in run signoff-a0-9).
 - The width-change cases above the depth cannot tell a stall at nf = 5: there a block waits for
   the whole old block at one width too, and that wait still gives one half. The nf 4 and nf 8
   mixes allow one block (4 requests) below the count at one width, for the window's edge. The
