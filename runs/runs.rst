@@ -46,6 +46,7 @@ eco-b0-22           B0 ECO       +43.0      0        +2.3     not run    0      
 route-a0-4          routed       +62.7      not run  +10.0    0          0 (DRT) 54,457 stage not run
 eco-a0-11           A0 ECO       +68.5      0        +5.3     not run    0 (DRT) 54,471 stage not run
 eco-b0-23           B0 ECO       +53.6      0        +2.7     not run    0       56,414 stage not run
+eco-b0-24           B0 ECO       +53.6      0        +2.7     not run    0 (DRT) 56,414 stage not run
 =================== ============ ========== ======== ======== ========== ======= ============ =====================
 
 Run route-a0 is ``make cts route final`` after place-a0 at commit c7fd05d;
@@ -190,12 +191,16 @@ A0, made in two parts (``make b0`` at commit 3083872, then
 sign-off's, from run signoff-b0-8 (``make signoff-b0 SIGNOFF_ARGS=--record``
 at commit f959348, SIGNOFF PASS with 29 checks): SS setup, FF hold in the
 ``func`` mode with B0's 10 ps uncertainty, DRC from the drc check. They
-equal the stage's own after its last route.
+equal the stage's own after its last route. Run eco-b0-24 is one ``make b0``
+at commit 687e29e, in a separate checkout whose build folder held a copy of
+A0's and no B0; its figures are the stage's own, and its database is
+byte-identical to eco-b0-23's (``runs/width_change_wide.rst``).
 
 Records:
 
 - ``width_change_wide.rst``: A0 and B0 with the width-change mend above the
-  depth (route-a0-4, eco-a0-11, signoff-a0-9, eco-b0-23, signoff-b0-8).
+  depth (route-a0-4, eco-a0-11, signoff-a0-9, eco-b0-23, signoff-b0-8,
+  eco-b0-24).
 - ``signoff_a0_9_excerpts.txt``: the slack, electrical, clocks, ir and
   coverage items of run signoff-a0-9.
 - ``eco_b0_23_excerpts.txt``: the B0 stage's output in run eco-b0-23.

@@ -254,3 +254,37 @@ record). Its figures (``runs/signoff_b0_8_excerpts.txt``):
 With the stepping's stage figures of run eco-b0-23, this signs off B0 of
 the current RTL. At its highest 30-second reading the run had all but
 33 MiB of the machine's memory in use, and up to 7,307 MiB of swap.
+
+B0 in one ``make b0`` (eco-b0-24)
+---------------------------------
+
+To see that the committed stage script alone rebuilds the signed-off B0,
+``make b0`` ran once at commit 687e29e in a separate checkout. Its build
+folder was a copy of the kept one without anything of variant ``b0``, so
+synthesis to A0 were found up to date by content and only the B0 stage and
+its finish ran, with the same thread counts. It took 2 h 33 min (the stage
+148 min). The stage's steps and figures were those of run eco-b0-23, the
+final repair buffering net ``_41271_`` without a stop::
+
+    eco: after   slow            53.6 (0)           22.0 (0)        0.0           0           0   56414
+    eco: 1943 cells added, 0 removed, 199 resized, 0 moved, 6328 nets rerouted; cells 54471 before, 56414 after
+
+Against run eco-b0-23's results, ``cmp`` found ``5_eco_routed.odb``,
+``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.sdc`` equal.
+``diff`` of ``6_final.spef`` found only the ``*DATE`` line. The two GDS
+files have the same size and 9,154,728 records each; compared record by
+record with this snippet, run once here, only the time stamps of the
+library (BGNLIB, 1 record) and of the structures (BGNSTR, 123 records)
+differ::
+
+    def recs(p):
+        d = open(p, 'rb').read(); i = 0
+        while i < len(d):
+            n = int.from_bytes(d[i:i+2], 'big')
+            if n == 0: break
+            yield d[i+2:i+4], d[i+4:i+n]; i += n
+    # count the record types whose type or data differ, pairwise
+
+So the database that run signoff-b0-8 signed off is the one that one
+``make b0`` at that commit builds from A0 of run eco-a0-11. A0 itself was
+not rebuilt in this run, and no clean clone built both steppings.

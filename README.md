@@ -30,9 +30,9 @@ passed. The sign-off run at two jobs needs more memory than the machine's 47 GB 
 B0 of the current RTL (run eco-b0-23, on A0 of run eco-a0-11) meets every B0 target in the table
 below. `make signoff-b0 SIGNOFF_ARGS=--record` (run signoff-b0-8, 1 h 42 min) ran the ECO budget
 check and its bad cases, the scan shift, check-layout and the views, and then the sign-off run at
-two jobs, and everything passed. The B0 database was built in two parts: the first final repair
-stopped at a net that no driver size mends, and the stage resumed there
-(`ECO_RESUME=repair_final`) once the repair could buffer such a net
+two jobs, and everything passed. The B0 database was built in two parts, with the stage resumed
+at its final repair once that repair could buffer a net that no driver size mends; one `make b0`
+at a later commit (run eco-b0-24) rebuilt the same database byte for byte
 (`runs/width_change_wide.rst`).
 
 Release 1.0 needs both steppings to pass in one `make signoff` from a clean clone, and is not
@@ -140,16 +140,18 @@ listed in `runs/runs.rst`.
   signoff-b0-8, with nothing beside it, had all but 33 MiB of the machine's memory in use at
   its highest reading (sampled every 30 s) and up to 7,307 MiB of swap. `make signoff` needs
   such swap, or about 64 GB of memory, on a machine like this one; CI does not run it.
-- B0 of the current RTL (run eco-b0-23, `runs/width_change_wide.rst`) was not built by one
-  `make b0` call. `make b0` at commit 3083872 stopped in its first final repair at net
-  `_41271_`, whose OR3x4 driver has no larger size. After three script changes that each
-  stopped on the resizer's parasitics state (EST-0104), `ECO_RESUME=repair_final make b0` at
-  commit f4f4556 buffered that net and finished. The two scripts differ only in the final
-  repair. A clean run of `make b0` at the last commit has not been made.
+- The signed-off B0 database (run eco-b0-23) was built in two parts, since `make b0` at commit
+  3083872 stopped in its first final repair at a net whose OR3x4 driver has no larger size, and
+  `ECO_RESUME=repair_final make b0` at commit f4f4556 finished it. One `make b0` at commit
+  687e29e, in a separate checkout with a copy of A0's build folder and without B0's (run
+  eco-b0-24, 2 h 33 min), then gave the same `6_final.odb`, `6_final.def`, `6_final.v` and
+  `6_final.sdc` byte for byte; its SPEF differs only in the date line, and its GDS only in the
+  library's and the 123 structures' time stamps (`runs/width_change_wide.rst`). This was not a
+  clean clone: A0 came from the kept build folder.
 - One `make signoff` of both steppings from a clean clone has not been run, and by the runs' times
   it does not fit in a machine session of 8 hours: A0 took 2 h 11 min to the routed and filled
-  design in runs route-a0-4 and eco-a0-11, the B0 stage about 2 h 40 min in run eco-b0-23 (its two
-  parts, without the failed tries between them), and the sign-off of A0 2 h 12 min (run
+  design in runs route-a0-4 and eco-a0-11, `make b0` 2 h 33 min in run eco-b0-24, and the
+  sign-off of A0 2 h 12 min (run
   signoff-a0-9, with the B0 stage beside it) and of B0 1 h 42 min (run signoff-b0-8), all at the
   thread counts named in `runs/runs.rst`. A0 and B0 of the current RTL were built and signed off
   over two sessions on a machine whose build directory was kept; a replaced machine starts
